@@ -1,0 +1,263 @@
+Plywood-TXBF plan
+=================
+
+Plywood-TXBF is the transmit beamformer of one carrier and sixteen antenna
+elements. It takes four beams of frequency-domain subcarriers from the
+layer mapper, multiplies each beam by a phasor per element that is linear
+in both the element index and the subcarrier index (a spatial DFT column
+and a true-time-delay ramp in one product), sums the four beams per
+element, and hands sixteen element streams to the IFFT in the IFFT's grid
+order. The radio unit uses eight instances, one for each 16 elements and
+carrier. The block is built in ASAP7 at a 1.125 GHz core clock and signed
+off at SS (0.63 V, 100 C) and FF, in functional and scan-shift modes.
+
+What is seen at the ports and registers is specified in the interface
+manual. This manual gives the arithmetic, the units, the clocking, the
+floorplan and the budgets that the implementation is held to.
+
+Levels and units
+----------------
+
+The beam partition ``txbf_beam`` is hardened once and placed four times.
+The top level ``txbf`` holds the four partitions, ten SRAMs and the spine
+logic.
+
+==========  ====================  =========  ==================================================
+Level       Unit                  Clock      Function
+==========  ====================  =========  ==================================================
+txbf_beam   input stage           qtr_clk    captures subcarrier and coefficients, applies gain
+txbf_beam   phase accumulator     core_clk   running spatial step and element phases
+txbf_beam   ramp lane (L copies)  core_clk   phasor lookup, three-multiplier product, rounding
+txbf_beam   output stage          half_clk   even/odd collection onto the 256-bit bus
+txbf        clock and reset unit  core_clk   scan clock muxes, dividers, div_sync, resets
+txbf        ingress               qtr_clk    handshake, block counter, marker checks, cadence
+txbf        slope tables          qtr_clk    two 256x64 SRAMs, prefetch, swap
+txbf        register block        reg_clk    register port, command crossing to qtr_clk
+txbf        combine               half_clk   four-beam sum and rounding per element
+txbf        scatter buffers       half_clk   eight 256x64 SRAMs, ping-pong of two blocks
+txbf        egress                qtr_clk    grid-order read, guard and DC nulls
+==========  ====================  =========  ==================================================
+
+The lane count ``txbf_pkg::LANES`` (L) is 4 or 3. Throughput is one
+subcarrier per beam every 16/L core cycles, against the 177 M subcarriers
+per second that a 200 MHz carrier needs (4.4 ns, or 5.0 core cycles). Four
+lanes give 281 M/s and three give 211 M/s.
+
+Arithmetic
+----------
+
+All values are two's complement unless stated. ``>>>`` is an arithmetic
+right shift, ``sat16`` limits a value to -32768 to 32767, and "mod 2^24"
+keeps the low 24 bits.
+
+Gain. The input stage scales subcarrier x = (xi, xq) by the block's gain
+g (unsigned Q2.14)::
+
+    yi = sat16((g * xi + 2^13) >>> 14)
+    yq = sat16((g * xq + 2^13) >>> 14)
+
+Running spatial step. For subcarrier k of a block (k = 0 to 127, in
+arrival order)::
+
+    phi(0) = step
+    phi(k) = (phi(k-1) + slope) mod 2^24
+
+Element phase. For element n (0 to 15)::
+
+    theta(n, k) = (n * phi(k)) mod 2^24
+
+Phasor. The top ten bits of the phase select the phasor, with no rounding
+of the lower bits. Quadrant q = theta[23:22] and index a = theta[21:14].
+A quarter-wave table of 257 entries holds::
+
+    S[i] = min(32767, round(32768 * sin(2 * pi * i / 1024))),  i = 0 to 256
+
+where round takes halves away from zero (no entry is a half). S[256] is
+the clamped value +1.0, and S[0] is 0. Cosine c and sine s follow from the
+quadrant:
+
+===  ==============  ==============
+q    c               s
+===  ==============  ==============
+0    S[256 - a]      S[a]
+1    -S[a]           S[256 - a]
+2    -S[256 - a]     -S[a]
+3    S[a]            -S[256 - a]
+===  ==============  ==============
+
+So phase 0 gives c = 32767 and s = 0, and every quarter turn gives an
+exact +/-32767 on one axis and 0 on the other. The phase resolution is
+1/1024 of a turn (0.35 degrees), the worst phase error 0.35 degrees, and
+the worst amplitude error of the table half an LSB.
+
+Lane product. The complex product z = y * (c + j s) is formed with three
+real multipliers::
+
+    k1 = c * (yi + yq)
+    k2 = yi * (s - c)
+    k3 = yq * (c + s)
+    zi = k1 - k3          = yi * c - yq * s
+    zq = k1 + k2          = yi * s + yq * c
+
+All sums are exact (17-bit operands, 34-bit results), so the three-
+multiplier form gives the same integers as the four-multiplier one. The
+element sample is::
+
+    ei = sat16((zi + 2^14) >>> 15)
+    eq = sat16((zq + 2^14) >>> 15)
+
+Combine. For each element the four beams' samples are summed at 18 bits
+and rounded to 16::
+
+    oi = (e0i + e1i + e2i + e3i + 2) >>> 2
+
+and the same for Q. The result always fits 16 bits, so no saturation is
+needed. A single beam at full scale therefore leaves at a quarter of full
+scale, and the gain (up to 4.0) restores the level.
+
+Grid order. Bin j of the IFFT grid holds subcarrier (j + 64) mod 128.
+Bin 0 and the guard bins (interface manual, GUARD) are zero.
+
+The reference model in ``model/`` implements exactly these steps and
+produces the testbench's stimulus and expected egress.
+
+The phasor table follows the quarter-wave sine table of the QDDFS in "A
+Frequency-Agile Single-Chip QAM Modulator with Beamforming Diversity",
+section III.D, Frequency Translator with Four-Channel Beamforming
+Diversity, and the product uses the three-multiplier form of a complex
+multiplication in place of the four-multiplier form given there in section
+II.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==================================  ==========  =============================================
+Clock      Source                              Period      Domain
+=========  ==================================  ==========  =============================================
+core_clk   pin                                 0.8889 ns   phase accumulator, lanes, clock and reset unit
+half_clk   core_clk / 2, generated at the top  1.7778 ns   partition outputs, combine, scatter buffers
+qtr_clk    core_clk / 4, generated at the top  3.5556 ns   ingress, slope tables, egress, partition inputs
+reg_clk    pin, asynchronous                   10 ns       register block
+scan_clk   pin, shift mode only                10 ns       every register in shift mode
+=========  ==================================  ==========  =============================================
+
+Clock and reset unit
+~~~~~~~~~~~~~~~~~~~~
+
+Each clock passes a ``txbf_clkmux`` that selects scan_clk when
+``scan_mode`` is 1, so in shift mode scan_clk drives the core, half, qtr
+and reg trees and the dividers are bypassed. In functional mode the core
+mux output is the root of the core tree.
+
+The divider is a two-bit phase counter on core_clk and two flip-flops that
+form half_clk and qtr_clk. A phase value of 0 marks the core cycle that
+starts at a qtr_clk rising edge. qtr_clk is high in phases 0 and 1 and
+half_clk in phases 0 and 2. The flip-flops feed the half and qtr clock
+muxes, and each divided clock is created on its mux output, a cell after
+its divider register.
+
+The divider realigns to ``div_sync`` only by holding its count. A reference
+phase counter is loaded by every ``div_sync`` pulse. While the datapath is
+idle and a pulse has been seen since the last core reset, the phase
+counter holds whenever it disagrees with the reference, one core cycle at
+a time, until the two agree. Each hold stretches the current divided-clock
+cycle by one core cycle, and at most three holds are needed. While the
+datapath is running or draining the counter never holds, and a pulse that
+finds the phase counter away from 0 sets the sync error.
+
+The partitions receive the phase as ``div_phase``, one cycle ahead, so
+that the value they sample at an edge is the phase of the cycle that the
+edge starts. During a realignment the datapath is idle, and ``div_phase``
+may be wrong for those cycles.
+
+``core_rst_n`` is captured by a ``txbf_rst_sync`` (asynchronous assertion,
+two-stage release) and then passed through a ``txbf_sync``, so the reset
+request reaches the sequencer synchronously at both edges. The sequencer:
+
+1. asserts the domain reset at the first core edge of the request;
+2. lets the dividers run for 8 more core cycles, so every half and qtr
+   register takes the reset at two edges at least and every SRAM enable is
+   off;
+3. then loads the phase counter with 3, which parks half_clk and qtr_clk
+   low. The load cannot shorten a pulse that matters, because the SRAMs
+   are idle and every register is in reset;
+4. restarts the dividers once the request has ended, and releases the
+   domain reset 32 core cycles later at an edge where the sampled phase is
+   1, one core cycle after a qtr_clk rising edge.
+
+A request that is shorter than steps 1 to 3 is stretched to cover them, so
+any pulse gives the whole sequence. Every register of the sequencer and
+the divider is loaded with a constant during the request, so a four-state
+simulation resolves them from an unknown start. The domain reset reaches
+the partitions as ``rst_n`` and the top's own registers as core_clk data,
+and every register outside the synchronizers resets synchronously, because
+ASAP7's scan flip-flops have no asynchronous reset.
+
+``reg_rst_n`` is captured by a ``txbf_rst_sync`` on reg_clk and resets the
+register block synchronously.
+
+Crossings
+~~~~~~~~~
+
+Core, half and qtr clocks are synchronous, and every path among them is
+timed in one core cycle with no multicycle path. Data launched on core_clk
+towards a divided clock is held by the core side until the capturing edge.
+
+The register block crosses to qtr_clk through one command channel with a
+four-phase handshake. The register block holds the command (table read,
+table write, BLOCK read, swap, clear) and its address and data steady, and
+raises a request level. The qtr side synchronizes the request, performs
+the command, registers any read data and raises its acknowledge level,
+which the register block synchronizes. The read data is stable while the
+acknowledge is high, so it crosses as a qualified signal. Single-bit
+levels cross through ``txbf_sync`` (CTRL.enable to qtr_clk, STATUS bits and
+the core reset to reg_clk). GUARD crosses bit by bit through ``txbf_sync``,
+and the qtr side takes a new value only when two successive samples
+agree, so a mixture of old and new bits is never used.
+
+Modes
+~~~~~
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1 and scan_clk is the only
+clock of either level. Each partition has 8 chains and the top 6, and the
+top brings every chain to its own pins (chain 6 + 8p + k is chain k of
+partition p).
+
+Top-level units
+---------------
+
+Ingress. The ingress register takes ``ing_data``, ``ing_sob`` and
+``ing_eob`` with every accepted beat. A state machine holds the datapath
+state (idle, fetch, running, draining). Fetch reads block 0's four entries
+from the active table and then raises ``ing_ready``. In running, beats are
+dropped until the first ``ing_sob``, and from then on a subcarrier counter
+and a block counter (modulo 64) set the block boundaries and check the
+markers. The ingress feeds the four partitions with the subcarrier, the
+block-start flag and the current block's coefficients of each beam.
+
+Slope tables. Two ``txbf_sram_256x64`` on qtr_clk. The prefetch reads the
+four entries of the next block from the active table in the four qtr_clk
+cycles after subcarrier 64 is accepted, into next-block registers, which
+move to the current-block registers at the block boundary. Table commands
+from the register block use the shadow table.
+
+Combine. The north band adds the two north beams (0 and 1) and the south
+band the two south beams (2 and 3), element by element, in one half_clk
+stage. The final add and rounding follow in a second stage between the
+SRAM pairs.
+
+Scatter buffers. Eight ``txbf_sram_256x64`` on half_clk. SRAM m holds
+elements 2m and 2m + 1 of a subcarrier at address {bank, subcarrier},
+where the bank is the block's parity. A subcarrier's first half-clock beat
+(elements 0 to 7) is written into SRAMs 0 to 3 and its second beat into
+SRAMs 4 to 7. SRAMs 0 to 3 write in the half_clk cycle that starts at a
+qtr_clk rising edge and read in the other, and SRAMs 4 to 7 the opposite.
+Each wrapper has a one-word write holding register, used when a write
+arrives in the read cycle (at three lanes), and a read capture register.
+
+Egress. Once a block's last subcarrier is written, the reader runs 128
+qtr_clk cycles, one bin per cycle in grid order. For each bin that is
+neither DC nor a guard, all eight SRAMs are read at {bank, subcarrier}
+within the qtr cycle, and the egress register presents the 16 elements at
+the next qtr_clk edge. The writer keeps ``ing_ready`` low rather than
+accept a subcarrier whose scatter word in the bank is still unread.
