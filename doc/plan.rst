@@ -261,3 +261,106 @@ neither DC nor a guard, all eight SRAMs are read at {bank, subcarrier}
 within the qtr cycle, and the egress register presents the 16 elements at
 the next qtr_clk edge. The writer keeps ``ing_ready`` low rather than
 accept a subcarrier whose scatter word in the bank is still unread.
+
+Pipeline and latency
+--------------------
+
+A block is 128 subcarriers. Its egress can begin only once its last
+subcarrier is in the scatter buffer, so the latency from the first
+subcarrier in to the first sample out is the filling time plus the
+pipeline. At four lanes and full rate the budget in qtr_clk cycles is:
+
+==================================================  ======
+Step                                                Cycles
+==================================================  ======
+filling the block (127 intervals)                   127
+ingress register and partition input stage, gain    3
+phase accumulator and lanes (about 14 core cycles)  4
+output stage and half-clock bus to the combine      1
+combine, write alignment and scatter write          2
+read start, SRAM read, read capture, egress         3
+total                                               140
+==================================================  ======
+
+The limit is 144 at four lanes. At three lanes filling takes 170.7 cycles
+(three subcarriers in four cycles) and the limit is 190.
+
+Because the reader starts a block as soon as it is complete and reads one
+bin per qtr_clk cycle, every address of a bank is read at least 60 qtr_clk
+cycles before the block after next can rewrite it. So at full rate the
+writer interlock never holds ``ing_ready`` low, and four lanes sustain one
+subcarrier per qtr_clk cycle with no bubble.
+
+Floorplan
+---------
+
+Beam partition
+~~~~~~~~~~~~~~
+
+The partition is a 2:1 rectangle at 58% utilization, routed on M1 to M5.
+Its outline follows from the placed standard-cell area A (scan flip-flops
+included, taps and fill excluded): the core area is A / 0.58, the core
+height is the square root of half of it, rounded up to a whole number of
+rows (0.27 um), and the width is twice the height. The first estimate of
+25,000 cells of about 0.13 um2 gives 3,250 um2, a core of 5,600 um2, and
+106 x 53 um.
+
+All signal pins lie on the long edge that faces the spine, on M5 (which is
+vertical in ASAP7) at a pitch of two M5 tracks, 0.096 um. The partition
+has 380 signal pins (114 inputs and 266 outputs), which take 36.5 um of
+the edge. Clock, input and scan pins sit at the inner end of the edge, and
+the 256 ``out_data`` pins spread along the rest in slot order, so each
+slot leaves near the combine that takes it. A mirrored copy maps pin x to
+S - x, and no offset puts the pins of two layers on the top's tracks at
+once, which is why every pin is on M5.
+
+The power grid is the M1 and M2 rails under M5 straps, with the supply
+pins on M5, where the top's M6 straps meet them.
+
+Top level
+~~~~~~~~~
+
+Two partitions sit above the spine and two below, with channels of 12 um
+at most. Orientations are R0 (north-west), MY (north-east), MX
+(south-west) and R180 (south-east), so the clock and input pins of every
+copy face the die centre and the top's clock branches to the four are
+equal. The spine is about 72 um tall and holds the ten SRAMs in one row
+along its centreline, with logic bands north and south of the row. The
+slope tables sit at the west end with the ingress. The eight scatter SRAMs
+run at about 21 um pitch from about x = 84 um to the egress at the east
+end, SRAMs j and j + 4 side by side, each with a band of about 4 um on its
+pin side for pin access and hold buffers. The north band adds the two
+north beams and the south band the two south ones, and the final add and
+rounding happen between the SRAM pairs.
+
+A 30 x 30 um keep-out at the north-east corner holds no cells, macros,
+rows, rails, straps or M1 to M6 routing, so the die extends a 32 um strip
+east of the north-east partition. The first estimate is 2 x 106 + 12 + 32
+= 256 um wide and 53 + 12 + 72 + 12 + 53 = 202 um tall.
+
+============  ===========================================================  ==================================
+Edge          Pins                                                         Layer
+============  ===========================================================  ==================================
+west          ingress (132), at spine height                               M4, M6
+east          egress (513), below the keep-out, at spine height            M4, M6
+south         clocks, resets, div_sync, register port (89), scan (78)      M5 in the south channel, M7 above
+============  ===========================================================  ==================================
+
+The top grid is M6 and M7 straps over everything but the keep-out, joined
+to the partitions' M5 supply pins, and to the SRAMs' M4 stripes through M5
+straps over the SRAMs. The static IR drop limit of 3% per rail is shared
+out as 1% in the partition and 2% at the top, because the drops add.
+
+Clock trees
+~~~~~~~~~~~
+
+Skew is at most 100 ps per clock, insertion delay at most 600 ps for
+core_clk and 715 ps for the divided clocks, and the divided clocks reach
+every crossing register pair within 60 ps of core_clk at both corners.
+The top tree runs from the root to the four partitions' pins, balanced so
+that core, half and qtr arrive together at each partition pin (the core
+branch carries a delay equal to the divider's clock-to-output), and each
+partition tree is built to one insertion target from its pins. SRAM clock
+pins are hung on the register trees after the tree is built. Clock nets
+route on M4 and M5 inside the partition and on M5 to M7 at the top, with a
+double-width, double-spacing rule.
