@@ -139,8 +139,8 @@ CTRL bits that are commands) crosses to qtr_clk and back, and is
 acknowledged within 16 reg_clk cycles. ``csr_ack`` is 0 while the register
 block is in reset, and a request seen during reset is served after it.
 
-Addresses that are not in the map below read as 0 and ignore writes. Bits
-not named read as 0.
+Addresses that are not in the map below, and addresses whose two low
+bits are not 0, read as 0 and ignore writes. Bits not named read as 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -183,7 +183,8 @@ Bit  Name            Meaning
 3    sync_error      sticky: a div_sync pulse disagreed with the running phase
 4    access_error    sticky: a datapath access found the core domain in reset
 5    core_reset      the core domain is in reset
-6    running         the datapath is running
+6    running         the datapath is fetching block 0's entries or running
+                     (0 while idle and while draining)
 7    aligned         the dividers have been aligned to div_sync since the last
                      core reset
 ===  ==============  ============================================================
@@ -202,13 +203,16 @@ Bits    Name   Function
 14:8    upper  number of guard bins below bin 64, 0 to 63
 ======  =====  ===================================================================
 
-A value above 63 in either field is taken as 63. GUARD is sampled by the
+GUARD reads back as written. A value above 63 in either field is used as 63. GUARD is sampled by the
 egress at the start of each block, so a change takes effect at the first
 block whose egress starts at least 8 qtr_clk cycles after the write is
 acknowledged.
 
 BLOCK holds the datapath's block counter, the number of blocks started
-since the last enable, modulo 64. A read crosses to the datapath.
+since the last enable, modulo 64. It counts up when subcarrier 0 of a
+block is accepted, so during block N (block 0 being the first after the
+enable) it reads N + 1, which is also the table row of the block being
+prefetched. A read crosses to the datapath.
 
 TABLE is the window on the shadow slope table. Entry e (0 to 255) is at
 0x1000 + 8e (the low word) and 0x1000 + 8e + 4 (the high word). Entry e
@@ -225,7 +229,7 @@ high   31:16   gain, unsigned Q2.14
 =====  ======  ==================================================================
 
 A write of the low word is kept in a holding register of the register
-block. A write of the high word commits the entry: the 64-bit word {high,
+block, also while the core domain is in reset. A write of the high word commits the entry: the 64-bit word {high,
 held low} is written into the shadow table at entry e. The holding
 register belongs to no entry, so software writes the low word and then the
 high word of the same entry. A read of either word reads that word of the
@@ -285,6 +289,8 @@ Case                                        Outcome
 swap requested while idle                   takes effect at once, before the acknowledge
 swap requested while running                pending until the next prefetch start
 swap requested during a prefetch            pending until the prefetch of the next block
+swap registered in the cycle that starts    pending until the prefetch of the next block
+a prefetch
 two swaps before one prefetch start         one swap; the second request changes nothing
 swap requested while draining               pending until the datapath is idle, then taken
 table write while a swap is pending         written into the shadow, which becomes active at the
