@@ -155,9 +155,18 @@ module txbf_clkrst (
   // divider
   always_ff @(posedge clk_core) begin
     phase <= phase_next;
-    half_divided <= !phase_next[0];
     qtr_divided <= !phase_next[1];
     div_phase <= phase_next + 2'd1;
+  end
+
+  // half_clk toggles from its own state, so that synthesis cannot merge its
+  // flip-flop with div_phase[0], which has the same value but is data.
+  always_ff @(posedge clk_core) begin
+    if (park) begin
+      half_divided <= 1'b0;
+    end else if (!hold) begin
+      half_divided <= !half_divided;
+    end
   end
 
   // alignment to div_sync
