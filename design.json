@@ -84,6 +84,10 @@
     {
       "name": "fakeram_256x64",
       "model": "rtl/model/fakeram_256x64.v"
+    },
+    {
+      "name": "txbf_beam",
+      "model": null
     }
   ],
   "platform": "asap7",
