@@ -178,8 +178,10 @@ module txbf_slope_tables (
   assign loading = prefetch_read || (capture_valid != 2'b00);
 
   always_ff @(posedge clk) begin
-    if (capture_valid[1]) begin
-      next_coefficients[64*capture_beam[1] +: 64] <= table_data[capture_table[1]];
+    for (int beam = 0; beam < 4; beam++) begin
+      if (capture_valid[1] && capture_beam[1] == 2'(beam)) begin
+        next_coefficients[64*beam +: 64] <= capture_table[1] ? table_data[1] : table_data[0];
+      end
     end
   end
 

@@ -1,0 +1,130 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+
+BEAM_BUILD ?= build/txbf_beam
+BEAM_RTL ?= rtl
+BEAM_THREADS ?= 8
+BEAM_SETTINGS = flow/txbf_beam/settings.tcl
+BEAM_SDC = constraints/txbf_beam.func.sdc constraints/txbf_beam.shift.sdc
+BEAM_SOURCES = $(BEAM_RTL)/txbf_pkg.sv $(sort $(wildcard $(BEAM_RTL)/beam/*.sv))
+BEAM_NAME = $(notdir $(BEAM_BUILD))
+
+# The platform sets its own list of cells not to use, which only the command
+# line overrides. DFFHQx4 goes on it so that every flop maps to a DFFHQN, which
+# has a scan twin.
+BEAM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+BEAM_ORFS = $(abspath $(BEAM_BUILD))/orfs
+BEAM_ORFS_NETLIST = $(BEAM_ORFS)/results/asap7/txbf_beam/base/1_2_yosys.v
+BEAM_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_SETTINGS=$(BEAM_SETTINGS) FLOW_BUILD=$(BEAM_BUILD) \
+	FLOW_THREADS=$(BEAM_THREADS) FLOW_NETLIST=$(BEAM_BUILD)/1_synth.v
+BEAM_SCRIPTS = flow/scripts/load.tcl $(BEAM_SETTINGS) $(BEAM_SDC)
+
+.DELETE_ON_ERROR:
+
+.PHONY: beam beam-synth beam-floorplan beam-pdn beam-scan beam-place beam-check beam-check-fault beam-early beam-lanes3 FORCE
+
+beam: beam-place beam-check
+
+beam-synth: $(BEAM_BUILD)/1_synth.v
+beam-floorplan: $(BEAM_BUILD)/2_floorplan.odb
+beam-pdn: $(BEAM_BUILD)/3_pdn.odb
+beam-scan: $(BEAM_BUILD)/4_scan.odb
+beam-place: $(BEAM_BUILD)/5_place.odb $(BEAM_BUILD)/reports/5_congestion.txt runs/$(BEAM_NAME)_place.png
+
+# input hashes
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# changes, so a stage reruns on new content and not on a new date.
+define stamp
+$(BEAM_BUILD)/stamps/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(BEAM_SOURCES) flow/txbf_beam/config.mk,$(BEAM_DONT_USE)))
+$(eval $(call stamp,floorplan,$(BEAM_BUILD)/1_synth.v flow/scripts/floorplan.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,pdn,$(BEAM_BUILD)/2_floorplan.odb flow/scripts/pdn.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,scan,$(BEAM_BUILD)/3_pdn.odb flow/scripts/scan.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,place,$(BEAM_BUILD)/4_scan.odb flow/scripts/place.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,congestion,$(BEAM_BUILD)/5_place.odb flow/scripts/congestion.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,image,$(BEAM_BUILD)/5_place.odb flow/scripts/image.tcl flow/scripts/load.tcl $(BEAM_SETTINGS)))
+
+# synthesis
+$(BEAM_BUILD)/1_synth.v: $(BEAM_BUILD)/stamps/synth
+	rm -rf $(BEAM_ORFS)
+	mkdir -p $(BEAM_BUILD)/logs $(BEAM_BUILD)/reports
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/txbf_beam/config.mk) WORK_HOME=$(BEAM_ORFS) \
+		BEAM_RTL=$(abspath $(BEAM_RTL)) NUM_CORES=$(BEAM_THREADS) 'DONT_USE_CELLS=$(BEAM_DONT_USE)' \
+		$(BEAM_ORFS_NETLIST) > $(BEAM_BUILD)/logs/1_synth.log 2>&1
+	cp $(BEAM_ORFS)/reports/asap7/txbf_beam/base/synth_stat.txt $(BEAM_BUILD)/reports/1_synth_stat.txt
+	cp $(BEAM_ORFS_NETLIST) $@
+
+# project stages
+$(BEAM_BUILD)/2_floorplan.odb: $(BEAM_BUILD)/stamps/floorplan
+	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/floorplan.tcl > $(BEAM_BUILD)/logs/2_floorplan.log 2>&1
+
+$(BEAM_BUILD)/3_pdn.odb: $(BEAM_BUILD)/stamps/pdn
+	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/pdn.tcl > $(BEAM_BUILD)/logs/3_pdn.log 2>&1
+
+$(BEAM_BUILD)/4_scan.odb: $(BEAM_BUILD)/stamps/scan
+	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/scan.tcl > $(BEAM_BUILD)/logs/4_scan.log 2>&1
+
+$(BEAM_BUILD)/5_place.odb: $(BEAM_BUILD)/stamps/place
+	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/place.tcl > $(BEAM_BUILD)/logs/5_place.log 2>&1
+
+$(BEAM_BUILD)/reports/5_congestion.txt: $(BEAM_BUILD)/stamps/congestion
+	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/congestion.tcl > $(BEAM_BUILD)/logs/5_congestion.log 2>&1
+	grep -A10 'Final congestion report' $(BEAM_BUILD)/logs/5_congestion.log > $@
+
+runs/$(BEAM_NAME)_place.png: $(BEAM_BUILD)/stamps/image
+	$(BEAM_STAGE) QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$@ \
+		$(OPENROAD) -no_init -exit flow/scripts/image.tcl > $(BEAM_BUILD)/logs/5_image.log 2>&1
+
+# checks
+beam-check: $(BEAM_BUILD)/5_place.odb
+	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/check_beam.tcl
+
+beam-early: $(BEAM_BUILD)/5_place.odb
+	signoff run signoff/txbf_beam.toml --early $(BEAM_BUILD)/5_place.odb --out build/signoff_early_beam
+
+# three lanes
+# The flow runs on a copy of the RTL with LANES set to 3, built beside the
+# four-lane partition.
+beam-lanes3:
+	mkdir -p build/txbf_beam_lanes3/rtl/beam
+	grep -q 'LANES = 4;' rtl/txbf_pkg.sv
+	sed 's/LANES = 4;/LANES = 3;/' rtl/txbf_pkg.sv > build/txbf_beam_lanes3/rtl/txbf_pkg.sv
+	cp rtl/beam/*.sv build/txbf_beam_lanes3/rtl/beam/
+	$(MAKE) beam-place BEAM_BUILD=build/txbf_beam_lanes3 BEAM_RTL=build/txbf_beam_lanes3/rtl
+
+# the check on bad inputs
+# A copy of the placed database with one pin a track off its pitch, and a
+# copy of the settings with another utilization, must each fail the check.
+beam-check-fault: $(BEAM_BUILD)/5_place.odb
+	mkdir -p $(BEAM_BUILD)/fault
+	$(BEAM_STAGE) FLOW_FAULT=$(BEAM_BUILD)/fault $(OPENROAD) -no_init -exit flow/scripts/check_fault.tcl > $(BEAM_BUILD)/logs/fault.log 2>&1
+	sed 's/^set utilization 0.58$$/set utilization 0.62/' $(BEAM_SETTINGS) > $(BEAM_BUILD)/fault/settings.tcl
+	! grep -q '^set utilization 0.58$$' $(BEAM_BUILD)/fault/settings.tcl
+	! $(BEAM_STAGE) FLOW_BUILD=$(BEAM_BUILD)/fault $(OPENROAD) -no_init -exit flow/scripts/check_beam.tcl
+	! $(BEAM_STAGE) FLOW_SETTINGS=$(BEAM_BUILD)/fault/settings.tcl $(OPENROAD) -no_init -exit flow/scripts/check_beam.tcl
+
+# top level
+include flow/txbf/rules.mk
+
+# bench and mutants
+.PHONY: bench mutants early ci
+
+bench:
+	signoff run signoff/txbf.toml --only lock,design,bench --out build/signoff_bench_top
+	signoff run signoff/txbf_beam.toml --only lock,design,bench --out build/signoff_bench_beam
+
+mutants:
+	signoff run signoff/txbf.toml --only mutants --out build/signoff_mutants_top
+
+early: beam-early top-early
+
+# continuous integration
+# The partition is built through placement and held to its floorplan and scan
+# targets. The top is placed on the partition's early views.
+ci: bench beam-place beam-check beam-check-fault early top-check

@@ -1,0 +1,98 @@
+TOP_DIR := build/txbf
+TOP_FLOW := flow/txbf
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_THREADS ?= 4
+
+# partition views
+# TOP_BEAM_VIEWS names the partition flow's abstract once it exists. Until then
+# top-beam-views writes one here from the partition's placed database.
+TOP_BEAM_VIEWS ?= $(TOP_DIR)/beam
+TOP_BEAM_ODB ?= build/txbf_beam/5_place.odb
+TOP_BEAM_SDC ?= constraints/txbf_beam.func.sdc
+
+# synthesis
+TOP_ORFS := $(TOP_DIR)/orfs
+TOP_NETLIST := $(TOP_ORFS)/results/asap7/txbf/base/1_2_yosys.v
+TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFL* SDFL* *_ASAP7_75t_R
+
+$(TOP_NETLIST): $(TOP_FLOW)/config.mk constraints/txbf.func.sdc $(wildcard rtl/*.sv rtl/lib/*.sv rtl/top/*.sv) \
+    $(TOP_BEAM_VIEWS)/txbf_beam.lef $(TOP_BEAM_VIEWS)/txbf_beam_slow.lib
+	rm -rf $(TOP_ORFS)
+	mkdir -p $(TOP_DIR)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) \
+	  TOP_BEAM_LEF=$(abspath $(TOP_BEAM_VIEWS)/txbf_beam.lef) TOP_BEAM_LIB=$(abspath $(TOP_BEAM_VIEWS)/txbf_beam_slow.lib) \
+	  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" $(abspath $@) > $(TOP_DIR)/logs/synth.log 2>&1
+
+# kit views by corner
+top_libs = $(foreach vt,LVT SLVT,$(wildcard $(TOP_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+  $(wildcard $(TOP_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_2*.lib*)
+
+export TOP_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(TOP_KIT)/lef/fakeram_256x64.lef $(TOP_BEAM_VIEWS)/txbf_beam.lef
+export TOP_LIBS_SLOW = $(call top_libs,SS) $(TOP_DIR)/views/fakeram_256x64_slow.lib $(TOP_BEAM_VIEWS)/txbf_beam_slow.lib
+export TOP_LIBS_FAST = $(call top_libs,FF) $(TOP_DIR)/views/fakeram_256x64_fast.lib $(TOP_BEAM_VIEWS)/txbf_beam_fast.lib
+export TOP_THREADS TOP_DIR TOP_NETLIST TOP_DONT_USE
+export TOP_SDC = constraints/txbf.func.sdc
+
+TOP_OPENROAD = openroad -no_init -exit
+
+# The SRAM has one view for all corners, and a session with two corners can't read
+# one library twice, so each corner gets a copy under its own name.
+$(TOP_DIR)/views/fakeram_256x64_%.lib: $(TOP_KIT)/lib/NLDM/fakeram_256x64.lib
+	mkdir -p $(@D)
+	sed '1s/library(fakeram_256x64)/library(fakeram_256x64_$*)/' $< > $@
+
+# early partition views, one corner a session
+# The views are written set_driving_cell left out, since write_timing_model would
+# count the clock port's driver into every arc.
+ifeq ($(TOP_BEAM_VIEWS),$(TOP_DIR)/beam)
+$(TOP_BEAM_VIEWS)/txbf_beam_%.lib: $(TOP_BEAM_ODB) $(TOP_BEAM_SDC) $(TOP_FLOW)/beam_views.tcl
+	mkdir -p $(TOP_BEAM_VIEWS) $(TOP_DIR)/logs
+	grep -v set_driving_cell $(TOP_BEAM_SDC) > $(TOP_BEAM_VIEWS)/txbf_beam.views.sdc
+	BEAM_CORNER=$* BEAM_ODB=$(TOP_BEAM_ODB) BEAM_SDC=$(TOP_BEAM_VIEWS)/txbf_beam.views.sdc BEAM_OUT=$(TOP_BEAM_VIEWS) \
+	BEAM_LIBS="$(call top_libs,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)))" \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/beam_views.tcl > $(TOP_DIR)/logs/beam_views_$*.log 2>&1
+
+$(TOP_BEAM_VIEWS)/txbf_beam.lef: $(TOP_BEAM_VIEWS)/txbf_beam_slow.lib
+endif
+
+.PHONY: top-beam-views
+top-beam-views: $(TOP_BEAM_VIEWS)/txbf_beam_slow.lib $(TOP_BEAM_VIEWS)/txbf_beam_typical.lib $(TOP_BEAM_VIEWS)/txbf_beam_fast.lib
+
+# stages
+$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_BEAM_VIEWS)/txbf_beam.lef $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/read.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl > $(TOP_DIR)/logs/floorplan.log 2>&1
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(TOP_FLOW)/pdn.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_DIR)/logs/pdn.log 2>&1
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/pdn.odb $(TOP_FLOW)/scan.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl > $(TOP_DIR)/logs/scan.log 2>&1
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/scan.odb $(TOP_FLOW)/place.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW)
+	TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_DIR)/logs/place.log 2>&1
+
+$(TOP_DIR)/reports/place_timing.rpt: $(TOP_DIR)/place.odb $(TOP_FLOW)/report.tcl $(TOP_LIBS_SLOW)
+	TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl > $(TOP_DIR)/logs/report.log 2>&1
+
+runs/top_place.png: $(TOP_DIR)/place.odb $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top top-check top-early
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-scan: $(TOP_DIR)/scan.odb
+top-place: $(TOP_DIR)/place.odb
+top: top-place $(TOP_DIR)/reports/place_timing.rpt runs/top_place.png top-check
+
+TOP_CHECK_ODB ?= $(TOP_DIR)/place.odb
+top-check:
+	openroad -python -exit $(TOP_FLOW)/check.py $(TOP_CHECK_ODB)
+
+top-early: $(TOP_DIR)/place.odb top-beam-views
+	signoff run signoff/txbf.toml --early $(TOP_DIR)/place.odb --out build/signoff_early_top

@@ -1,0 +1,44 @@
+set design txbf_beam
+set func_sdc constraints/txbf_beam.func.sdc
+
+# libraries
+set vts {L SL}
+set driver_vt R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFL* SDFL* *_ASAP7_75t_R}
+
+# floorplan
+set utilization 0.58
+set aspect 2.0
+set core_margin 2.16
+set pin_layer M5
+set pin_pitch_tracks 2
+set pin_size {0.024 0.192}
+set pin_inset 2.0
+set pins_east {
+  core_clk half_clk qtr_clk scan_mode scan_en scan_in* scan_out*
+  rst_n div_phase* in_valid in_sob in_step* in_slope* in_gain* in_data*
+  out_first out_valid
+}
+set pins_spread {out_data*}
+
+# power grid
+set supply_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.976
+set strap_offset 1.5
+
+# scan
+set scan_chains 8
+set scan_in scan_in
+set scan_out scan_out
+set scan_enable scan_en
+set scan_band_rows 10
+
+# placement
+set place_density 0.68
+set cell_padding 0
+set signal_layers {M2 M5}
+set clock_layers {M4 M5}
+set layer_adjustment 0.25
+set slvt_share_max 0.28
