@@ -302,8 +302,11 @@ Its outline follows from the placed standard-cell area A (scan flip-flops
 included, taps and fill excluded): the core area is A / 0.58, the core
 height is the square root of half of it, rounded up to a whole number of
 rows (0.27 um), and the width is twice the height. The first estimate of
-25,000 cells of about 0.13 um2 gives 3,250 um2, a core of 5,600 um2, and
-106 x 53 um.
+25,000 cells of about 0.13 um2 gave 3,250 um2, a core of 5,600 um2, and
+106 x 53 um. The four-lane netlist, with its flip-flops already swapped for
+scan flip-flops, holds 4,542 um2 of cells, which gives a core of 125.28 x
+62.64 um (7,848 um2) and, with a margin of 2.16 um (eight rows) on every
+side for the pins and the grid's edge, a die of 129.60 x 66.96 um.
 
 All signal pins lie on the long edge that faces the spine, on M5 (which is
 vertical in ASAP7) at a pitch of two M5 tracks, 0.096 um. The partition
@@ -312,7 +315,10 @@ the edge. Clock, input and scan pins sit at the inner end of the edge, and
 the 256 ``out_data`` pins spread along the rest in slot order, so each
 slot leaves near the combine that takes it. A mirrored copy maps pin x to
 S - x, and no offset puts the pins of two layers on the top's tracks at
-once, which is why every pin is on M5.
+once, which is why every pin is on M5. The 124 clock, control, input and
+scan pins are packed on every second track at the east end (11.8 um), and
+the 256 ``out_data`` pins run westward from x = 4.14 um on every eighth
+track (0.384 um), slot 0 first.
 
 The power grid is the M1 and M2 rails under M5 straps, with the supply
 pins on M5, where the top's M6 straps meet them.
@@ -335,8 +341,18 @@ rounding happen between the SRAM pairs.
 
 A 30 x 30 um keep-out at the north-east corner holds no cells, macros,
 rows, rails, straps or M1 to M6 routing, so the die extends a 32 um strip
-east of the north-east partition. The first estimate is 2 x 106 + 12 + 32
-= 256 um wide and 53 + 12 + 72 + 12 + 53 = 202 um tall.
+east of the north-east partition. The first estimate was 2 x 106 + 12 + 32
+= 256 um wide and 53 + 12 + 72 + 12 + 53 = 202 um tall. From the
+partition's die of 129.60 x 66.96 um, the top's core is 2 x 66.96 + 2 x 12
++ 72 = 229.92 um tall plus the rounding to whole rows, and the die is
+304.34 x 231.12 um with a two-row margin. Copies at R0 and MX sit at x =
+0.576 um, and copies at MY and R180 at x = 142.152 um, so that every
+partition pin centre falls on an M5 track of the top (0.048 um pitch,
+offset 0.012 um). The channel between the copies is 11.98 um and the strip
+east of the north-east copy 32.59 um. The SRAMs stand in one row at y =
+95.04 um: the slope tables at x = 22.0 and 43.0 um, and the scatter pairs
+(j, j + 4) at x = 84.0 and 105.0, 141.3 and 162.3, 198.7 and 219.7, and
+256.1 and 277.1 um.
 
 ============  ===========================================================  ==================================
 Edge          Pins                                                         Layer

@@ -89,3 +89,23 @@ Hold, clock trees and routing are past this stage. The partition views come
 from a database without its final placement or tree, and the timing above
 leaves out paths inside the partitions. The crossing run read the placed
 netlist, not a final one.
+
+Run 3
+-----
+
+The stages ran again on views written from the partition's run 5, after
+the half_clk divider was given its own toggle state (synthesis had merged
+it with ``div_phase[0]``, so a clock drove data pins) and after the
+slope-table capture was rewritten. The die follows the partition's larger
+outline, 304.34 x 231.12 um. Timing at the slow corner with ideal clocks::
+
+    core_clk  setup slack    246.9 ps  from u_beam2/scan_out[7]  to scan_out[29]
+    half_clk  setup slack    307.3 ps  from u_clkrst.core_reset_n$_SDFFE_PP0P_/QN  to u_beam1/rst_n
+    qtr_clk   setup slack     31.0 ps  from u_clkrst.core_reset_n$_SDFFE_PP0P_/QN  to u_egress.egr_data[220]$_SDFF_PN0_/D
+    reg_clk   setup slack   5054.5 ps  from u_clkrst.u_reg_rst_sync.sync_rst_n$_DFF_PN0_/QN  to csr_rdata[1]
+
+The floorplan check passed every item (1,520 partition pins on M5 tracks,
+orientations, keep-out, pin sides, SRAM pin bands), and
+``signoff run --early`` on the placed database gave SIGNOFF PARTIAL with
+lock, placement, constrained, exceptions and sdc passing. Hold was not
+reported at this stage.

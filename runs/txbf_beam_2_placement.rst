@@ -5,7 +5,7 @@ From run 2 on, the lane was built from Booth rows and carry-save trees, and
 each RTL version was taken through the whole flow at four lanes and, from run
 3, at three. Runs 3 to 5 differ only in the RTL, which moved the latency from
 16 to 20 core cycles at four lanes and from 24 to 28 at three. The table of
-all runs is ``txbf_beam_runs.csv``; this record gives run 5, the complete RTL.
+all runs is ``runs.csv``; this record gives run 5, the complete RTL.
 
 Floorplan. The core is sized from the synthesized cells with the flops
 already swapped for scan flops, at 58% and 2:1, with a 2.16 um margin to the

@@ -1,0 +1,14 @@
+Runs
+====
+
+``runs.csv`` is the table of every run that decided something, at both
+levels: the stage it reached, setup slack per clock at the slow corner
+(ideal clocks until the trees are built), hold slack at the fast corner
+where it was reported, global-route overflow, the DRC count once routing
+exists (empty before), the placed cells and their area, utilization and
+the SLVT share. Each row names its record, which gives the tool's own lines,
+the diagnosis and the change that followed.
+
+The layout pictures are ``txbf_beam_place.png`` and ``top_place.png``,
+each from the last placement of its level, and ``txbf_beam_lanes3_place.png``
+from the three-lane trial.

@@ -1,9 +1,0 @@
-run,lanes,rtl,stage_reached,core_wns_ps,core_tns_ps,half_wns_ps,qtr_wns_ps,hold_wns_ps,overflow,placement_violations,synth_cells,placed_cells,cell_area_um2,utilization_pct,slvt_pct,record
-1,4,first version,global placement (stopped in repair),-418.2,-136856.4,,,,,,36921,,4388.2,,,txbf_beam_1_multiplier.rst
-2,4,Booth lanes,detailed placement,-3.9,-7.5,82.9,134.2,3.7,,0,35571,34593,4342.0,57.29,0.8,txbf_beam_2_placement.rst
-3,4,latency 16,detailed placement,-1.7,-6.3,85.0,165.2,2.8,0,0,35874,34218,4334.0,56.68,0.1,txbf_beam_2_placement.rst
-3,3,latency 24,detailed placement,-1.0,-1.4,45.0,129.2,3.0,,0,38387,36702,4771.5,56.82,0.7,txbf_beam_2_placement.rst
-4,4,latency 16 (late edit),detailed placement,-3.0,-12.4,94.6,94.2,2.9,0,0,35354,34261,4332.2,57.16,0.8,txbf_beam_2_placement.rst
-4,3,latency 24 (late edit),detailed placement,-2.1,-7.8,45.9,124.3,3.1,0,0,37810,35957,4706.3,56.51,0.6,txbf_beam_2_placement.rst
-5,4,complete (latency 20),detailed placement,0.7,0.0,81.2,217.8,3.3,0,0,36327,34635,4450.5,56.71,0.1,txbf_beam_2_placement.rst
-5,3,complete (latency 28),detailed placement,7.8,0.0,43.3,136.2,2.9,0,0,38374,36103,4729.7,55.85,0.0,txbf_beam_2_placement.rst

@@ -1,0 +1,81 @@
+# Plywood-TXBF
+
+Plywood-TXBF is the transmit beamformer of one carrier and sixteen antenna
+elements of an FR3 radio unit. It takes four beams of frequency-domain
+subcarriers, multiplies each beam by a per-element phasor that is linear in
+element and subcarrier index (a spatial DFT column and a true-time-delay
+ramp in one product), sums the beams per element, and hands sixteen element
+streams to the IFFT in grid order. It is built in ASAP7 at a 1.125 GHz core
+clock: four identical beam partitions (`txbf_beam`) under a top level
+(`txbf`) with ten SRAMs.
+
+![top level after placement](runs/top_place.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
+[doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The design is not signed off. Both levels are placed at four lanes with
+ideal clocks; clock trees, routing, GDS and a full sign-off run are still to
+come. Figures below come from commit 3e05854 and the runs named in
+each row (records in [runs/](runs)).
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock at SS | 0.8889 ns | partition placed, core_clk WNS +0.7 ps, half_clk +81.2 ps, qtr_clk +217.8 ps (ideal clocks, 5% OCV, 3% uncertainty) | runs/txbf_beam_2_placement.rst, run 5 |
+| Top level at SS | 0.8889 ns | top placed, core_clk +246.9 ps, half_clk +307.3 ps, qtr_clk +31.0 ps (ideal clocks) | runs/top_place.rst, run 3 |
+| Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
+| Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
+| Partition size | about 25,000 cells (ceiling 50,000) | 34,635 placed (36,327 synthesized) | runs/txbf_beam_2_placement.rst, run 5 |
+| Top's own size | about 13,000 cells (ceiling 26,000) | 16,136 placed (15,395 synthesized) | runs/top_place.rst, run 3 |
+| Partition utilization | 58% | 57.9% sized, 56.7% placed | runs/txbf_beam_2_placement.rst |
+| SLVT share | at most 28% | 0.1% in the partition | runs/txbf_beam_2_placement.rst |
+| Skew, insertion, crossing skew | 100 ps, 600/715 ps, 60 ps | not built | |
+| Static IR drop | 1% partition, 2% top | not run | |
+| Sign-off | SIGNOFF PASS at both levels | not run in full | |
+
+## Closed and open
+
+Closed: the specification, the review table, the reference model and
+generated cases, the RTL of both levels at full size, the self-checking
+bench (nine runs, all passing on the RTL), constraints for both modes at
+both levels, and the flows of both levels through placement with their
+floorplan checks.
+
+Open: clock trees, routing, GDS and abstracts, a full `signoff run` of both
+levels, coverage, the four-state power-up run, the scan shift simulation,
+flat timing across the hierarchy, the crossing-skew report, and the other
+items of [signoff/pending](signoff/pending).
+
+## Building
+
+The project needs OpenROAD-flow-scripts (`FLOW_HOME`, default
+/opt/orfs/flow) with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
+OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3, and the `signoff`
+command, which is the project's sign-off tool. `build/` holds every
+result and may be a link to a cache folder.
+
+| Command | What it does |
+| --- | --- |
+| `make bench` | `signoff` on the bench at both levels (lock, design, bench) |
+| `make beam` | partition: synthesis, floorplan, grid, scan, placement, check |
+| `make top` | top: partition views, synthesis, floorplan, grid, scan, placement, check |
+| `make early` | `signoff run --early` on both placed levels |
+| `make ci` | what continuous integration runs |
+
+The test command is `bash .ci/run`, which calls `make ci`.
+
+## Layout
+
+| Folder | Contents |
+| --- | --- |
+| rtl/ | SystemVerilog of both levels, wrappers and the SRAM model |
+| tb/, tests/cases/ | the top-level bench and its generated cases |
+| model/ | the bit-exact reference model and the case generator |
+| constraints/ | SDC by level and mode |
+| flow/ | synthesis settings and the project's Tcl stages by level |
+| signoff/ | sign-off configurations, locked limits and open items |
+| runs/ | run tables, records and layout pictures |
+| doc/ | plan, interface manual, design review |
