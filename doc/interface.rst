@@ -80,9 +80,8 @@ status.
 * the core domain is in reset, or the datapath is not running (section
   Datapath states);
 * block 0's table entries have not yet been loaded after the enable;
-* with three lanes, the beat would be the fourth in four consecutive
-  qtr_clk cycles (the ingress takes at most three subcarriers in any four
-  cycles, and cycles are counted from the enable);
+* with three lanes, in every fourth qtr_clk cycle counted from the enable,
+  so the ingress takes at most three subcarriers in any four cycles;
 * accepting the beat could overwrite a scatter-buffer word that has not yet
   been read (the writer interlock). In normal traffic this never happens,
   and the bench asserts that no word is overwritten unread.
