@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "instance": "dut.u_beam0",
     "plusargs": [

@@ -762,6 +762,26 @@ def case_regs():
     case.read(table_address(0, True))
     case.read(table_address(1, True))
 
+    case.say("addresses one bit away from a register or table word are unmapped")
+    case.guard(0x0A0B)
+    mapped = {ADDR_ID, ADDR_LANES, ADDR_CTRL, ADDR_STATUS, ADDR_GUARD, ADDR_BLOCK}
+    near = []
+    for address in sorted(mapped) + [table_address(0), table_address(0, True)]:
+        for bit in range(2, 16):
+            other = address ^ (1 << bit)
+            if other not in mapped and not ADDR_TABLE <= other < ADDR_TABLE + 0x800:
+                near.append((address, other))
+    for address, other in near:
+        case.read(other, expect=0)
+    for address, other in near:
+        if address in (ADDR_CTRL, ADDR_GUARD) or address >= ADDR_TABLE:
+            case.write(other, 0x1234 if address != ADDR_CTRL else CTRL_ENABLE | CTRL_SWAP)
+    case.read(ADDR_CTRL)
+    case.read(ADDR_GUARD)
+    case.read(table_address(0))
+    case.read(table_address(0, True))
+    case.check_status(0xFF)
+
     case.say("accesses during a long core reset: access_error, zero data, writes lost")
     case.op(OP_CORE_RESET, 1 | (1 << 8), 200)
     case.model.assert_core_reset()

@@ -104,8 +104,8 @@ def is_null_bin(j, guard):
 
 
 def egress_block(beats, coefficients, guard):
-    """beats: 128 lists of four (xi, xq); coefficients: four (step, slope, gain).
-    Returns 128 grid bins, each a list of 16 (oi, oq)."""
+    """The 128 grid bins of a block, each a list of 16 (oi, oq), from 128 beats of
+    four (xi, xq) and the four beams' (step, slope, gain)."""
     per_beam = []
     for b in range(BEAMS):
         step, slope, gain = coefficients[b]
@@ -159,7 +159,7 @@ def entry_fields(word):
 
 
 class Txbf:
-    """Port-level state of the block: registers, tables, datapath framing."""
+    """The block as its ports and registers show it, with its tables and framing."""
 
     def __init__(self, lanes=None):
         self.lanes = lanes

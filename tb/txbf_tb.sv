@@ -3,7 +3,6 @@ module txbf_tb;
   localparam int SCRIPT_WORDS = 4096;
   localparam int INGRESS_BEATS = 16384;
   localparam int EGRESS_ROWS = 96 * 128;
-  localparam int MAX_BLOCKS = 128;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -135,7 +134,7 @@ module txbf_tb;
     end
   end
 
-  // reg_clk starts at an offset that no multiple of the core period reaches
+  // reg_clk runs at a phase unrelated to core_clk
   initial begin
     #(3.1416);
     forever begin
@@ -163,6 +162,7 @@ module txbf_tb;
 
   int lanes = 0;
   bit checks_on = 1'b0;
+  longint checks_from_cycle = -1;
   bit reg_checks_on = 1'b0;
 
   bit core_reset_pending = 1'b0;
@@ -196,7 +196,6 @@ module txbf_tb;
   int segment_received = 0;
   int segments = 0;
   bit driven_filler = 1'b0;
-  longint last_beat_qtr [MAX_BLOCKS];
   longint sob_accept_qtr = -1;
   longint block3_cycle = -1;
   longint block6_cycle = -1;
@@ -213,6 +212,7 @@ module txbf_tb;
   bit reset_in_block = 1'b0;
   int blocks_compared = 0;
   int blocks_abandoned = 0;
+  int abandoned_before = 0;
 
   logic sampled_ready = 1'b0;
   logic sampled_valid = 1'b0;
@@ -342,8 +342,6 @@ module txbf_tb;
       fail("case file: the first beat after the junk has no ing_sob");
     if (segment_accepted == 0 && lanes == 4)
       expect_ready_high = 1'b1;
-    if (segment_accepted >= segment_junk && (segment_accepted - segment_junk) % 128 == 127)
-      last_beat_qtr[(segment_accepted - segment_junk) / 128 % MAX_BLOCKS] = qtr_count;
     if (segment_accepted == segment_junk) begin
       sob_accept_qtr = qtr_count;
       traffic_from_ns = $time;
@@ -400,10 +398,11 @@ module txbf_tb;
 
       @(posedge core_clk);
       core_cycle++;
+      if (!checks_on && checks_from_cycle >= 0 && core_cycle >= checks_from_cycle)
+        checks_on = 1'b1;
       if (core_reset_pending && core_cycle >= core_reset_cycle + 4) begin
         core_reset_pending = 1'b0;
         quiet_reset = 1'b1;
-        checks_on = 1'b1;
       end
       if (is_qtr_edge(core_cycle)) begin
         qtr_count++;
@@ -444,9 +443,24 @@ module txbf_tb;
   int request_seen = 0;
   logic [31:0] last_read = '0;
   realtime master_free_time = -1.0;
+  int fast_ack_least = 1000;
+  int fast_ack_most = 0;
+  int slow_ack_least = 1000;
+  int slow_ack_most = 0;
   bit master_lowering = 1'b0;
   bit master_waiting = 1'b0;
-  longint request_raise_cycle = 0;
+
+  // the block must ignore the bus while csr_req is 0, so it carries writes then
+  task automatic scramble_bus();
+    case ($urandom_range(3))
+      0: csr_addr = 16'h1000 + 16'(8 * $urandom_range(255));
+      1: csr_addr = ADDR_CTRL;
+      2: csr_addr = 16'h0010;
+      default: csr_addr = 16'($urandom);
+    endcase
+    csr_we = 1'b1;
+    csr_wdata = $urandom;
+  endtask
 
   task automatic open_datapath();
     quiet_reset = 1'b0;
@@ -461,18 +475,21 @@ module txbf_tb;
     bit relaxed;
     logic [31:0] data;
     forever begin
-      wait (requests_taken != requests_issued);
+      while (requests_taken == requests_issued) begin
+        @(reg_tick);
+        #(0.1);
+        if (requests_taken == requests_issued && reg_checks_on)
+          scramble_bus();
+      end
       request = requests.pop_front();
       requests_taken++;
-      if ($realtime != master_free_time)
-        @(reg_tick);
-      #(0.1);
+      if ($realtime == master_free_time)
+        #(0.1);
       csr_addr = request.address;
       csr_we = request.write;
       csr_wdata = request.write ? request.data : 32'h0;
       csr_req = 1'b1;
       master_waiting = 1'b1;
-      request_raise_cycle = reg_cycle;
       relaxed = (reg_cycle - reg_release_cycle) <= 3 || !reg_rst_n;
       if (request.write && request.address == ADDR_CTRL) begin
         if (request.data[0])
@@ -501,6 +518,17 @@ module txbf_tb;
           break;
         end
       end
+      if (!relaxed && request.limit <= 3) begin
+        fast_ack_least = (cycles < fast_ack_least) ? cycles : fast_ack_least;
+        fast_ack_most = (cycles > fast_ack_most) ? cycles : fast_ack_most;
+      end else if (!relaxed) begin
+        slow_ack_least = (cycles < slow_ack_least) ? cycles : slow_ack_least;
+        slow_ack_most = (cycles > slow_ack_most) ? cycles : slow_ack_most;
+      end
+      // a register of the register block acks in the second cycle after the request is seen
+      if (request.limit == 3 && !relaxed && cycles != 3)
+        fail($sformatf("csr_ack for %s after %0d reg_clk edges, expected 3",
+                       access_name(request.write, request.address), cycles));
       if (cycles > request.limit + (relaxed ? 3 : 0))
         fail($sformatf("csr_ack for %s after %0d reg_clk cycles, limit %0d",
                        access_name(request.write, request.address), cycles,
@@ -513,6 +541,7 @@ module txbf_tb;
         close_at_qtr = qtr_count + CLOSE_DELAY_QTR;
       #(0.1);
       csr_req = 1'b0;
+      scramble_bus();
       master_waiting = 1'b0;
       master_lowering = 1'b1;
       cycles = 0;
@@ -547,8 +576,6 @@ module txbf_tb;
       reg_cycle++;
       reg_reset_held = reg_reset_since_edge || !reg_rst_n;
       reg_reset_since_edge = !reg_rst_n;
-      if (reg_reset_held)
-        reg_checks_on = 1'b1;
       -> reg_tick;
     end
   end
@@ -644,6 +671,8 @@ module txbf_tb;
       for (int c = 7; c >= 0; c--)
         text = {text, string'(value[8 * c +: 8])};
     end
+    while (text.len() > 0 && text[text.len() - 1] == " ")
+      text = text.substr(0, text.len() - 2);
     $display("check: %s", text);
   endtask
 
@@ -651,6 +680,7 @@ module txbf_tb;
     if (monitor_in_block)
       fail("a block is still leaving when the next segment starts");
     segments++;
+    abandoned_before = blocks_abandoned;
     segment_active = 1'b1;
     segment_stopped = 1'b0;
     beat_pointer = start;
@@ -669,7 +699,7 @@ module txbf_tb;
     first_valid_qtr = -1;
     no_gap = 1'b0;
     expect_ready_high = 1'b0;
-    if (segment_base + segment_available > EGRESS_ROWS / 128 || segment_available > MAX_BLOCKS)
+    if (segment_base + segment_available > EGRESS_ROWS / 128)
       fail("case file: segment exceeds the bench's memories");
   endtask
 
@@ -680,7 +710,7 @@ module txbf_tb;
       if (monitor_in_block)
         fail("egress still valid after the core reset");
       $display("check: segment %0d cut by the core reset, %0d blocks compared, %0d abandoned",
-               segments, segment_received, blocks_abandoned);
+               segments, segment_received, blocks_abandoned - abandoned_before);
       segment_active = 1'b0;
       return;
     end
@@ -712,8 +742,11 @@ module txbf_tb;
   endtask
 
   task automatic core_reset(input bit assert_reset, input int phase, input int offset_ps);
+    // from an unknown start the ports are judged only once the first reset has run its course
     if (!assert_reset) begin
       core_rst_n = 1'b1;
+      if (!checks_on && checks_from_cycle < 0)
+        checks_from_cycle = core_cycle + 64;
       return;
     end
     do @(core_tick); while (((core_cycle - qtr_base) & 3) != phase);
@@ -732,6 +765,7 @@ module txbf_tb;
   task automatic reg_reset(input bit assert_reset);
     if (!assert_reset) begin
       reg_rst_n = 1'b1;
+      reg_checks_on = 1'b1;
       reg_release_cycle = reg_cycle;
       return;
     end
@@ -907,6 +941,8 @@ module txbf_tb;
              blocks_compared, blocks_abandoned, beats_accepted, requests_done);
     $display("check: %0d core resets, %0d register resets, %0d core cycles", core_resets,
              reg_resets, core_cycle);
+    $display("check: csr_ack after %0d to %0d reg_clk edges in the register block, %0d to %0d across",
+             fast_ack_least, fast_ack_most, slow_ack_least, slow_ack_most);
     if (errors != 0) begin
       $display("BENCH FAIL %0d errors", errors);
       $fatal(1, "%0d errors", errors);
