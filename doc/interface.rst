@@ -252,7 +252,7 @@ and then ``ing_ready`` rises. Subcarrier 0 of block 0 is the first beat
 with ``ing_sob`` (section Ingress).
 
 Draining. Entered from running when CTRL.enable falls. ``ing_ready``
-falls at once. The partial block, if any, is discarded: it never appears
+falls within 16 qtr_clk cycles of the acknowledge of the CTRL write. The partial block, if any, is discarded: it never appears
 at the egress. Every block that was complete is sent whole. Once the last
 one has left, the datapath is idle. Because a disable lets complete blocks
 finish, the divided clocks are never stretched while the egress is
@@ -300,6 +300,8 @@ table access while the core is in reset     ends with access_error set and read 
                                             lost
 table access cut by a core reset            ends with access_error set and read data 0; a write may
                                             or may not have landed
+datapath access in the first reg_clk        counts as during the reset (access_error, read data 0),
+cycles after a core reset                   until STATUS.core_reset reads 0
 BLOCK read or command during core reset     same as a table access during reset; the command is lost
 register reset during a datapath access     the access may or may not be performed; the datapath
                                             never hangs
@@ -331,7 +333,10 @@ assertion of ``core_rst_n``:
    together, one core_clk cycle after a qtr_clk rising edge.
 
 The core domain is in reset for at least 48 core_clk cycles (about 43 ns)
-after any pulse, so the register block always sees it. STATUS.core_reset
+after any pulse, so the register block always sees it. At power-up the
+divider's state is unknown, so step 2 does not apply: the dividers are
+parked at once, and every divided-clock register takes the reset after
+the restart and before the domains leave reset. STATUS.core_reset
 is 1 during that time. On seeing it, the register block clears
 CTRL.enable and ends any datapath access as described under Slope tables.
 Table contents are kept, the active table returns to 0, STATUS bits of the
