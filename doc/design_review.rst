@@ -45,8 +45,8 @@ alignment and disable rules added rows S1 to S5.
        cycles, so the register block always sees it.
      - Bench run ``test=reset_core`` (0.5 ns and 20 ns pulses in traffic at
        different divider phases, a transfer in the first cycle after
-       release, a table access in flight). The four-state Icarus run from
-       power-up is not written yet.
+       release, a table access in flight), and the four-state Icarus run
+       from power-up (``make xstate``).
    * - R3
      - The prefetch reads block N + 1's entries during block N, so a swap
        requested in block N shows in STATUS at the boundary but first
@@ -177,7 +177,10 @@ alignment and disable rules added rows S1 to S5.
        The datapath runs only after it has seen CTRL.enable at 0 and then 1,
        and the register block clears CTRL.enable when it sees the reset.
      - Bench run ``test=reset_core`` (reset in traffic, then checks that
-       ``ing_ready`` stays 0 until enable is written again).
+       ``ing_ready`` stays 0 until enable is written again). The arming
+       itself is not seen at the ports, because the register block clears
+       CTRL.enable before the domains leave reset, and a mutant that inverts
+       it survives.
    * - S4
      - An asynchronous reset that clears the divider cuts a divided clock
        pulse short while the slope tables are being read and written, and
