@@ -109,14 +109,81 @@ beam-check-fault: $(BEAM_BUILD)/5_place.odb
 	! $(BEAM_STAGE) FLOW_BUILD=$(BEAM_BUILD)/fault $(OPENROAD) -no_init -exit flow/scripts/check_beam.tcl
 	! $(BEAM_STAGE) FLOW_SETTINGS=$(BEAM_BUILD)/fault/settings.tcl $(OPENROAD) -no_init -exit flow/scripts/check_beam.tcl
 
+# clock tree to GDS
+# The stages after placement, in the same stamp style. The GDS streams the
+# final DEF with the platform's layer map and cell GDS; the KLayout technology
+# is made under the build folder, since its LEF paths count from the DEF's.
+.PHONY: beam-cts beam-route beam-final beam-views beam-gds
+
+PYTHON_EXE ?= python3
+BEAM_KLAYOUT = $(BEAM_BUILD)/klayout.lyt
+BEAM_VIEWS = $(BEAM_BUILD)/views
+BEAM_CORNERS = slow typical fast
+BEAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BEAM_GDS_CELLS = $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+beam-cts: $(BEAM_BUILD)/6_cts.odb
+beam-route: $(BEAM_BUILD)/7_route.odb
+beam-final: $(BEAM_BUILD)/8_final.odb $(BEAM_BUILD)/final.gds runs/$(BEAM_NAME)_route.png
+beam-views: $(foreach corner,$(BEAM_CORNERS),$(BEAM_VIEWS)/$(BEAM_NAME)_$(corner).lib) $(BEAM_VIEWS)/$(BEAM_NAME).lef
+
+$(eval $(call stamp,cts,$(BEAM_BUILD)/5_place.odb flow/scripts/cts.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,route,$(BEAM_BUILD)/6_cts.odb flow/scripts/route.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,final,$(BEAM_BUILD)/7_route.odb flow/scripts/finish.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,gds,$(BEAM_BUILD)/final.def $(BEAM_LEFS) $(BEAM_GDS_CELLS)))
+$(eval $(call stamp,views,$(BEAM_BUILD)/8_final.odb $(BEAM_BUILD)/final.spef flow/scripts/views.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,route_image,$(BEAM_BUILD)/8_final.odb flow/scripts/route_image.tcl flow/scripts/load.tcl $(BEAM_SETTINGS)))
+
+$(BEAM_BUILD)/6_cts.odb: $(BEAM_BUILD)/stamps/cts
+	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/cts.tcl > $(BEAM_BUILD)/logs/6_cts.log 2>&1
+
+$(BEAM_BUILD)/7_route.odb: $(BEAM_BUILD)/stamps/route
+	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/route.tcl > $(BEAM_BUILD)/logs/7_route.log 2>&1
+	grep -A10 'Final congestion report' $(BEAM_BUILD)/logs/7_route.log > $(BEAM_BUILD)/reports/7_congestion.txt
+	grep 'Number of violations\|Total wire length' $(BEAM_BUILD)/logs/7_route.log > $(BEAM_BUILD)/reports/7_route.txt
+
+$(BEAM_BUILD)/8_final.odb $(BEAM_BUILD)/final.def $(BEAM_BUILD)/final.v $(BEAM_BUILD)/final.spef &: $(BEAM_BUILD)/stamps/final
+	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/finish.tcl > $(BEAM_BUILD)/logs/8_final.log 2>&1
+
+$(BEAM_KLAYOUT): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(BEAM_LEFS) --reference-dir $(abspath $(BEAM_BUILD))
+
+$(BEAM_BUILD)/final.gds: $(BEAM_BUILD)/stamps/gds $(BEAM_KLAYOUT)
+	klayout -zz -rd design_name=$(BEAM_NAME) -rd in_def=$(BEAM_BUILD)/final.def \
+		-rd 'in_files=$(BEAM_GDS_CELLS)' -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(BEAM_KLAYOUT) -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BEAM_BUILD)/logs/8_gds.log 2>&1
+
+runs/$(BEAM_NAME)_route.png: $(BEAM_BUILD)/stamps/route_image
+	$(BEAM_STAGE) QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$@ \
+		$(OPENROAD) -no_init -exit flow/scripts/route_image.tcl > $(BEAM_BUILD)/logs/8_image.log 2>&1
+
+# Each corner's Liberty comes from a session with only that corner loaded, and
+# from the func constraints without set_driving_cell, which write_timing_model
+# would count into every arc.
+$(BEAM_VIEWS)/$(BEAM_NAME).views.sdc: constraints/txbf_beam.func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(BEAM_VIEWS)/$(BEAM_NAME)_%.lib: $(BEAM_BUILD)/stamps/views $(BEAM_VIEWS)/$(BEAM_NAME).views.sdc
+	$(BEAM_STAGE) FLOW_CORNER=$* FLOW_VIEWS=$(BEAM_VIEWS) \
+		$(OPENROAD) -no_init -exit flow/scripts/views.tcl > $(BEAM_BUILD)/logs/9_views_$*.log 2>&1
+
+$(BEAM_VIEWS)/$(BEAM_NAME).lef: $(BEAM_VIEWS)/$(BEAM_NAME)_slow.lib
+
 # top level
 include flow/txbf/rules.mk
+
+# four-state run and scan shift
+include flow/checks.mk
 
 # bench and mutants
 .PHONY: bench mutants early ci
 
 bench:
-	signoff run signoff/txbf.toml --only lock,design,bench --out build/signoff_bench_top
+	signoff run signoff/txbf.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_top
 	signoff run signoff/txbf_beam.toml --only lock,design,bench --out build/signoff_bench_beam
 
 mutants:
@@ -127,4 +194,5 @@ early: beam-early top-early
 # continuous integration
 # The partition is built through placement and held to its floorplan and scan
 # targets. The top is placed on the partition's early views.
-ci: bench beam-place beam-check beam-check-fault early top-check
+ci: bench xstate xstate-fault beam-place beam-check beam-check-fault early top-check \
+	scan-shift-beam-place scan-shift-top scan-shift-fault

@@ -42,3 +42,20 @@ set signal_layers {M2 M5}
 set clock_layers {M4 M5}
 set layer_adjustment 0.25
 set slvt_share_max 0.28
+
+# clock tree
+set clock_ports {core_clk half_clk qtr_clk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_max 40
+# The kit allows no M4 or M5 wire of twice the minimum width (M4.W.3 and
+# M5.W.3 in its deck), so the clock rule doubles the spacing only.
+set clock_spacing {M4 *2 M5 *2}
+set hold_margin 5
+
+# routing and fill
+set route_threads 8
+set antenna_iterations 5
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+set physical_cells {TAPCELL_* DECAP* FILLER*}

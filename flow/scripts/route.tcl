@@ -1,0 +1,47 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/report.tcl
+
+load_stage 6_cts.odb
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer [lindex $clock_layers end]
+estimate_parasitics -placement
+
+# constraints with the tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
+
+# global route
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+pin_access
+global_route -verbose -congestion_report_file $build/reports/7_congestion_map.rpt
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# repair on routed parasitics
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -verbose
+estimate_parasitics -global_routing
+
+set out [open $build/reports/7_global_route.rpt w]
+report_slack $out
+close $out
+
+# antennas
+repair_antennas -iterations $antenna_iterations
+check_antennas -report_file $build/reports/7_antennas.rpt
+
+# detailed route
+detailed_route -output_drc $build/reports/7_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $build/reports/7_antennas_final.rpt
+
+write_db $build/7_route.odb
