@@ -34,6 +34,8 @@ each row (records in [runs/](runs)).
 | SLVT share | at most 28% | 0.1% in the partition | runs/txbf_beam_2_placement.rst |
 | Skew, insertion, crossing skew | 100 ps, 600/715 ps, 60 ps | not built | |
 | Static IR drop | 1% partition, 2% top | not run | |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `make bench` |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `make bench` |
 | Sign-off | SIGNOFF PASS at both levels | not run in full | |
 
 ## Closed and open
@@ -44,10 +46,43 @@ bench (nine runs, all passing on the RTL), constraints for both modes at
 both levels, and the flows of both levels through placement with their
 floorplan checks.
 
-Open: clock trees, routing, GDS and abstracts, a full `signoff run` of both
-levels, coverage, the four-state power-up run, the scan shift simulation,
-flat timing across the hierarchy, the crossing-skew report, and the other
-items of [signoff/pending](signoff/pending).
+Also closed: `signoff run --only lock,design,bench,coverage,mutants` passes
+on the top (line coverage 99.6%, branch coverage 98.8%, 26 of 30 mutants
+caught over all modules and 19 of 20 in control logic), `signoff run
+--early` gives SIGNOFF PARTIAL with no failure at both levels, the
+four-state power-up run passes (`make xstate`), and the scan shift
+simulation flushes the partition's 8 chains and the top's 6 (`make
+scan-shift`).
+
+Open: the partition's clock tree, routing and GDS are being brought up (its
+tree is built, see [runs/runs.csv](runs/runs.csv)); the top's clock tree,
+routing and GDS; a full `signoff run` of both levels; flat timing across
+the hierarchy; the crossing-skew, skew and insertion reports across the
+hierarchy; the SLVT and utilization script; the partition's workload power
+as the top's macro power for the IR-drop check.
+
+Known weaknesses, each listed until a test or a fix removes it:
+
+- Five mutants survive the bench. Four cannot be seen from the ports in
+  functional mode: the held command fields of the register block (stable
+  while `csr_req` is 1), the arming flag of the ingress (the register
+  block clears CTRL.enable before the core domain leaves reset), the
+  inverted scan clock in the clock mux (scan mode only), and the reset
+  release counter. The fifth, one bit of a scatter SRAM's read capture,
+  was not analysed further.
+- A three-lane build fails every bench run (the partition's three-lane
+  output order is wrong at block 0, bin 1). Four lanes are built, so this
+  affects only the alternative that the lane-count trial rejected.
+- The partition holds 34,635 placed cells against the estimate of 25,000,
+  and the top's own logic 16,136 against 13,000. Both are within the
+  ceilings.
+- The partition's scan stage leaves each old `scan_out` tie-off cell on a
+  net of the port's name, so the netlist written from that stage drives
+  the port twice. Placement removes the buffers and the shift simulation
+  passes there, but eight TIELO cells stay without a load.
+- Timing-driven global placement of the top aborts inside the resizer, so
+  the top is placed without it and repaired after (a tool fault, recorded
+  in runs/top_place.rst).
 
 ## Building
 
@@ -59,7 +94,9 @@ result and may be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make bench` | `signoff` on the bench at both levels (lock, design, bench) |
+| `make bench` | `signoff` on the bench: lock, design, bench, coverage and mutants at the top, lock, design and bench at the partition |
+| `make xstate` | the four-state power-up run in Icarus Verilog |
+| `make scan-shift` | the scan shift simulation of the placed partition and top |
 | `make beam` | partition: synthesis, floorplan, grid, scan, placement, check |
 | `make top` | top: partition views, synthesis, floorplan, grid, scan, placement, check |
 | `make early` | `signoff run --early` on both placed levels |
