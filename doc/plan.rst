@@ -43,6 +43,14 @@ subcarrier per beam every 16/L core cycles, against the 177 M subcarriers
 per second that a 200 MHz carrier needs (4.4 ns, or 5.0 core cycles). Four
 lanes give 281 M/s and three give 211 M/s.
 
+The lane count was set by a trial of both values through placement. Four
+lanes placed at 34,635 cells and three at 36,103, because the three-lane
+schedule needs a reorder buffer and a copy of the running phase in every
+lane, which outweigh the lane it saves. Both met timing at placement, so
+four lanes, which come nearer the estimate of 25,000 cells and have the
+shorter latency, are built (``txbf_pkg::LANES = 4``). The three-lane RTL is
+kept and elaborates, but it is not verified.
+
 Arithmetic
 ----------
 

@@ -82,3 +82,9 @@ Not checked yet: the clock tree and the port budgets counted from it, hold
 repair (shift paths included), shift-mode timing with real clocks, routing,
 the grid's drop against the 1% limit, and sign-off timing on extracted
 parasitics.
+
+Lane count. Both lane counts met timing at placement, and four lanes gave
+the smaller partition (34,635 placed cells against 36,103) and the shorter
+latency, so ``txbf_pkg::LANES`` stays at 4. Neither count comes near the
+estimate of 25,000 cells: the flat mapping for delay builds the Booth
+products and carry-save trees from small gates.
