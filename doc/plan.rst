@@ -373,7 +373,10 @@ south         clocks, resets, div_sync, register port (89), scan (78)      M5 in
 The top grid is M6 and M7 straps over everything but the keep-out, joined
 to the partitions' M5 supply pins, and to the SRAMs' M4 stripes through M5
 straps over the SRAMs. The static IR drop limit of 3% per rail is shared
-out as 1% in the partition and 2% at the top, because the drops add.
+out as 1% in the partition and 2% at the top, because the drops add. The
+partitions draw most of the current through the top's straps, so the top's
+drop is computed with each partition copy drawing its own workload power
+at its M5 supply pins, besides the 1.2 mW of each SRAM.
 
 Clock trees
 ~~~~~~~~~~~
