@@ -110,10 +110,10 @@ beam-check-fault: $(BEAM_BUILD)/5_place.odb
 	! $(BEAM_STAGE) FLOW_SETTINGS=$(BEAM_BUILD)/fault/settings.tcl $(OPENROAD) -no_init -exit flow/scripts/check_beam.tcl
 
 # clock tree to GDS
-# The stages after placement, in the same stamp style. The GDS streams the
-# final DEF with the platform's layer map and cell GDS; the KLayout technology
-# is made under the build folder, since its LEF paths count from the DEF's.
-.PHONY: beam-cts beam-route beam-final beam-views beam-gds
+# The GDS is streamed from the final DEF with the platform's layer map and cell
+# GDS. Its KLayout technology is made in the build folder, because the LEF
+# paths in it count from the DEF's folder.
+.PHONY: beam-cts beam-route beam-final beam-views
 
 PYTHON_EXE ?= python3
 BEAM_KLAYOUT = $(BEAM_BUILD)/klayout.lyt
