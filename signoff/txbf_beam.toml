@@ -1,6 +1,11 @@
 include = "signoff/txbf_beam.limits.toml"
 design = "designs/txbf_beam.json"
 
+# core_clk, half_clk and qtr_clk are created on the partition's pins, but
+# the top divides half_clk and qtr_clk from core_clk, so all three rise
+# together and every path among them is timed.
+related_clocks = [["core_clk", "half_clk", "qtr_clk"]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txbf_beam.func.sdc"]
@@ -11,8 +16,8 @@ sdc = ["constraints/txbf_beam.shift.sdc"]
 
 [files]
 synth = "build/txbf_beam/1_synth.v"
-odb = "build/txbf_beam/6_final.odb"
-gds = "build/txbf_beam/6_final.gds"
+odb = "build/txbf_beam/8_final.odb"
+gds = "build/txbf_beam/final.gds"
 
 # Port budgets, derived in the constraints from the top's timing: half of each
 # cycle at the boundary, and 4 ns on every port in shift mode.
@@ -50,3 +55,8 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition holds no clock mux or test point; the port carries the top's mode to every level alike, as the interface manual lists it"
