@@ -390,4 +390,12 @@ branch carries a delay equal to the divider's clock-to-output), and each
 partition tree is built to one insertion target from its pins. SRAM clock
 pins are hung on the register trees after the tree is built. Clock nets
 route on M4 and M5 inside the partition and on M5 to M7 at the top, with a
-double-width, double-spacing rule.
+double-spacing rule. The width stays at the minimum, because ASAP7's rules
+forbid an M4 or M5 wire whose width is an even multiple of 24 nm and the
+technology allows no width between 24 and 120 nm, so the planned double
+width cannot be drawn.
+
+Inside the partition the tree builder gives core_clk, with about 2,000
+registers, more levels than half_clk and qtr_clk, with about 300 each. The
+flow therefore puts a short chain of buffers at each divided clock's pin
+until its mean arrival at the slow corner meets core_clk's.

@@ -17,14 +17,17 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The design is not signed off. Both levels are placed at four lanes with
-ideal clocks; clock trees, routing, GDS and a full sign-off run are still to
-come. Figures below come from commit 3e05854 and the runs named in
-each row (records in [runs/](runs)).
+The design is not signed off. The partition is routed to GDS and has had
+a full sign-off run, which fails on hold (-4.0 ps at FF), slew and the
+record. The top is placed at four lanes on the partition's views; its
+clock tree, routing and GDS are still to come. Figures below come from
+the runs named in each row (records in [runs/](runs)), made on the RTL of
+commit 3e05854, which later commits have not changed.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS | 0.8889 ns | partition placed, core_clk WNS +0.7 ps, half_clk +81.2 ps, qtr_clk +217.8 ps (ideal clocks, 5% OCV, 3% uncertainty) | runs/txbf_beam_2_placement.rst, run 5 |
+| Core clock at SS | 0.8889 ns | partition routed and extracted, setup WNS core_clk +8.2 ps, half_clk +43.4 ps, qtr_clk +187.7 ps (5% OCV, 3% uncertainty) | runs/txbf_beam_4_route.rst, run 7 |
+| Hold at FF | 0 ps, 10 ps uncertainty | partition -4.0 ps (35 endpoints, open) | runs/txbf_beam_4_route.rst, run 7 |
 | Top level at SS | 0.8889 ns | top placed, core_clk +246.9 ps, half_clk +307.3 ps, qtr_clk +31.0 ps (ideal clocks) | runs/top_place.rst, run 3 |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
@@ -32,8 +35,9 @@ each row (records in [runs/](runs)).
 | Top's own size | about 13,000 cells (ceiling 26,000) | 16,136 placed (15,395 synthesized) | runs/top_place.rst, run 3 |
 | Partition utilization | 58% | 57.9% sized, 56.7% placed | runs/txbf_beam_2_placement.rst |
 | SLVT share | at most 28% | 0.1% in the partition | runs/txbf_beam_2_placement.rst |
-| Skew, insertion, crossing skew | 100 ps, 600/715 ps, 60 ps | not built | |
-| Static IR drop | 1% partition, 2% top | not run | |
+| Skew, insertion, crossing skew | 100 ps, 600/715 ps, 60 ps | partition alone: skew 11 ps, insertion 201 to 218 ps (mean, SS), crossing pairs within 25.8 ps; across the hierarchy not built | runs/txbf_beam_4_route.rst, run 7 |
+| Static IR drop | 1% partition, 2% top | partition 0.22% at 13.7 mW; top not run | runs/txbf_beam_4_route.rst, sign-off |
+| Router violations, DRC, LVS | none | partition 0, drc and lvs pass | runs/txbf_beam_4_route.rst |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `make bench` |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `make bench` |
 | Sign-off | SIGNOFF PASS at both levels | not run in full | |
@@ -54,12 +58,12 @@ four-state power-up run passes (`make xstate`), and the scan shift
 simulation flushes the partition's 8 chains and the top's 6 (`make
 scan-shift`).
 
-Open: the partition's clock tree, routing and GDS are being brought up (its
-tree is built, see [runs/runs.csv](runs/runs.csv)); the top's clock tree,
-routing and GDS; a full `signoff run` of both levels; flat timing across
-the hierarchy; the crossing-skew, skew and insertion reports across the
-hierarchy; the SLVT and utilization script; the partition's workload power
-as the top's macro power for the IR-drop check.
+Open, each with its figure in [signoff/pending](signoff/pending): the
+partition's hold and slew misses and its record row; the top's clock tree,
+routing, GDS and full run; flat timing across the hierarchy; the
+crossing-skew, skew and insertion reports across the hierarchy; the SLVT
+and utilization script; the partition's workload power as the top's macro
+power for the IR-drop check.
 
 Known weaknesses, each listed until a test or a fix removes it:
 
@@ -80,6 +84,8 @@ Known weaknesses, each listed until a test or a fix removes it:
   net of the port's name, so the netlist written from that stage drives
   the port twice. Placement removes the buffers and the shift simulation
   passes there, but eight TIELO cells stay without a load.
+- The clock nets keep the minimum width with double spacing, because the
+  kit forbids the planned double width on M4 and M5.
 - Timing-driven global placement of the top aborts inside the resizer, so
   the top is placed without it and repaired after (a tool fault, recorded
   in runs/top_place.rst).
