@@ -12,3 +12,4 @@ txbf_beam,7,4,"routing, fill and GDS",detailed route and fill,8.2,0.0,43.4,187.7
 txbf,1,4,timing-driven global placement,global placement (aborted in rebuffering),,,,,,,,,,,,top_place.rst
 txbf,2,4,"placement without timing, repair after",detailed placement,227.0,0.0,235.1,29.7,,,,16305,,10.3,,top_place.rst
 txbf,3,4,"partition views of run 5, clock-unit and slope-table edits",detailed placement,246.9,0.0,307.3,31.0,,,,16136,2788,10.3,,top_place.rst
+txbf,4,4,views of the routed partition (run 7),detailed placement,255.7,0.0,288.3,31.0,,,,16141,2789,10.3,,top_place.rst

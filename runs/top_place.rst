@@ -109,3 +109,20 @@ orientations, keep-out, pin sides, SRAM pin bands), and
 ``signoff run --early`` on the placed database gave SIGNOFF PARTIAL with
 lock, placement, constrained, exceptions and sdc passing. Hold was not
 reported at this stage.
+
+Run 4
+-----
+
+The same stages on the views of the routed and extracted partition
+(``make top TOP_BEAM_VIEWS=build/txbf_beam/views``), whose arcs now carry
+the partition's clock insertion. Nothing else changed::
+
+    core_clk  setup slack    255.7 ps  from u_beam2/scan_out[6]  to scan_out[28]
+    half_clk  setup slack    288.3 ps  from u_clkrst.core_reset_n$_SDFFE_PP0P_/QN  to u_beam1/rst_n
+    qtr_clk   setup slack     31.0 ps  from u_clkrst.core_reset_n$_SDFFE_PP0P_/QN  to u_egress.egr_data[220]$_SDFF_PN0_/D
+
+The floorplan check passed as before. The clocks are still ideal at the
+top, so the partitions' insertion is not yet balanced against the top's
+own registers; that waits for the top's clock tree. Continuous integration
+keeps placing the top on the views of the placed partition, because it does
+not route the partition.

@@ -28,11 +28,11 @@ commit 3e05854, which later commits have not changed.
 | --- | --- | --- | --- |
 | Core clock at SS | 0.8889 ns | partition routed and extracted, setup WNS core_clk +8.2 ps, half_clk +43.4 ps, qtr_clk +187.7 ps (5% OCV, 3% uncertainty) | runs/txbf_beam_4_route.rst, run 7 |
 | Hold at FF | 0 ps, 10 ps uncertainty | partition -4.0 ps (35 endpoints, open) | runs/txbf_beam_4_route.rst, run 7 |
-| Top level at SS | 0.8889 ns | top placed, core_clk +246.9 ps, half_clk +307.3 ps, qtr_clk +31.0 ps (ideal clocks) | runs/top_place.rst, run 3 |
+| Top level at SS | 0.8889 ns | top placed on the routed partition's views, core_clk +255.7 ps, half_clk +288.3 ps, qtr_clk +31.0 ps (ideal clocks) | runs/top_place.rst, run 4 |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
 | Partition size | about 25,000 cells (ceiling 50,000) | 34,635 placed (36,327 synthesized) | runs/txbf_beam_2_placement.rst, run 5 |
-| Top's own size | about 13,000 cells (ceiling 26,000) | 16,136 placed (15,395 synthesized) | runs/top_place.rst, run 3 |
+| Top's own size | about 13,000 cells (ceiling 26,000) | 16,141 placed (15,395 synthesized) | runs/top_place.rst, run 4 |
 | Partition utilization | 58% | 57.9% sized, 56.7% placed | runs/txbf_beam_2_placement.rst |
 | SLVT share | at most 28% | 0.1% in the partition | runs/txbf_beam_2_placement.rst |
 | Skew, insertion, crossing skew | 100 ps, 600/715 ps, 60 ps | partition alone: skew 11 ps, insertion 201 to 218 ps (mean, SS), crossing pairs within 25.8 ps; across the hierarchy not built | runs/txbf_beam_4_route.rst, run 7 |
