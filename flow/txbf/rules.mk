@@ -12,14 +12,26 @@ TOP_BEAM_VIEWS ?= $(TOP_DIR)/beam
 TOP_BEAM_ODB ?= build/txbf_beam/5_place.odb
 TOP_BEAM_SDC ?= constraints/txbf_beam.func.sdc
 
+# input hashes
+# As in the partition's flow, a stage reruns when the content of its inputs
+# changes, not their dates.
+define top_stamp
+$(TOP_DIR)/stamps/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 # synthesis
 TOP_ORFS := $(TOP_DIR)/orfs
 TOP_NETLIST := $(TOP_ORFS)/results/asap7/txbf/base/1_2_yosys.v
 TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFL* SDFL* *_ASAP7_75t_R
 
-$(TOP_NETLIST): $(TOP_FLOW)/config.mk constraints/txbf.func.sdc $(wildcard rtl/*.sv rtl/lib/*.sv rtl/top/*.sv) \
-    $(TOP_BEAM_VIEWS)/txbf_beam.lef $(TOP_BEAM_VIEWS)/txbf_beam_slow.lib
+$(eval $(call top_stamp,synth,$(TOP_FLOW)/config.mk constraints/txbf.func.sdc $(sort $(wildcard rtl/*.sv rtl/lib/*.sv rtl/top/*.sv)) \
+  $(TOP_BEAM_VIEWS)/txbf_beam.lef $(TOP_BEAM_VIEWS)/txbf_beam_slow.lib))
+
+$(TOP_NETLIST): $(TOP_DIR)/stamps/synth
 	rm -rf $(TOP_ORFS)
 	mkdir -p $(TOP_DIR)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) \
@@ -64,22 +76,29 @@ endif
 top-beam-views: $(TOP_BEAM_VIEWS)/txbf_beam_slow.lib $(TOP_BEAM_VIEWS)/txbf_beam_typical.lib $(TOP_BEAM_VIEWS)/txbf_beam_fast.lib
 
 # stages
-$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_BEAM_VIEWS)/txbf_beam.lef $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/read.tcl
+$(eval $(call top_stamp,floorplan,$(TOP_NETLIST) $(TOP_BEAM_VIEWS)/txbf_beam.lef $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/read.tcl))
+$(eval $(call top_stamp,pdn,$(TOP_DIR)/floorplan.odb $(TOP_FLOW)/pdn.tcl))
+$(eval $(call top_stamp,scan,$(TOP_DIR)/pdn.odb $(TOP_FLOW)/scan.tcl))
+$(eval $(call top_stamp,place,$(TOP_DIR)/scan.odb $(TOP_FLOW)/place.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW)))
+$(eval $(call top_stamp,report,$(TOP_DIR)/place.odb $(TOP_FLOW)/report.tcl $(TOP_LIBS_SLOW)))
+$(eval $(call top_stamp,picture,$(TOP_DIR)/place.odb $(TOP_FLOW)/picture.tcl))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl > $(TOP_DIR)/logs/floorplan.log 2>&1
 
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(TOP_FLOW)/pdn.tcl
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/stamps/pdn
 	$(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_DIR)/logs/pdn.log 2>&1
 
-$(TOP_DIR)/scan.odb: $(TOP_DIR)/pdn.odb $(TOP_FLOW)/scan.tcl
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/stamps/scan
 	$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl > $(TOP_DIR)/logs/scan.log 2>&1
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/scan.odb $(TOP_FLOW)/place.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW)
+$(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 	TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_DIR)/logs/place.log 2>&1
 
-$(TOP_DIR)/reports/place_timing.rpt: $(TOP_DIR)/place.odb $(TOP_FLOW)/report.tcl $(TOP_LIBS_SLOW)
+$(TOP_DIR)/reports/place_timing.rpt: $(TOP_DIR)/stamps/report
 	TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl > $(TOP_DIR)/logs/report.log 2>&1
 
-runs/top_place.png: $(TOP_DIR)/place.odb $(TOP_FLOW)/picture.tcl
+runs/top_place.png: $(TOP_DIR)/stamps/picture
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top top-check top-early
