@@ -173,6 +173,25 @@ $(BEAM_VIEWS)/$(BEAM_NAME)_%.lib: $(BEAM_BUILD)/stamps/views $(BEAM_VIEWS)/$(BEA
 
 $(BEAM_VIEWS)/$(BEAM_NAME).lef: $(BEAM_VIEWS)/$(BEAM_NAME)_slow.lib
 
+# ECO on the routed partition
+# Slew and hold repair on the extracted parasitics of the final database,
+# then an incremental route, fill, and a GDS streamed from the ECO's DEF.
+.PHONY: beam-eco
+
+beam-eco: $(BEAM_BUILD)/9_eco.odb $(BEAM_BUILD)/eco.gds
+
+$(eval $(call stamp,eco,$(BEAM_BUILD)/8_final.odb $(BEAM_BUILD)/final.spef flow/scripts/eco.tcl flow/txbf_beam/eco.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,eco_gds,$(BEAM_BUILD)/eco.def $(BEAM_LEFS) $(BEAM_GDS_CELLS)))
+
+$(BEAM_BUILD)/9_eco.odb $(BEAM_BUILD)/eco.def $(BEAM_BUILD)/eco.v $(BEAM_BUILD)/eco.spef &: $(BEAM_BUILD)/stamps/eco
+	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/eco.tcl > $(BEAM_BUILD)/logs/9_eco.log 2>&1
+
+$(BEAM_BUILD)/eco.gds: $(BEAM_BUILD)/stamps/eco_gds $(BEAM_KLAYOUT)
+	klayout -zz -rd design_name=$(BEAM_NAME) -rd in_def=$(BEAM_BUILD)/eco.def \
+		-rd 'in_files=$(BEAM_GDS_CELLS)' -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(BEAM_KLAYOUT) -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BEAM_BUILD)/logs/9_eco_gds.log 2>&1
+
 # top level
 include flow/txbf/rules.mk
 

@@ -9,6 +9,7 @@ txbf_beam,5,4,complete (latency 20),detailed placement,0.7,0.0,81.2,217.8,3.3,0,
 txbf_beam,5,3,complete (latency 28),detailed placement,7.8,0.0,43.3,136.2,2.9,0,,36103,4729.7,55.85,0.0,txbf_beam_2_placement.rst
 txbf_beam,6,4,"clock trees, one insertion target",clock tree and repair,0.6,0.0,34.0,170.5,4.1,,,35655,4574.0,58.29,0.4,txbf_beam_4_route.rst
 txbf_beam,7,4,"routing, fill and GDS",detailed route and fill,8.2,0.0,43.4,187.7,-4.0,0,0,35669,4575.9,58.31,1.0,txbf_beam_4_route.rst
+txbf_beam,8,4,"ECO: hold and slew repair",ECO route and fill,7.9,0.0,24.4,176.9,7.7,0,0,36111,4609.2,58.73,,txbf_beam_5_eco.rst
 txbf,1,4,timing-driven global placement,global placement (aborted in rebuffering),,,,,,,,,,,,top_place.rst
 txbf,2,4,"placement without timing, repair after",detailed placement,227.0,0.0,235.1,29.7,,,,16305,,10.3,,top_place.rst
 txbf,3,4,"partition views of run 5, clock-unit and slope-table edits",detailed placement,246.9,0.0,307.3,31.0,,,,16136,2788,10.3,,top_place.rst
