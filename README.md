@@ -27,7 +27,7 @@ commit 3e05854, which later commits have not changed.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS | 0.8889 ns | partition routed and extracted, setup WNS core_clk +8.2 ps, half_clk +43.4 ps, qtr_clk +187.7 ps (5% OCV, 3% uncertainty) | runs/txbf_beam_4_route.rst, run 7 |
-| Hold at FF | 0 ps, 10 ps uncertainty | partition -4.0 ps (35 endpoints, open) | runs/txbf_beam_4_route.rst, run 7 |
+| Hold at FF | 0 ps, 10 ps uncertainty | partition -4.0 ps (35 endpoints, open); +7.7 ps after the ECO stage, which still misses slew on 11 pins and is not signed off | runs/txbf_beam_4_route.rst, run 7; runs/txbf_beam_5_eco.rst, run 8 |
 | Top level at SS | 0.8889 ns | top placed on the routed partition's views, core_clk +255.7 ps, half_clk +288.3 ps, qtr_clk +31.0 ps (ideal clocks) | runs/top_place.rst, run 4 |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
