@@ -104,6 +104,8 @@ result and may be a link to a cache folder.
 | `make xstate` | the four-state power-up run in Icarus Verilog |
 | `make scan-shift` | the scan shift simulation of the placed partition and top |
 | `make beam` | partition: synthesis, floorplan, grid, scan, placement, check |
+| `make beam-final beam-views` | partition: clock tree, routing, fill, GDS, LEF and Liberty per corner |
+| `make beam-eco` | partition: hold and slew ECO on the routed database |
 | `make top` | top: partition views, synthesis, floorplan, grid, scan, placement, check |
 | `make early` | `signoff run --early` on both placed levels |
 | `make ci` | what continuous integration runs |
