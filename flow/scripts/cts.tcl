@@ -55,7 +55,7 @@ report_tns
 report_worst_slack -min
 
 # repair
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

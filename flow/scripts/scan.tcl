@@ -22,6 +22,28 @@ foreach inst [$block getInsts] {
 }
 set flops [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
 
+# old tie-offs
+# The RTL ties each scan_out low, and synthesis may put buffers between the
+# tie cell and the port. Once the port is taken off, the cells that drove it
+# and now drive nothing go, back to the tie cell.
+proc remove_tie_off {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} return
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set next NULL
+    if {[string match BUF* $master]} {
+      set next [[$inst findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # stitch
 # The chain inverts at every flop, since SDFH has QN only. The last QN drives
 # the chain's output through a buffer, in place of the RTL's tie-off.
@@ -52,13 +74,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set output [$block findBTerm "$scan_out\[$chain\]"]
   set tied [$output getNet]
   $output disconnect
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-    set tie [[lindex [$tied getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tied
-    }
-  }
+  remove_tie_off $tied
   set out_name "$scan_out\[$chain\]"
   if {[$block findNet $out_name] ne "NULL"} { set out_name "${scan_out}_$chain" }
   set out_net [odb::dbNet_create $block $out_name]

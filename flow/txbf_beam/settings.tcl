@@ -52,7 +52,14 @@ set clock_delay_max 40
 # The kit allows no M4 or M5 wire of twice the minimum width (M4.W.3 and
 # M5.W.3 in its deck), so the clock rule doubles the spacing only.
 set clock_spacing {M4 *2 M5 *2}
-set hold_margin 5
+# Hold is repaired 15 ps past the FF uncertainty: extraction read 4 ps less than
+# the global route's estimate (run 7), and flat timing reads a block's hold a few
+# ps worse than the block alone.
+set hold_margin 15
+# Slew and load are repaired with a fifth in hand: extraction read the slew of
+# one repair buffer's 84 loads at 0.356 ns where the estimate met 0.32 (run 7).
+set slew_margin 20
+set cap_margin 20
 
 # routing and fill
 set route_threads 8
