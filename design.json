@@ -75,7 +75,8 @@
       "+test=phasor",
       "+test=divsync",
       "+test=regs",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=arming"
     ]
   },
   "spec": "doc/plan.rst",

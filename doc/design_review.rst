@@ -177,10 +177,10 @@ alignment and disable rules added rows S1 to S5.
        The datapath runs only after it has seen CTRL.enable at 0 and then 1,
        and the register block clears CTRL.enable when it sees the reset.
      - Bench run ``test=reset_core`` (reset in traffic, then checks that
-       ``ing_ready`` stays 0 until enable is written again). The arming
-       itself is not seen at the ports, because the register block clears
-       CTRL.enable before the domains leave reset, and a mutant that inverts
-       it survives.
+       ``ing_ready`` stays 0 until enable is written again). Bench run
+       ``test=arming`` stops reg_clk across a core reset, so that CTRL.enable
+       stays 1, and checks that the datapath stays idle until enable is
+       written 0 and then 1.
    * - S4
      - An asynchronous reset that clears the divider cuts a divided clock
        pulse short while the slope tables are being read and written, and

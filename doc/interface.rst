@@ -260,8 +260,9 @@ sending.
 
 Every core reset returns the datapath to idle with the enable not armed,
 so the datapath never resumes on an enable that was written before the
-reset. The register block also clears CTRL.enable when it learns of the
-core reset. Software restarts traffic by writing CTRL.enable to 1 after
+reset, even when reg_clk is stopped across the reset and the register
+block does not see it. The register block also clears CTRL.enable when it
+learns of the core reset. Software restarts traffic by writing CTRL.enable to 1 after
 STATUS.core_reset has returned to 0 and STATUS.aligned is 1.
 
 Slope tables

@@ -44,6 +44,7 @@ OP_LANES = 0x18
 OP_WAIT_ACCEPTED = 0x19
 OP_WAIT_REQUEST_SEEN = 0x1A
 OP_QUIET = 0x1B
+OP_REG_CLOCK = 0x1C
 OP_BEGIN = 0x7E
 
 MAGIC = 0x7B1F
@@ -913,8 +914,50 @@ def case_gaps():
     return case
 
 
+def case_arming():
+    case = Case("arming", 1010)
+    case.say("arming: core reset unseen by the register block, enable not armed")
+    case.prologue()
+    case.write_blocks(0, case.random_table(3))
+    case.swap()
+    case.guard(0x0203)
+
+    case.say("reg_clk stopped, then a core reset in traffic")
+    case.begin_segment(junk(case.rng, 2) + framed(random_beats(case.rng, 3 * SUBCARRIERS)), 2)
+    case.flow_rest()
+    case.enable()
+    case.wait_accepted(1, 40)
+    case.op(OP_FILLER, 0, 1)
+    case.op(OP_REG_CLOCK, 0, 0)
+    case.core_reset(20000, 1, 400)
+    # with reg_clk stopped the register block never sees the reset and keeps CTRL.enable
+    case.model.enable = True
+    case.end_segment(END_CORE_RESET)
+
+    case.say("enable still 1 after the reset: datapath stays idle with beats offered")
+    case.op(OP_WAIT_QTR, 0, 100)
+    case.op(OP_REG_CLOCK, 0, 1)
+    case.op(OP_WAIT_REG, 0, 6)
+    case.read(ADDR_STATUS)
+    case.say("enable written 1 over 1: still not armed")
+    case.op(OP_QUIET, 0, 1)
+    case.enable()
+    case.op(OP_WAIT_QTR, 0, 60)
+    case.read(ADDR_STATUS)
+    case.disable()
+    case.op(OP_WAIT_QTR, 0, 20)
+    case.op(OP_QUIET, 0, 0)
+
+    case.say("enable written 0 and then 1: traffic runs")
+    case.op(OP_FILLER, 0, 0)
+    case.swap()
+    case.run_blocks(junk(case.rng, 1) + framed(random_beats(case.rng, 2 * SUBCARRIERS)), 1)
+    case.check_status(0xFF)
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_reset_core, case_reset_reg, case_framing, case_swap,
-                 case_phasor, case_divsync, case_regs, case_gaps]
+                 case_phasor, case_divsync, case_regs, case_gaps, case_arming]
 
 
 def main():

@@ -32,6 +32,7 @@ module txbf_tb;
   localparam logic [7:0] OP_WAIT_ACCEPTED = 8'h19;
   localparam logic [7:0] OP_WAIT_REQUEST_SEEN = 8'h1A;
   localparam logic [7:0] OP_QUIET = 8'h1B;
+  localparam logic [7:0] OP_REG_CLOCK = 8'h1C;
   localparam logic [7:0] OP_BEGIN = 8'h7E;
 
   localparam logic [15:0] MAGIC = 16'h7B1F;
@@ -135,6 +136,9 @@ module txbf_tb;
   end
 
   // reg_clk runs at a phase unrelated to core_clk
+  bit reg_clock_stopped = 1'b0;
+  bit reg_clock_parked = 1'b0;
+
   initial begin
     #(3.1416);
     forever begin
@@ -142,6 +146,11 @@ module txbf_tb;
       #(5.0);
       reg_clk = 1'b0;
       #(5.0);
+      if (reg_clock_stopped) begin
+        reg_clock_parked = 1'b1;
+        wait (!reg_clock_stopped);
+        reg_clock_parked = 1'b0;
+      end
     end
   end
 
@@ -790,6 +799,18 @@ module txbf_tb;
     extra_realign = 1'b0;
   endtask
 
+  // reg_clk stops low after a whole cycle, and restarts away from the core_clk edge that
+  // resumed the script
+  task automatic reg_clock(input bit run);
+    if (!run) begin
+      reg_clock_stopped = 1'b1;
+      wait (reg_clock_parked);
+      return;
+    end
+    #(1.3);
+    reg_clock_stopped = 1'b0;
+  endtask
+
   task automatic wait_status(input logic [31:0] value, input logic [63:0] extent);
     int reads;
     logic [31:0] mask;
@@ -894,6 +915,7 @@ module txbf_tb;
         OP_WAIT_ACCEPTED: wait_accepted(int'(b));
         OP_WAIT_REQUEST_SEEN: wait (request_seen == requests_issued);
         OP_QUIET: quiet_forced = b[0];
+        OP_REG_CLOCK: reg_clock(b[0]);
         default: begin
           fail($sformatf("case file: unknown operation 0x%02x at word %0d", code, pc - 1));
           return;
