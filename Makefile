@@ -168,7 +168,7 @@ $(BEAM_VIEWS)/$(BEAM_NAME).views.sdc: constraints/txbf_beam.func.sdc
 	grep -v set_driving_cell $< > $@
 
 $(BEAM_VIEWS)/$(BEAM_NAME)_%.lib: $(BEAM_BUILD)/stamps/views $(BEAM_VIEWS)/$(BEAM_NAME).views.sdc
-	$(BEAM_STAGE) FLOW_CORNER=$* FLOW_VIEWS=$(BEAM_VIEWS) \
+	$(BEAM_STAGE) FLOW_CORNER=$* FLOW_VIEWS=$(BEAM_VIEWS) FLOW_ODB=8_final.odb FLOW_SPEF=final.spef \
 		$(OPENROAD) -no_init -exit flow/scripts/views.tcl > $(BEAM_BUILD)/logs/9_views_$*.log 2>&1
 
 $(BEAM_VIEWS)/$(BEAM_NAME).lef: $(BEAM_VIEWS)/$(BEAM_NAME)_slow.lib
@@ -197,6 +197,26 @@ include flow/txbf/rules.mk
 
 # four-state run and scan shift
 include flow/checks.mk
+
+# project reports across the hierarchy
+-include flow/reports.mk
+
+# sign-off from a clean checkout
+# Both levels are built to GDS and signed off, the partition first, since the
+# top reads its views and its run. Every step runs, and the target fails at the
+# end if any of them failed.
+SIGNOFF_CORES ?= 12
+SIGNOFF_REPORTS = flat-timing crossing-skew clock-budget slvt-util layout-review xstate scan-shift
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) beam-final beam-views || failed="$$failed partition-flow"; \
+	signoff run signoff/txbf_beam.toml -j $(SIGNOFF_CORES) --out build/signoff/txbf_beam || failed="$$failed txbf_beam"; \
+	$(MAKE) top-final TOP_BEAM_VIEWS=$(BEAM_VIEWS) TOP_THREADS=$(BEAM_THREADS) || failed="$$failed top-flow"; \
+	signoff run signoff/txbf.toml -j $(SIGNOFF_CORES) --out build/signoff/txbf || failed="$$failed txbf"; \
+	for report in $(SIGNOFF_REPORTS); do $(MAKE) $$report || failed="$$failed $$report"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # bench and mutants
 .PHONY: bench mutants early ci

@@ -2,8 +2,11 @@ include = "signoff/txbf.limits.toml"
 design = "design.json"
 patience = 3
 
+# The partition's routed views and GDS. The placed top in continuous integration
+# reads early views written from the placed partition (-D beam=build/txbf/beam).
 [vars]
-beam = "build/txbf/beam"
+beam = "build/txbf_beam/views"
+layout = "build/txbf_beam/final.gds"
 stage = "final"
 
 [[mode]]
@@ -36,9 +39,14 @@ gds = "build/txbf/final.gds"
 [[macro]]
 name = "txbf_beam"
 lef = "$beam/txbf_beam.lef"
-gds = "build/txbf_beam/final.gds"
+gds = "$layout"
 lib = { slow = "$beam/txbf_beam_slow.lib", typical = "$beam/txbf_beam_typical.lib", fast = "$beam/txbf_beam_fast.lib" }
 model = ["rtl/txbf_pkg.sv", "rtl/beam/*.sv"]
+
+# Each SRAM draws 1.2 mW at the workload (specification, section Floorplan). The
+# partitions draw their own run's power.
+[power]
+macro_mw.fakeram_256x64 = 1.2
 
 [[macro]]
 name = "fakeram_256x64"

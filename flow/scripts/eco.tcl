@@ -58,7 +58,9 @@ remove_fillers
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
 # legalize new and resized cells
 # New cells keep a site free on each side, so that no pin of an untouched
@@ -181,6 +183,10 @@ report_slack $out
 close $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1 >> $report
+
+foreach clock $clock_ports {
+  report_checks -path_delay max -path_group $clock -scenes slow -format full_clock_expanded -digits 1 >> $report
+}
 
 # setup check
 foreach clock $clock_ports {

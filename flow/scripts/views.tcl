@@ -14,8 +14,8 @@ foreach vt [concat $vts $driver_vt] {
     read_liberty $lib
   }
 }
-read_db $build/8_final.odb
-read_spef $build/final.spef
+read_db $build/$::env(FLOW_ODB)
+read_spef $build/$::env(FLOW_SPEF)
 set ::clock_tree_built 1
 read_sdc $views/$design.views.sdc
 set_propagated_clock [all_clocks]

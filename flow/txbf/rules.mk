@@ -28,8 +28,10 @@ TOP_NETLIST := $(TOP_ORFS)/results/asap7/txbf/base/1_2_yosys.v
 TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFL* SDFL* *_ASAP7_75t_R
 
+# Synthesis reads the partition's Liberty view as a black box, so only its LEF, whose
+# pins change with its ports, counts here. Placement reads the timing.
 $(eval $(call top_stamp,synth,$(TOP_FLOW)/config.mk constraints/txbf.func.sdc $(sort $(wildcard rtl/*.sv rtl/lib/*.sv rtl/top/*.sv)) \
-  $(TOP_BEAM_VIEWS)/txbf_beam.lef $(TOP_BEAM_VIEWS)/txbf_beam_slow.lib))
+  $(TOP_BEAM_VIEWS)/txbf_beam.lef))
 
 $(TOP_NETLIST): $(TOP_DIR)/stamps/synth
 	rm -rf $(TOP_ORFS)
@@ -114,4 +116,57 @@ top-check:
 	openroad -python -exit $(TOP_FLOW)/check.py $(TOP_CHECK_ODB)
 
 top-early: $(TOP_DIR)/place.odb top-beam-views
-	signoff run signoff/txbf.toml --early $(TOP_DIR)/place.odb --out build/signoff_early_top
+	signoff run signoff/txbf.toml -D beam=$(TOP_BEAM_VIEWS) --early $(TOP_DIR)/place.odb --out build/signoff_early_top
+
+# clock tree to GDS
+# Setup is repaired in sessions with the slow corner alone and hold in sessions with
+# the fast corner alone, so that a divided clock never takes the other corner's
+# latency. The final report reads both.
+TOP_GDS_CELLS := $(foreach vt,L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_BEAM_GDS ?= build/txbf_beam/final.gds
+TOP_KLAYOUT := $(TOP_DIR)/klayout.lyt
+
+$(eval $(call top_stamp,cts,$(TOP_DIR)/place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW)))
+$(eval $(call top_stamp,cts_hold,$(TOP_DIR)/cts_setup.odb $(TOP_FLOW)/cts_hold.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,route,$(TOP_DIR)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW)))
+$(eval $(call top_stamp,detail,$(TOP_DIR)/route_setup.odb $(TOP_FLOW)/detail.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,final,$(TOP_DIR)/route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,gds,$(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(TOP_BEAM_GDS)))
+$(eval $(call top_stamp,route_picture,$(TOP_DIR)/final.odb $(TOP_FLOW)/picture.tcl))
+
+$(TOP_DIR)/cts_setup.odb: $(TOP_DIR)/stamps/cts
+	TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_DIR)/logs/cts.log 2>&1
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_hold
+	TOP_CORNERS=fast $(TOP_OPENROAD) $(TOP_FLOW)/cts_hold.tcl > $(TOP_DIR)/logs/cts_hold.log 2>&1
+
+$(TOP_DIR)/route_setup.odb: $(TOP_DIR)/stamps/route
+	TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_DIR)/logs/route.log 2>&1
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/detail
+	TOP_CORNERS=fast $(TOP_OPENROAD) $(TOP_FLOW)/detail.tcl > $(TOP_DIR)/logs/detail.log 2>&1
+	grep 'Number of violations\|Total wire length' $(TOP_DIR)/logs/detail.log > $(TOP_DIR)/reports/route.txt
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/final
+	TOP_CORNERS="slow fast" $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl > $(TOP_DIR)/logs/final.log 2>&1
+
+$(TOP_KLAYOUT): $(TOP_KIT)/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(abspath $(TOP_DIR))
+
+# The SRAM is an abstract with no layout of its own.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds $(TOP_KLAYOUT)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=txbf -rd in_def=$(TOP_DIR)/final.def \
+	  -rd 'in_files=$(TOP_GDS_CELLS) $(TOP_BEAM_GDS)' -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_KLAYOUT) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log 2>&1
+
+runs/top_route.png: $(TOP_DIR)/stamps/route_picture
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_DIR)/final.odb TOP_PICTURE=$@ \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/route_picture.log 2>&1
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds runs/top_route.png

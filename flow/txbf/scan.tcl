@@ -7,7 +7,9 @@ set db [ord::get_db]
 # scan flops
 # SDFH has QN only, like the DFFHQN that synthesis maps to, so each flop is replaced
 # in place and keeps its nets. The reset synchronizers' flops have an asynchronous
-# reset, which no scan flop has, and stay out of the chains.
+# reset, which no scan flop has, and stay out of the chains. So do the two divider
+# registers, which are clocked at the root of the tree, several hundred ps ahead of
+# any chain neighbour.
 set enable_net [[$block findBTerm scan_en] getNet]
 set flops {}
 foreach inst [$block getInsts] {
@@ -19,6 +21,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  if {[string match {u_clkrst.half_divided*} $name] || [string match {u_clkrst.qtr_divided*} $name]} {
+    puts "not in a chain: $name ($master, clock divider)"
+    continue
+  }
   set nets {}
   foreach pin {CLK D QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]

@@ -1,0 +1,245 @@
+source [file dirname [info script]]/read.tcl
+source [file dirname [info script]]/clocks.tcl
+read_db $::env(TOP_DIR)/place.odb
+read_sdc $::env(TOP_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M6
+
+# clock root cluster
+# The divider registers, the gates from them to the clock muxes and the muxes
+# themselves go beside the core_clk mux, one size up, since the divided clocks'
+# roots are late by their clock-to-output and the wires between them.
+set muxes {}
+foreach net {clk_core clk_half clk_qtr} {
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isOutputSignal]} { dict set muxes $net [$iterm getInst] }
+  }
+}
+set cluster [dict values $muxes]
+foreach inst [$block getInsts] {
+  if {![string match {u_clkrst.half_divided*} [$inst getName]] && ![string match {u_clkrst.qtr_divided*} [$inst getName]]} continue
+  lappend cluster $inst
+  foreach load [[[$inst findITerm QN] getNet] getITerms] {
+    set gate [$load getInst]
+    if {![$load isInputSignal] || $gate in $cluster} continue
+    foreach output [$gate getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach sink [[$output getNet] getITerms] {
+        if {[$sink getInst] in [dict values $muxes]} { lappend cluster $gate }
+      }
+    }
+  }
+}
+lassign [[dict get $muxes clk_core] getLocation] x y
+foreach inst $cluster {
+  set master [[$inst getMaster] getName]
+  set larger [string map {x1_ASAP7 x3_ASAP7} $master]
+  if {![string match DFF* $master]} { set larger [string map {x1_ASAP7 x2_ASAP7} $master] }
+  if {$larger ne $master && [llength [get_lib_cells -quiet */$larger]]} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+  }
+  $inst setLocation $x $y
+  puts "clock root: [$inst getName] ([[$inst getMaster] getName])"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# srams off the tree
+# The tree builder would put the SRAMs on a macro tree of their own. Each SRAM
+# clock pin is taken off and later joins the leaf net of the nearest register
+# that shared its clock net.
+set sram_peers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set pin [$inst findITerm clk]
+  set peers {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} { lappend peers [[$iterm getInst] getName] }
+  }
+  if {![llength $peers]} { error "[$inst getName]: no register shares its clock net" }
+  dict set sram_peers [$inst getName] $peers
+  $pin disconnect
+}
+
+# partition pins off the tree
+# The tree builder would hang the partitions on a macro tree and balance it
+# against the registers by its own rule. Each partition clock pin gets a branch of
+# its own from the root instead, after the tree.
+set beams {u_beam0 u_beam1 u_beam2 u_beam3}
+foreach beam $beams {
+  foreach clock {core_clk half_clk qtr_clk} {
+    [[$block findInst $beam] findITerm $clock] disconnect
+  }
+}
+
+# clock tree
+# No wire rule while the tree is built and repaired, since repair_timing stops
+# with ODB-0445 on one. The rule goes on at the end.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# srams on the register trees
+dict for {name peers} $sram_peers {
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set nearest ""
+  set best 1e30
+  foreach peer $peers {
+    set flop [$block findInst $peer]
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $flop
+    }
+  }
+  $pin connect [[$nearest findITerm CLK] getNet]
+  puts [format "%s clock from the leaf of %s, %.1f um away" $name [$nearest getName] [ord::dbu_to_microns $best]]
+}
+estimate_parasitics -placement
+
+# dividers at the root
+# The divider registers come off the core tree onto the clock mux's own net, so
+# that the divided clocks start at the root and the core tree is later than them
+# by their clock-to-output alone.
+set core_net [$block findNet clk_core]
+set dividers {}
+foreach inst [$block getInsts] {
+  if {![string match {u_clkrst.half_divided*} [$inst getName]] && ![string match {u_clkrst.qtr_divided*} [$inst getName]]} continue
+  set pin [$inst findITerm CLK]
+  $pin disconnect
+  $pin connect $core_net
+  lappend dividers [$inst getName]
+}
+if {[llength $dividers] != 2} { error "expected the two divider registers, found: $dividers" }
+estimate_parasitics -placement
+
+# root buffers
+# The clock muxes are small gates. Each drives the dividers, if any, and one large
+# buffer, whose net feeds the tree and the partition branches.
+set roots {}
+foreach clock {core_clk half_clk qtr_clk} net {clk_core clk_half clk_qtr} {
+  set loads {}
+  set driver ""
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $dividers} continue
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${clock}_root -net_name ${clock}_root
+  dict set roots $clock [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+}
+estimate_parasitics -placement
+
+# one insertion target
+# Most of the top's registers are on qtr_clk and half_clk, and core_clk has only a
+# few dozen, so the trees differ in depth. A chain of buffers ahead of each early
+# tree brings its mean arrival at the top's registers to the latest one's at the
+# slow corner.
+set target 0.0
+foreach clock {core_clk half_clk qtr_clk} {
+  puts [format "%s mean arrival %.1f ps at the slow corner" $clock [mean_clock_arrival $clock slow]]
+  set target [expr {max($target, [mean_clock_arrival $clock slow])}]
+}
+foreach clock {core_clk half_clk qtr_clk} {
+  set loads {}
+  foreach iterm [[$block findNet [dict get $roots $clock]] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  delay_until {expr {$target - [mean_clock_arrival $clock slow]}} {
+    if {$count == 0} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name ${clock}_delay_0 -net_name ${clock}_delay_0
+    } else {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] \
+        -buffer_name ${clock}_delay_$count -net_name ${clock}_delay_$count
+    }
+  } $clock
+}
+
+# partition branches
+# Each pin hangs on the clock's root net through a buffer at the root and one
+# beside the pin. The partition's own tree then adds its insertion delay, so
+# a pin is due that much ahead of the top's registers. The pins of one copy must
+# also see core, half and qtr together, since the partition balances its three
+# clocks from its pins. Chains of buffers beside the pins delay the early ones.
+set beam_lib [lsearch -inline $::env(TOP_LIBS_SLOW) *txbf_beam_slow.lib]
+foreach beam $beams {
+  foreach clock {core_clk half_clk qtr_clk} {
+    [[$block findInst $beam] findITerm $clock] connect [$block findNet [dict get $roots $clock]]
+  }
+}
+estimate_parasitics -placement
+
+foreach beam $beams {
+  foreach clock {core_clk half_clk qtr_clk} {
+    set net [$block findNet [dict get $roots $clock]]
+    set pin [[$block findInst $beam] findITerm $clock]
+    set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $beam/$clock] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${beam}_${clock}_root -net_name ${beam}_${clock}_branch
+    set box [$pin getBBox]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $beam/$clock] \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name ${beam}_${clock}_pin -net_name ${beam}_${clock}_pin
+  }
+}
+estimate_parasitics -placement
+
+foreach beam $beams {
+  set due 0.0
+  foreach clock {core_clk half_clk qtr_clk} {
+    set due [expr {max($due, $target - [beam_insertion $beam_lib $clock], [pin_arrival $beam/$clock $clock slow])}]
+  }
+  foreach clock {core_clk half_clk qtr_clk} {
+    set box [[[$block findInst $beam] findITerm $clock] getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    delay_until {expr {$due - [pin_arrival $beam/$clock $clock slow]}} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $beam/$clock] -location $location \
+        -buffer_name ${beam}_${clock}_delay_$count -net_name ${beam}_${clock}_delay_$count
+    } "$beam/$clock, due at [format %.1f $due] ps,"
+  }
+}
+report_arrivals stdout
+dict for {clock net} $roots {
+  set driver [get_full_name [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]]
+  puts [format "%s root buffer %s: %.1f ps at the slow corner" $clock $driver [pin_arrival $driver $clock slow]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# constraints with the tree
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+
+# setup repair
+# This session holds the slow corner alone. With both corners loaded, the divided
+# clocks take the slow corner's latency up to the dividers at the fast one too, and
+# hold repair would pad every core-to-divided path by their difference. Hold is
+# repaired in a session of its own at the fast corner.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_wns
+report_tns
+
+write_db $::env(TOP_DIR)/cts_setup.odb

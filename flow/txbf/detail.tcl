@@ -1,0 +1,36 @@
+source [file dirname [info script]]/read.tcl
+read_db $::env(TOP_DIR)/route_setup.odb
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M6
+
+# constraints with the tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+set_propagated_clock [all_clocks]
+
+# global route again, fast corner alone for hold
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -verbose
+estimate_parasitics -global_routing
+report_worst_slack -min
+
+repair_timing -hold -hold_margin 15 -verbose
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -verbose
+estimate_parasitics -global_routing
+report_worst_slack -min > $::env(TOP_DIR)/reports/global_route_hold.rpt
+
+# antennas
+repair_antennas -iterations 5
+check_antennas -report_file $::env(TOP_DIR)/reports/antennas.rpt
+
+# detailed route
+detailed_route -output_drc $::env(TOP_DIR)/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $::env(TOP_DIR)/reports/antennas_final.rpt
+
+write_db $::env(TOP_DIR)/route.odb
