@@ -399,3 +399,26 @@ Inside the partition the tree builder gives core_clk, with about 2,000
 registers, more levels than half_clk and qtr_clk, with about 300 each. The
 flow therefore puts a short chain of buffers at each divided clock's pin
 until its mean arrival at the slow corner meets core_clk's.
+
+At the top the proportions are reversed: about 40 registers on core_clk
+against 1,300 on half_clk and 1,500 on qtr_clk. The tree builder builds
+the register trees alone. The two divider registers are taken off the core
+tree and clocked from the core_clk mux's own net, and they, the gates after
+them and the three muxes are placed together one size up, so that the
+divided clocks start at the root. Each mux drives one large buffer, whose
+net feeds a chain of buffers ahead of its register tree and a branch of
+two buffers to each partition's pin. The chains bring the three register
+trees to one mean arrival at the slow corner, which makes the core branch
+carry the divider's clock-to-output. A partition pin is due one partition
+insertion delay (the ``max_clock_tree_path`` of the partition's Liberty
+view) ahead of the top's registers, and no earlier than the latest of its
+copy's three pins, since the partition balances its clocks from its pins.
+Chains beside the pins delay the early ones. The SRAM clock pins are taken
+off before the tree and join the leaf net of the nearest register of their
+old net afterwards.
+
+The divided clocks are generated clocks, and with both corners loaded in
+one session OpenSTA gives them the slow corner's latency up to the divider
+at the fast corner too. The top's flow therefore repairs setup in sessions
+that hold the slow corner alone and hold in sessions that hold the fast
+corner alone.
