@@ -199,7 +199,7 @@ include flow/txbf/rules.mk
 include flow/checks.mk
 
 # project reports across the hierarchy
--include flow/reports.mk
+include flow/reports.mk
 
 # sign-off from a clean checkout
 # Both levels are built to GDS and signed off, the partition first, since the

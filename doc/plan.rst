@@ -422,3 +422,22 @@ one session OpenSTA gives them the slow corner's latency up to the divider
 at the fast corner too. The top's flow therefore repairs setup in sessions
 that hold the slow corner alone and hold in sessions that hold the fast
 corner alone.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 3e05854. A later change needs a
+reason from a report, a review or a failing test, and is made as an ECO: a
+patch in ``eco/`` that the build applies to a copy, with its own sign-off
+configuration, so that the frozen RTL and scripts still rebuild their
+database.
+
+The die outlines that follow from 58% utilization of the partition's core
+join the limits as goals:
+
+==========  ======================  ==============  =========================
+Level       Die                     Area            Core
+==========  ======================  ==============  =========================
+txbf_beam   129.60 x 66.96 um       8,678.0 um2     125.28 x 62.64 um
+txbf        304.344 x 231.12 um     70,340.0 um2    303.264 x 230.04 um
+==========  ======================  ==============  =========================

@@ -55,3 +55,32 @@ cells, added 59 (3 slew, 56 hold) and routed 443 nets again::
     [INFO RSZ-0051] Resized 7 instances: 1 up, 0 up match, 0 down, 6 VT
     [INFO RSZ-0032] Inserted 56 hold buffers.
     eco cells: 59 added, 7 resized, 0 moved
+
+The route ended with 0 violations, but the extracted result failed the
+stage's own setup check, so make removed its outputs::
+
+    core_clk slow setup worst 8.9 ps, total 0.0 ps, hold worst 35.4 ps
+    half_clk slow setup worst -35.1 ps, total -364.1 ps, hold worst 29.4 ps
+    qtr_clk slow setup worst 156.4 ps, total 0.0 ps, hold worst 26.0 ps
+    Error: eco.tcl, 190 eco broke setup on half_clk: -35.115578 ps
+
+core_clk was mended and half_clk broken by more than it had been short. The
+hold buffers and the 2,000-odd nets routed again are the suspects: repair
+saw the new cells' wires on the wire load model, and the router was free to
+detour every net it touched. A second round, with setup repaired again after
+hold and the worst paths written to the report, was stopped after its
+repair step to give the machine to the top's routing, so the path was not
+read. Sign-off therefore stays on run 9, and its setup miss stays open.
+
+==================  ==============  ==============
+figure              run 9           run 10 (ECO)
+==================  ==============  ==============
+core_clk WNS, SS    -3.1 ps         +8.9 ps
+half_clk WNS, SS    -3.6 ps         -35.1 ps
+hold WNS, FF        +7.0 ps         +9.9 ps
+cells               36,713          36,772
+==================  ==============  ==============
+
+Figures in this table are the flow's own, extracted with rcx_patterns.rules
+and both corners in one session; sign-off's setup figure for run 9 is
+-3.7 ps.

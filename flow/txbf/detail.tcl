@@ -30,7 +30,10 @@ repair_antennas -iterations 5
 check_antennas -report_file $::env(TOP_DIR)/reports/antennas.rpt
 
 # detailed route
-detailed_route -output_drc $::env(TOP_DIR)/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# A few markers stay at the partitions' pin edge, where the top's M5 and M6 straps
+# end beside the pins, and the router would go on for its full 64 passes. It stops
+# after 12 and leaves them for sign-off to count.
+detailed_route -output_drc $::env(TOP_DIR)/reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 12 -verbose 1
 check_antennas -report_file $::env(TOP_DIR)/reports/antennas_final.rpt
 
 write_db $::env(TOP_DIR)/route.odb

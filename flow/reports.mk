@@ -1,0 +1,224 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+REPORTS_MK := $(lastword $(MAKEFILE_LIST))
+REPORTS_WORK ?= build/reports_work
+REPORTS_JOBS ?= 4
+REPORTS_THREADS ?= 1
+
+.PHONY: flat-timing crossing-skew clock-budget slvt-util layout-review flat-sessions FORCE \
+  flat-timing-fault crossing-skew-fault clock-budget-fault slvt-util-fault layout-review-fault reports reports-fault
+
+# flat inputs
+# FLAT_LEVEL = beam times the partition alone, on its own constraints, and
+# writes its reports to the work folder. FLAT_SOURCE = flow reads the flows'
+# netlists and their one SPEF for both corners instead of the sign-off runs'.
+FLAT_LEVEL ?= top
+FLAT_SOURCE ?= signoff
+
+ifeq ($(FLAT_LEVEL),beam)
+FLAT_DESIGN ?= txbf_beam
+FLAT_TOP_NETLIST ?=
+FLAT_TOP_SPEF_SS ?= $(FLAT_BEAM_SPEF_SS)
+FLAT_TOP_SPEF_FF ?= $(FLAT_BEAM_SPEF_FF)
+FLAT_INSTANCES ?=
+FLAT_SDC_func ?= constraints/txbf_beam.func.sdc
+FLAT_SDC_shift ?= constraints/txbf_beam.shift.sdc
+BUDGET_CLOCKS ?= core_clk half_clk qtr_clk
+REPORTS_OUT ?= $(REPORTS_WORK)/beam
+endif
+
+# The partition's routed database, as its sign-off reads it.
+BEAM_STEM := final
+
+ifeq ($(FLAT_SOURCE),flow)
+FLAT_BEAM_NETLIST ?= build/txbf_beam/$(BEAM_STEM).v
+FLAT_BEAM_SPEF_SS ?= build/txbf_beam/$(BEAM_STEM).spef
+FLAT_BEAM_SPEF_FF ?= build/txbf_beam/$(BEAM_STEM).spef
+FLAT_TOP_NETLIST ?= build/txbf/final.v
+FLAT_TOP_SPEF_SS ?= build/txbf/final.spef
+FLAT_TOP_SPEF_FF ?= build/txbf/final.spef
+else
+FLAT_BEAM_NETLIST ?= build/signoff/txbf_beam/layout/final.v
+FLAT_BEAM_SPEF_SS ?= build/signoff/txbf_beam/parasitics/SS.spef
+FLAT_BEAM_SPEF_FF ?= build/signoff/txbf_beam/parasitics/FF.spef
+FLAT_TOP_NETLIST ?= build/signoff/txbf/layout/final.v
+FLAT_TOP_SPEF_SS ?= build/signoff/txbf/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= build/signoff/txbf/parasitics/FF.spef
+endif
+
+FLAT_DESIGN ?= txbf
+FLAT_INSTANCES ?= u_beam0 u_beam1 u_beam2 u_beam3
+FLAT_SPEF_INSTANCES ?= $(FLAT_INSTANCES)
+FLAT_SDC_func ?= constraints/txbf.func.sdc
+FLAT_SDC_shift ?= constraints/txbf.shift.sdc
+FLAT_NETLISTS = $(FLAT_BEAM_NETLIST) $(FLAT_TOP_NETLIST)
+FLAT_WORK ?= $(REPORTS_WORK)/flat_$(FLAT_LEVEL)
+REPORTS_OUT ?= runs
+
+# limits
+FLAT_SLACK_MIN ?= 0
+FLAT_UNCONSTRAINED_MAX ?= 0
+# OpenSTA finds no common period of reg_clk and the core family, whose
+# crossings the constraints bound by set_max_delay instead.
+FLAT_ALLOWED_WARNINGS ?= 1010
+CROSSING_LIMIT ?= 60
+BUDGET_CLOCKS ?= core_clk half_clk qtr_clk reg_clk
+BUDGET_SKEW_LIMIT ?= 100
+BUDGET_CORE_INSERTION ?= 600
+BUDGET_DIVIDED_INSERTION ?= 715
+
+# flat sessions, one for each mode and corner
+flat_spefs = - $(FLAT_TOP_SPEF_$(1)) $(foreach instance,$(FLAT_SPEF_INSTANCES),$(instance) $(FLAT_BEAM_SPEF_$(1)))
+flat_files = $(sort $(FLAT_NETLISTS) $(FLAT_SDC_$(1)) $(filter-out - $(FLAT_SPEF_INSTANCES),$(call flat_spefs,$(2))))
+flat_done = $(foreach mode,$(1),$(foreach corner,$(2),$(FLAT_WORK)/$(mode)_$(corner)/done))
+
+define flat_session
+$(FLAT_WORK)/$(1)_$(2)/stamp: FORCE
+	@mkdir -p $$(@D)
+	@for file in $(call flat_files,$(1),$(2)); do \
+	  test -s $$$$file || { echo "flat $(1) $(2): no $$$$file"; exit 1; }; \
+	done
+	@{ sha256sum $(call flat_files,$(1),$(2)) flow/reports/flat.tcl /opt/signoff/sdc.tcl \
+	  && echo '$(FLAT_DESIGN) $(call flat_spefs,$(2))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLAT_WORK)/$(1)_$(2)/done: $(FLAT_WORK)/$(1)_$(2)/stamp
+	rm -f $$@
+	{ printf 'mode\t$(1)\ncorner\t$(2)\ndesign\t$(FLAT_DESIGN)\nsdc\t$(FLAT_SDC_$(1))\n'; \
+	  echo netlists $(FLAT_NETLISTS) | tr ' ' '\t'; echo parasitics $(call flat_spefs,$(2)) | tr ' ' '\t'; } > $$(@D)/inputs.txt
+	FLOW_HOME=$(FLOW_HOME) FLAT_THREADS=$(REPORTS_THREADS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$$(@D) \
+	  FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEFS="$(call flat_spefs,$(2))" FLAT_SDC=$(FLAT_SDC_$(1)) \
+	  sta -no_init -no_splash -exit flow/reports/flat.tcl > $$(@D)/session.log 2>&1 \
+	  || { tail -20 $$(@D)/session.log; echo "flat $(1) $(2): the session failed, see $$(@D)/session.log"; exit 1; }
+	touch $$@
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_session,$(mode),$(corner)))))
+
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+
+flat-sessions:
+	$(MAKE) --no-print-directory -f $(REPORTS_MK) -j $(REPORTS_JOBS) $(call flat_done,$(FLAT_MODES),$(FLAT_CORNERS))
+
+flat-timing: flat-sessions
+	python3 flow/reports/flat_timing.py --report $(REPORTS_OUT)/flat_timing.txt --slack-min $(FLAT_SLACK_MIN) \
+	  --unconstrained-max $(FLAT_UNCONSTRAINED_MAX) $(foreach number,$(FLAT_ALLOWED_WARNINGS),--allow-warning "warning $(number)") $(dir $(call flat_done,$(FLAT_MODES),$(FLAT_CORNERS)))
+
+crossing-skew: FLAT_MODES = func
+crossing-skew: flat-sessions
+	python3 flow/reports/crossing_skew.py --report $(REPORTS_OUT)/crossing_skew.txt --limit $(CROSSING_LIMIT) \
+	  --instances "$(FLAT_INSTANCES)" $(dir $(call flat_done,func,$(FLAT_CORNERS)))
+
+clock-budget: FLAT_MODES = func
+clock-budget: flat-sessions
+	python3 flow/reports/clock_budget.py --report $(REPORTS_OUT)/clock_budget.txt --clocks "$(BUDGET_CLOCKS)" \
+	  --skew-limit $(BUDGET_SKEW_LIMIT) --insertion-limit core_clk=$(BUDGET_CORE_INSERTION) \
+	  --insertion-limit half_clk=$(BUDGET_DIVIDED_INSERTION) --insertion-limit qtr_clk=$(BUDGET_DIVIDED_INSERTION) \
+	  --instances "$(FLAT_INSTANCES)" $(dir $(call flat_done,func,$(FLAT_CORNERS)))
+
+FORCE:
+
+# final databases
+REPORTS_BEAM_ODB ?= build/txbf_beam/$(if $(filter eco,$(BEAM_STEM)),9_eco,8_final).odb
+ifeq ($(FLAT_LEVEL),beam)
+REPORTS_TOP_ODB ?=
+endif
+REPORTS_TOP_ODB ?= build/txbf/final.odb
+report_levels = txbf_beam $(if $(REPORTS_TOP_ODB),txbf)
+report_odb = $(if $(filter txbf,$(1)),$(REPORTS_TOP_ODB),$(REPORTS_BEAM_ODB))
+
+# slvt share and utilization
+SLVT_LIMIT ?= 28
+UTIL_BEAM_LIMIT ?= 58
+
+slvt-util:
+	$(OPENROAD) -python -exit flow/reports/slvt_util.py --report $(REPORTS_OUT)/slvt_util.txt --slvt-limit $(SLVT_LIMIT) \
+	  --utilization-limit txbf_beam=$(UTIL_BEAM_LIMIT) $(foreach level,$(report_levels),$(level)=$(call report_odb,$(level)))
+
+# layout review
+# Each level's clock wires and SRAM faces come from one session on its routed
+# database, kept for each stub distance, and the review applies the layers.
+REVIEW_BEAM_LAYERS ?= M4 M5
+REVIEW_TOP_LAYERS ?= M5 M6 M7
+REVIEW_STUB ?= 1.0
+REVIEW_BAND ?= 4.0
+REVIEW_TOP_CONGESTION ?= build/txbf/reports/route_congestion.rpt
+REVIEW_TOP_CONGESTION_TABLE ?= build/txbf/logs/route.log
+REVIEW_BEAM_CONGESTION ?= build/txbf_beam/reports/7_congestion_map.rpt
+REVIEW_BEAM_CONGESTION_TABLE ?= build/txbf_beam/reports/7_congestion.txt
+REVIEW_WORK = $(REPORTS_WORK)/layout_$(FLAT_LEVEL)
+review_sdc = constraints/$(1).func.sdc
+review_layers = $(if $(filter txbf,$(1)),$(REVIEW_TOP_LAYERS),$(REVIEW_BEAM_LAYERS))
+review_file = $(REVIEW_WORK)/$(1)_stub$(REVIEW_STUB).txt
+
+define review_session
+$(call review_file,$(1)): $(call report_odb,$(1)) $(call review_sdc,$(1)) flow/reports/layout.py
+	mkdir -p $$(@D)
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit flow/reports/layout.py --odb $(call report_odb,$(1)) \
+	  --sdc $(call review_sdc,$(1)) --stub $(REVIEW_STUB) $(if $(filter txbf,$(1)),--extra-clocks scan_clk) --out $$@ \
+	  > $(REVIEW_WORK)/$(1).log 2>&1 || { tail -5 $(REVIEW_WORK)/$(1).log; exit 1; }
+	test -s $$@
+endef
+$(foreach level,txbf_beam txbf,$(eval $(call review_session,$(level))))
+
+layout-review: $(foreach level,$(report_levels),$(call review_file,$(level)))
+	python3 flow/reports/layout_review.py --report $(REPORTS_OUT)/layout_review.txt --stub $(REVIEW_STUB) --band $(REVIEW_BAND) \
+	  $(foreach level,$(report_levels),--level "$(level)=$(call report_odb,$(level))=$(call review_file,$(level))=$(call review_layers,$(level))") \
+	  --congestion txbf=$(REVIEW_TOP_CONGESTION)=$(REVIEW_TOP_CONGESTION_TABLE) \
+	  --context txbf_beam=$(REVIEW_BEAM_CONGESTION)=$(REVIEW_BEAM_CONGESTION_TABLE)
+
+# checks on bad inputs
+# Each check runs on a bad input or a tighter limit, writes its report to the
+# work folder, and must fail there for the reason planted.
+FAULT_OUT = $(REPORTS_WORK)/fault_$(FLAT_LEVEL)
+
+flat-timing-fault:
+	mkdir -p $(FAULT_OUT)
+	test -s $(FLAT_TOP_SPEF_SS) || { echo "flat-timing-fault: no $(FLAT_TOP_SPEF_SS)"; exit 1; }
+	awk '/^\*D_NET/ { inside = 1; block = ""; load = 0 } \
+	  inside { block = block $$0 "\n"; if (/^\*I .* I( |$$)/) load = 1; if (/^\*END/) { inside = 0; if (load && !cut) cut = 1; else printf "%s", block } next } \
+	  { print }' $(FLAT_TOP_SPEF_SS) > $(FAULT_OUT)/cut.spef
+	! cmp -s $(FLAT_TOP_SPEF_SS) $(FAULT_OUT)/cut.spef
+	! $(MAKE) --no-print-directory -f $(REPORTS_MK) flat-timing FLAT_MODES=func FLAT_CORNERS=SS \
+	  FLAT_TOP_SPEF_SS=$(FAULT_OUT)/cut.spef FLAT_WORK=$(FAULT_OUT)/flat REPORTS_OUT=$(FAULT_OUT)
+	grep -q '^FAIL flat annotation' $(FAULT_OUT)/flat_timing.txt
+	@echo "flat-timing-fault: the check failed on a SPEF without one loaded net, as it should"
+
+crossing-skew-fault:
+	! $(MAKE) --no-print-directory -f $(REPORTS_MK) crossing-skew CROSSING_LIMIT=1 REPORTS_OUT=$(FAULT_OUT)
+	grep -q '^FAIL crossing skew' $(FAULT_OUT)/crossing_skew.txt
+	@echo "crossing-skew-fault: the check failed at a limit of 1 ps, as it should"
+
+clock-budget-fault:
+	! $(MAKE) --no-print-directory -f $(REPORTS_MK) clock-budget BUDGET_SKEW_LIMIT=1 BUDGET_CORE_INSERTION=1 REPORTS_OUT=$(FAULT_OUT)
+	grep -q '^FAIL core_clk SS skew' $(FAULT_OUT)/clock_budget.txt
+	grep -q '^FAIL core_clk SS insertion' $(FAULT_OUT)/clock_budget.txt
+	@echo "clock-budget-fault: the check failed at limits of 1 ps, as it should"
+
+slvt-util-fault:
+	! $(MAKE) --no-print-directory -f $(REPORTS_MK) slvt-util UTIL_BEAM_LIMIT=50 REPORTS_OUT=$(FAULT_OUT)
+	grep -q '^FAIL txbf_beam utilization' $(FAULT_OUT)/slvt_util.txt
+	@echo "slvt-util-fault: the check failed at a utilization limit of 50%, as it should"
+
+# R5 with M4 taken from the partition's clock layers, and R7 with a congestion
+# marker of overflow 1 planted at the first SRAM's pin face. The partition alone
+# has no SRAM, so only R5 is tried on it.
+layout-review-fault:
+	mkdir -p $(FAULT_OUT)
+	! $(MAKE) --no-print-directory -f $(REPORTS_MK) layout-review REVIEW_BEAM_LAYERS=M5 REPORTS_OUT=$(FAULT_OUT)
+	grep -q '^FAIL R5 txbf_beam' $(FAULT_OUT)/layout_review.txt
+ifneq ($(REPORTS_TOP_ODB),)
+	$(MAKE) --no-print-directory -f $(REPORTS_MK) $(call review_file,txbf)
+	{ if test -f $(REVIEW_TOP_CONGESTION); then cat $(REVIEW_TOP_CONGESTION); fi; \
+	  awk -F'\t' '$$1 == "sram" { printf "violation type: Horizontal congestion\n\tsrcs: net:fault\n\tcomment: capacity:1 usage:2 overflow:1\n\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer -\n", $$4 - 1, $$5, $$4, $$5 + 1; exit }' \
+	  $(call review_file,txbf); } > $(FAULT_OUT)/route_congestion.rpt
+	grep -q 'overflow:1' $(FAULT_OUT)/route_congestion.rpt
+	! $(MAKE) --no-print-directory -f $(REPORTS_MK) layout-review REVIEW_TOP_CONGESTION=$(FAULT_OUT)/route_congestion.rpt REPORTS_OUT=$(FAULT_OUT)
+	grep -q '^FAIL R7: overflow [1-9]' $(FAULT_OUT)/layout_review.txt
+	@echo "layout-review-fault: R5 and R7 failed on the narrowed layers and the planted overflow, as they should"
+else
+	@echo "layout-review-fault: R5 failed on the narrowed layers, as it should, and R7 was not tried without the top"
+endif
+
+reports: flat-timing crossing-skew clock-budget slvt-util layout-review
+reports-fault: flat-timing-fault crossing-skew-fault clock-budget-fault slvt-util-fault layout-review-fault
