@@ -9,6 +9,14 @@ exists (empty before), the placed cells and their area, utilization and
 the SLVT share. Each row names its record, which gives the tool's own lines,
 the diagnosis and the change that followed.
 
-The layout pictures are ``txbf_beam_place.png`` and ``top_place.png``,
-each from the last placement of its level, and ``txbf_beam_lanes3_place.png``
-from the three-lane trial.
+``signoff.csv`` holds the figures of the sign-off runs that were recorded
+(``signoff run --record``), one row a figure and level.
+
+The layout pictures are ``txbf_beam_place.png`` and ``top_place.png``, each
+from the last placement of its level, ``txbf_beam_route.png`` and
+``top_route.png`` from the last routed database of each level, and
+``txbf_beam_lanes3_place.png`` from the three-lane trial.
+
+``txbf_beam/`` holds the reports of ``make flat-timing crossing-skew
+clock-budget slvt-util layout-review FLAT_LEVEL=beam`` on the partition's
+sign-off run 9 alone.

@@ -1,0 +1,88 @@
+Top level, run 5: clock tree, routing and GDS
+=============================================
+
+Run 5 takes the top from placement to GDS on the views of the routed
+partition (run txbf_beam 9), with the stages ``top-cts`` (tree, delay
+chains, setup at SS), ``cts_hold`` (hold at FF), ``top-route`` (global
+route, setup at SS), ``detail`` (hold at FF, antennas, detailed route) and
+``top-final`` (fill, outputs, extraction, GDS).
+
+Trial trees
+-----------
+
+The first trees were built on the early views, written from the placed
+partition. Their clock pins carry the whole unbuffered clock net (952 fF on
+core_clk), and the tree builder put the four partitions on a macro tree and
+balanced it against the top's 40 core_clk registers::
+
+    [INFO CTS-0033] Balancing latency for clock core_clk
+    [INFO CTS-0036]  inserted 78 delay buffers
+
+The partitions' pins then saw core_clk at about 1.9 ns. The flow now takes
+the partition pins and the SRAM clock pins off before the tree and builds
+the branches to the partitions itself.
+
+With the dividers on the core tree, half_clk and qtr_clk started one core
+tree later than core_clk. The two divider registers are now clocked from
+the core_clk mux's own net and stay out of the scan chains: in a chain they
+were 375 ps ahead of their neighbours, and hold repair stalled on their
+scan inputs::
+
+    ... | +0.9% | -295.734 | -95249.219 | u_clkrst.sequence_fill[6]$_SDFF_PN0_/SI
+
+The top's registers are mostly on half_clk (1,345) and qtr_clk (1,550), and
+core_clk has 40, so the chains go ahead of the core tree, 13 to 16 buffers
+of BUFx4 at SS.
+
+With both corners loaded, the fast corner's hold repair saw the divided
+clocks with the slow corner's latency up to the dividers and padded every
+core-to-divided path. In one session at the slow corner alone, setup before
+repair was -4.7 ps, and in one at the fast corner alone hold was -48 ps, at
+the SRAM inputs only. The flow now repairs setup at SS and hold at FF in
+separate sessions.
+
+A divided clock's root was late by the divider's clock-to-output and the
+wires from the divider through its gates to the mux (207 ps at SS for
+qtr_clk, 78 ps of it in one NAND2x1). The dividers, the gates after them and
+the muxes are now placed together one size up, and each mux drives a single
+BUFx12. That moved the half_clk root from 372 to 334 ps and the qtr_clk root
+from 350 to 296 ps at SS, and the partition pins from about 445 to about
+410 ps.
+
+Tree and routing
+----------------
+
+After the tree, at SS with the slow corner alone, the top's registers had
+core_clk at 99.5 to 531.7 ps (the low end is the dividers), half_clk at
+494.3 to 543.5 ps and qtr_clk at 491.9 to 549.5 ps, and the partition pins
+399 to 421 ps, each copy's three within 13 ps. Setup was -80.5 ps before
+repair and met after it. Hold at FF, alone, needed 3,519 buffers on 2,311
+endpoints, and 311 more on 253 endpoints after global route::
+
+    [INFO RSZ-0046] Found 2311 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3519 hold buffers.
+
+Most of them pad the paths from the top's registers into the partitions.
+The partition's own tree adds about 203 ps at SS behind its pins, so its
+registers see the clock about 100 ps after the top's, where the plan wants
+them together. The divided clocks' roots are the cause: even beside the
+muxes, the divider and its gates take 200 ps at SS, so the pins cannot be
+earlier than about 400 ps. The partitions' core_clk registers then sit
+near 613 ps from the core_clk pin, over the 600 ps limit.
+
+Global route had no overflow on M2 to M7. The first detailed route had 13
+to 21 markers from its fourth pass on and was still going after 18 passes.
+All of them lie on the south edge of the two north partitions (y = 163.5 um),
+between signal wires that reach the partition pins on M5 and M6 and the ends
+of the top's VDD straps, which stop at the partition's outline::
+
+    violation type: Metal Spacing
+        srcs: net:beam_data\[59\] net:VDD
+        bbox = (157.5840, 163.5240) - (157.6080, 163.5250) on Layer M5
+    violation type: Lef58SpacingEndOfLine
+        srcs: net:beam_data\[59\] net:VDD
+
+The router now stops after 12 passes, and this run ended with 6. The fix
+is in the grid: the top's M5 and M6 straps must stop short of the
+partitions' pin edge by a few tracks, which means a new grid, placement and
+tree.

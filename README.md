@@ -17,78 +17,97 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS and has had
-a full sign-off run, which fails on hold (-4.0 ps at FF), slew and the
-record. The top is placed at four lanes on the partition's views; its
-clock tree, routing and GDS are still to come. Figures below come from
-the runs named in each row (records in [runs/](runs)), made on the RTL of
-commit 3e05854, which later commits have not changed.
+The design is not signed off. The partition is routed to GDS and has had a
+whole sign-off run in both modes, which passes every check but setup, short
+by 3.7 ps at SS on 13 endpoints. The top is routed on the partition's views
+(run top 5), with 6 router markers left where its straps end beside the
+partitions' pins; its whole sign-off run has not been made. Figures come
+from the runs named in each row (records in [runs/](runs)), made on the
+RTL of commit 3e05854, which is frozen (see below), with the flow of
+commit e6554ff and the later commits named in the records.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS | 0.8889 ns | partition routed and extracted, setup WNS core_clk +8.2 ps, half_clk +43.4 ps, qtr_clk +187.7 ps (5% OCV, 3% uncertainty) | runs/txbf_beam_4_route.rst, run 7 |
-| Hold at FF | 0 ps, 10 ps uncertainty | partition -4.0 ps (35 endpoints, open); +7.7 ps after the ECO stage, which still misses slew on 11 pins and is not signed off | runs/txbf_beam_4_route.rst, run 7; runs/txbf_beam_5_eco.rst, run 8 |
-| Top level at SS | 0.8889 ns | top placed on the routed partition's views, core_clk +255.7 ps, half_clk +288.3 ps, qtr_clk +31.0 ps (ideal clocks) | runs/top_place.rst, run 4 |
+| Core clock at SS, partition | 0.8889 ns | setup -3.7 ps on 13 of 5,206 endpoints, extracted, 5% OCV, 3% uncertainty | sign-off of txbf_beam run 9 |
+| Hold at FF, partition | 0 ps, 10 ps uncertainty | +6.8 ps | sign-off of txbf_beam run 9 |
+| Top level, after global route | 0.8889 ns at SS, hold at FF | flow's estimate: setup met at SS after repair, hold +9.8 ps at FF after repair (3,830 hold buffers in all), no global-route overflow | runs/top_route.rst, run 5 |
+| Top level, detailed route | no router violation | 6 markers after 12 passes, at the north partitions' pin edge against the top's M5 and M6 straps | runs/top_route.rst, run 5 |
+| Top's own size | about 13,000 cells (ceiling 26,000) | 15,395 synthesized | runs/top_place.rst |
+| Clock arrival at the top, SS | skew 100 ps, insertion 600/715 ps | top's registers: core_clk 531.7 ps at most, half_clk 543.5, qtr_clk 549.5; skew 49.2 and 57.7 ps on the divided clocks; partition pins 399 to 421 ps, matched within 13 ps per copy (flow's report after the tree) | runs/top_route.rst, run 5 |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
-| Partition size | about 25,000 cells (ceiling 50,000) | 34,635 placed (36,327 synthesized) | runs/txbf_beam_2_placement.rst, run 5 |
-| Top's own size | about 13,000 cells (ceiling 26,000) | 16,141 placed (15,395 synthesized) | runs/top_place.rst, run 4 |
-| Partition utilization | 58% | 57.9% sized, 56.7% placed | runs/txbf_beam_2_placement.rst |
-| SLVT share | at most 28% | 0.1% in the partition | runs/txbf_beam_2_placement.rst |
-| Skew, insertion, crossing skew | 100 ps, 600/715 ps, 60 ps | partition alone: skew 11 ps, insertion 201 to 218 ps (mean, SS), crossing pairs within 25.8 ps; across the hierarchy not built | runs/txbf_beam_4_route.rst, run 7 |
-| Static IR drop | 1% partition, 2% top | partition 0.22% at 13.7 mW; top not run | runs/txbf_beam_4_route.rst, sign-off |
-| Router violations, DRC, LVS | none | partition 0, drc and lvs pass | runs/txbf_beam_4_route.rst |
+| Partition size | about 25,000 cells (ceiling 50,000) | 36,327 synthesized, 36,713 routed | sign-off of txbf_beam run 9 |
+| Partition die | 58% utilization on the core | 129.60 x 66.96 um (8,678.0 um2), core 125.28 x 62.64 um, 59.3% after routing | sign-off of txbf_beam run 9 |
+| SLVT share | at most 28% | partition 0.41% | runs/txbf_beam/slvt_util.txt |
+| Partition power and IR drop | 1% drop in the partition | 13.7 mW at the workload, drop 0.22% | sign-off of txbf_beam run 9 |
+| Router violations, DRC, LVS, partition | none | 0, drc and lvs pass | sign-off of txbf_beam run 9 |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `make bench` |
-| Sign-off | SIGNOFF PASS at both levels | not run in full | |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make bench` |
+| Sign-off | SIGNOFF PASS at both levels | txbf_beam: 25 checks pass, setup open; txbf: no whole run yet | runs/signoff.csv |
 
 ## Closed and open
 
 Closed: the specification, the review table, the reference model and
-generated cases, the RTL of both levels at full size, the self-checking
-bench (nine runs, all passing on the RTL), constraints for both modes at
-both levels, and the flows of both levels through placement with their
-floorplan checks.
+generated cases, the RTL of both levels at full size (frozen, see below),
+the self-checking bench (ten runs, all passing on the RTL), constraints for
+both modes at both levels, and the flows of both levels from RTL to GDS.
 
 Also closed: `signoff run --only lock,design,bench,coverage,mutants` passes
-on the top (line coverage 99.6%, branch coverage 98.8%, 26 of 30 mutants
-caught over all modules and 19 of 20 in control logic), `signoff run
---early` gives SIGNOFF PARTIAL with no failure at both levels, the
-four-state power-up run passes (`make xstate`), and the scan shift
-simulation flushes the partition's 8 chains and the top's 6 (`make
-scan-shift`).
+on the top (line coverage 99.6%, branch coverage 98.8%, 27 of 30 mutants
+caught over all modules and 19 of 20 in control logic), and continuous
+integration runs it, coverage included. `signoff run --early` gives
+SIGNOFF PARTIAL with no failure at both levels, the four-state power-up run
+passes (`make xstate`), and the scan shift simulation flushes the
+partition's 8 chains and the top's 6 (`make scan-shift`). The partition
+passes 25 sign-off checks, slew and hold included, and its figures are in
+runs/signoff.csv.
 
 Open, each with its figure in [signoff/pending](signoff/pending): the
-partition's hold and slew misses and its record row; the top's clock tree,
-routing, GDS and full run; flat timing across the hierarchy; the
-crossing-skew, skew and insertion reports across the hierarchy; the SLVT
-and utilization script; the partition's workload power as the top's macro
-power for the IR-drop check.
+partition's setup miss of 3.7 ps at SS; the top's 6 router markers, its
+fill, GDS and whole sign-off run; flat timing, crossing skew and clock
+budget across the hierarchy, which have run on the partition alone; the
+partition's utilization of 59.28% after routing against 58%; and R5, with
+about a fifth of the partition's clock wire on M2 and M3.
+
+The RTL is frozen at commit 3e05854 (doc/plan.rst, section RTL freeze).
+Later changes need a reason from a report, a review or a failing test, and
+are made as ECOs. The die outlines that follow from 58% utilization are
+129.60 x 66.96 um (8,678.0 um2) for the partition and 304.344 x 231.12 um
+(70,340.0 um2) for the top.
 
 Known weaknesses, each listed until a test or a fix removes it:
 
-- Five mutants survive the bench. Four cannot be seen from the ports in
-  functional mode: the held command fields of the register block (stable
-  while `csr_req` is 1), the arming flag of the ingress (the register
-  block clears CTRL.enable before the core domain leaves reset), the
-  inverted scan clock in the clock mux (scan mode only), and the reset
-  release counter. The fifth, one bit of a scatter SRAM's read capture,
-  was not analysed further.
+- Four mutants survive the bench. The held swap field of the register
+  block differs only if csr_addr, csr_we or csr_wdata change while csr_req
+  is 1, which the interface manual forbids. The read capture of a
+  second-beat scatter SRAM, with its output inverted, flips once between
+  capture and the egress's sample and so reads correctly. The inverted
+  scan clock in the qtr clock mux acts only in scan mode, and the RTL has
+  no scan chains. Bit 1 of the reset release counter is equivalent, since
+  only bit 5 is read and it rises in the same cycle.
+- Bench run arming stops reg_clk across a core reset. The interface manual
+  states that the datapath then stays idle, but it does not otherwise say
+  whether reg_clk may stop.
 - A three-lane build fails every bench run (the partition's three-lane
   output order is wrong at block 0, bin 1). Four lanes are built, so this
   affects only the alternative that the lane-count trial rejected.
-- The partition holds 34,635 placed cells against the estimate of 25,000,
-  and the top's own logic 16,136 against 13,000. Both are within the
-  ceilings.
-- The partition's scan stage leaves each old `scan_out` tie-off cell on a
-  net of the port's name, so the netlist written from that stage drives
-  the port twice. Placement removes the buffers and the shift simulation
-  passes there, but eight TIELO cells stay without a load.
+- The partition holds 36,327 synthesized cells against the estimate of
+  25,000, and the top's own logic 15,395 against 13,000. Both are within
+  the ceilings.
 - The clock nets keep the minimum width with double spacing, because the
   kit forbids the planned double width on M4 and M5.
 - Timing-driven global placement of the top aborts inside the resizer, so
   the top is placed without it and repaired after (a tool fault, recorded
   in runs/top_place.rst).
+- The two divider registers of the top are outside the scan chains. They
+  are clocked at the root of the tree, several hundred ps ahead of any
+  chain neighbour.
+- The partition's ECO stage, which would mend its setup miss, broke
+  half_clk setup by 35 ps after extraction (runs/txbf_beam_6_rebuild.rst),
+  and the cause was not read.
+- The flows' own reports with both corners loaded give the divided clocks
+  the slow corner's latency up to the dividers at FF. Their FF figures for
+  the top are not used; sign-off reads one corner a session.
 
 ## Building
 
@@ -105,8 +124,11 @@ result and may be a link to a cache folder.
 | `make scan-shift` | the scan shift simulation of the placed partition and top |
 | `make beam` | partition: synthesis, floorplan, grid, scan, placement, check |
 | `make beam-final beam-views` | partition: clock tree, routing, fill, GDS, LEF and Liberty per corner |
-| `make beam-eco` | partition: hold and slew ECO on the routed database |
+| `make beam-eco` | partition: setup, slew and hold ECO on the routed database (not used for sign-off) |
 | `make top` | top: partition views, synthesis, floorplan, grid, scan, placement, check |
+| `make top-final TOP_BEAM_VIEWS=build/txbf_beam/views` | top on the routed partition's views: clock tree, routing, fill, GDS |
+| `make reports` | flat timing, crossing skew, skew and insertion across the hierarchy, SLVT share and utilization, layout review |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels, the reports, the four-state run and the scan shift simulation |
 | `make early` | `signoff run --early` on both placed levels |
 | `make ci` | what continuous integration runs |
 
@@ -120,7 +142,7 @@ The test command is `bash .ci/run`, which calls `make ci`.
 | tb/, tests/cases/ | the top-level bench and its generated cases |
 | model/ | the bit-exact reference model and the case generator |
 | constraints/ | SDC by level and mode |
-| flow/ | synthesis settings and the project's Tcl stages by level |
+| flow/ | synthesis settings and the project's Tcl stages by level, and the reports across the hierarchy (flow/reports) |
 | signoff/ | sign-off configurations, locked limits and open items |
 | runs/ | run tables, records and layout pictures |
 | doc/ | plan, interface manual, design review |
