@@ -152,8 +152,10 @@ review_layers = $(if $(filter txbf,$(1)),$(REVIEW_TOP_LAYERS),$(REVIEW_BEAM_LAYE
 review_file = $(REVIEW_WORK)/$(1)_stub$(REVIEW_STUB).txt
 
 define review_session
-$(call review_file,$(1)): $(call report_odb,$(1)) $(call review_sdc,$(1)) flow/reports/layout.py
+# The database is read as it stands, never rebuilt from here.
+$(call review_file,$(1)): $(call review_sdc,$(1)) flow/reports/layout.py FORCE
 	mkdir -p $$(@D)
+	test -s $(call report_odb,$(1)) || { echo "layout review: no $(call report_odb,$(1))"; exit 1; }
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit flow/reports/layout.py --odb $(call report_odb,$(1)) \
 	  --sdc $(call review_sdc,$(1)) --stub $(REVIEW_STUB) $(if $(filter txbf,$(1)),--extra-clocks scan_clk) --out $$@ \
 	  > $(REVIEW_WORK)/$(1).log 2>&1 || { tail -5 $(REVIEW_WORK)/$(1).log; exit 1; }

@@ -16,3 +16,4 @@ txbf,3,4,"partition views of run 5, clock-unit and slope-table edits",detailed p
 txbf,4,4,views of the routed partition (run 7),detailed placement,255.7,0.0,288.3,31.0,,,,16141,2789,10.3,,top_place.rst
 txbf_beam,9,4,"hold margin 15 ps, slew and load margin 20%, scan tie-offs removed",detailed route and fill,-3.7,-25.3,-3.6,156.0,6.8,0,0,36713,4652.4,59.28,0.7,txbf_beam_6_rebuild.rst
 txbf_beam,10,4,"ECO: setup, slew and hold repair on the extracted database",ECO route (stopped by its setup check),8.9,0.0,-35.1,156.4,9.9,,0,36772,4657.6,59.35,,txbf_beam_6_rebuild.rst
+txbf,5,4,"clock tree with root dividers, branches per partition pin, routing, GDS",detailed route (6 markers) and fill,,,,-26.2,,0,6,21214,,,0.9,top_route.rst

@@ -86,3 +86,49 @@ The router now stops after 12 passes, and this run ended with 6. The fix
 is in the grid: the top's M5 and M6 straps must stop short of the
 partitions' pin edge by a few tracks, which means a new grid, placement and
 tree.
+
+Fill, GDS and checks
+--------------------
+
+``top-final`` filled the rows, wrote the database, DEF, netlist and SPEF,
+and streamed the GDS with the partition's (``final.gds``, 90 MB). The
+flow's own extracted report holds both corners in one session and mixes the
+divided clocks' latency (setup -138.9 ps, hold -135.8 ps), so it is not
+used. ``signoff run signoff/txbf.toml`` was started on it and stopped
+unfinished at the landing. Of the checks it had finished, these failed::
+
+    FAIL  electrical   10 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst _20880_/B 0.3761 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+    FAIL  slack        35 of 39 items passed
+            fail setup/func/SS: -0.026231 ns (at least 0), u_clkrst.core_reset_n$_SDFFE_PP0P_/QN
+            to u_egress.egr_data[261]$_SDFF_PN0_/D; 12 of 7337 endpoints miss
+            fail hold/shift/SS: -0.23579 ns (at least 0), scan_in[0] to u_clkrst.core_reset_n$_SDFFE_PP0P_/SI;
+            115 of 7375 endpoints miss
+
+and lock, design, bench, placement, coverage, size, grid, structure, equiv,
+parasitics, corners, crossings, macros and gatesim passed. Functional hold
+passes at every corner. The shift-mode hold misses sit at the clock root,
+where in shift mode the core_clk chain that matches the divider no longer
+has a divider to match.
+
+The project's reports ran flat on the flows' netlists and SPEF
+(``FLAT_SOURCE=flow``), one corner a session: setup -26.2 ps at SS, as the
+top's sign-off; hold -221.9 ps in shift mode on 4,649 endpoints inside the
+partitions, whose three pins see scan_clk up to about 200 ps apart in that
+mode; crossing skew +78.5 ps at SS from the top's core_clk registers into
+the partitions; skew 103.9 and 124.0 ps on half_clk and qtr_clk at SS.
+Insertion passes (570.7 ps at most on core_clk). The top's 21,214 cells
+hold 0.91% SLVT.
+
+==========================  ==========================
+figure                      run 5
+==========================  ==========================
+setup WNS, SS               -26.2 ps (12 endpoints)
+hold WNS, FF, func          met
+hold WNS, SS, shift         -235.8 ps (115 endpoints)
+global-route overflow       0
+router markers              6
+cells (own, routed)         21,214
+pins over slew              4, worst 0.376 ns
+==========================  ==========================

@@ -9,7 +9,7 @@ streams to the IFFT in grid order. It is built in ASAP7 at a 1.125 GHz core
 clock: four identical beam partitions (`txbf_beam`) under a top level
 (`txbf`) with ten SRAMs.
 
-![top level after placement](runs/top_place.png)
+![top level after routing](runs/top_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -19,31 +19,35 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 The design is not signed off. The partition is routed to GDS and has had a
 whole sign-off run in both modes, which passes every check but setup, short
-by 3.7 ps at SS on 13 endpoints. The top is routed on the partition's views
-(run top 5), with 6 router markers left where its straps end beside the
-partitions' pins; its whole sign-off run has not been made. Figures come
-from the runs named in each row (records in [runs/](runs)), made on the
-RTL of commit 3e05854, which is frozen (see below), with the flow of
-commit e6554ff and the later commits named in the records.
+by 3.7 ps at SS on 13 endpoints. The top is routed to GDS on the
+partition's views (run top 5), with 6 router markers left where its straps
+end beside the partitions' pins. Its whole sign-off run was started and
+stopped unfinished at this landing; the checks it had finished are below.
+Figures come from the runs named in each row (records in [runs/](runs)),
+made on the RTL of commit 3e05854, which is frozen (see below), with the
+flow of commit e6554ff and the later commits named in the records.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS, partition | 0.8889 ns | setup -3.7 ps on 13 of 5,206 endpoints, extracted, 5% OCV, 3% uncertainty | sign-off of txbf_beam run 9 |
 | Hold at FF, partition | 0 ps, 10 ps uncertainty | +6.8 ps | sign-off of txbf_beam run 9 |
-| Top level, after global route | 0.8889 ns at SS, hold at FF | flow's estimate: setup met at SS after repair, hold +9.8 ps at FF after repair (3,830 hold buffers in all), no global-route overflow | runs/top_route.rst, run 5 |
+| Top level, setup at SS | 0.8889 ns | -26.2 ps on 12 endpoints (domain reset into the egress), extracted, in the top's sign-off and in flat timing | runs/top_route.rst, run 5 |
+| Top level, hold | 0 ps | functional mode passes at SS, TT and FF; shift mode -236 ps on 115 endpoints at SS (scan paths at the clock root) | runs/top_route.rst, run 5 |
+| Flat timing, top and partitions | no negative slack | setup -26.2 ps; hold -221.9 ps in shift mode on 4,649 endpoints inside the partitions | runs/flat_timing.txt |
+| Crossing skew across the hierarchy | 60 ps | 5,062 pairs; +78.5 ps at SS from the top's core_clk registers into the partitions; -399.3 ps into the root-clocked divider | runs/crossing_skew.txt |
+| Skew and insertion from the top's pins | 100 ps, 600/715 ps | insertion 570.7 ps (core_clk) and 583.0 ps (qtr_clk) at most at SS; skew 103.9 and 124.0 ps on the divided clocks at SS, 497.3 ps on core_clk with the dividers counted | runs/clock_budget.txt |
 | Top level, detailed route | no router violation | 6 markers after 12 passes, at the north partitions' pin edge against the top's M5 and M6 straps | runs/top_route.rst, run 5 |
-| Top's own size | about 13,000 cells (ceiling 26,000) | 15,395 synthesized | runs/top_place.rst |
-| Clock arrival at the top, SS | skew 100 ps, insertion 600/715 ps | top's registers: core_clk 531.7 ps at most, half_clk 543.5, qtr_clk 549.5; skew 49.2 and 57.7 ps on the divided clocks; partition pins 399 to 421 ps, matched within 13 ps per copy (flow's report after the tree) | runs/top_route.rst, run 5 |
+| Top's own size | about 13,000 cells (ceiling 26,000) | 15,395 synthesized, 21,214 routed (3,830 hold buffers) | runs/slvt_util.txt |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
 | Partition size | about 25,000 cells (ceiling 50,000) | 36,327 synthesized, 36,713 routed | sign-off of txbf_beam run 9 |
 | Partition die | 58% utilization on the core | 129.60 x 66.96 um (8,678.0 um2), core 125.28 x 62.64 um, 59.3% after routing | sign-off of txbf_beam run 9 |
-| SLVT share | at most 28% | partition 0.41% | runs/txbf_beam/slvt_util.txt |
+| SLVT share | at most 28% | partition 0.41%, top 0.91%, 0.47% over the whole chip | runs/slvt_util.txt |
 | Partition power and IR drop | 1% drop in the partition | 13.7 mW at the workload, drop 0.22% | sign-off of txbf_beam run 9 |
 | Router violations, DRC, LVS, partition | none | 0, drc and lvs pass | sign-off of txbf_beam run 9 |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `make bench` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make bench` |
-| Sign-off | SIGNOFF PASS at both levels | txbf_beam: 25 checks pass, setup open; txbf: no whole run yet | runs/signoff.csv |
+| Sign-off | SIGNOFF PASS at both levels | txbf_beam: 25 checks pass, setup open; txbf: stopped unfinished, slack and electrical failing so far | runs/signoff.csv, runs/top_route.rst |
 
 ## Closed and open
 
@@ -64,10 +68,12 @@ runs/signoff.csv.
 
 Open, each with its figure in [signoff/pending](signoff/pending): the
 partition's setup miss of 3.7 ps at SS; the top's 6 router markers, its
-fill, GDS and whole sign-off run; flat timing, crossing skew and clock
-budget across the hierarchy, which have run on the partition alone; the
-partition's utilization of 59.28% after routing against 58%; and R5, with
-about a fifth of the partition's clock wire on M2 and M3.
+setup miss of 26.2 ps, its shift-mode hold, four pins over the slew limit
+and its unfinished sign-off run; flat hold in shift mode, crossing skew and
+skew across the hierarchy; the partition's utilization of 59.28% after
+routing against 58%; and R5, with about a fifth of the partition's clock
+wire on M2 and M3. The hierarchy reports ran on the flows' own netlists
+and SPEF (`FLAT_SOURCE=flow`), since the top's sign-off run did not finish.
 
 The RTL is frozen at commit 3e05854 (doc/plan.rst, section RTL freeze).
 Later changes need a reason from a report, a review or a failing test, and
@@ -105,9 +111,17 @@ Known weaknesses, each listed until a test or a fix removes it:
 - The partition's ECO stage, which would mend its setup miss, broke
   half_clk setup by 35 ps after extraction (runs/txbf_beam_6_rebuild.rst),
   and the cause was not read.
-- The flows' own reports with both corners loaded give the divided clocks
-  the slow corner's latency up to the dividers at FF. Their FF figures for
-  the top are not used; sign-off reads one corner a session.
+- The flows' own reports with both corners loaded mix the corners' latency
+  of the divided clocks. The top's final report (setup -138.9 ps, hold
+  -135.8 ps) is therefore not used; sign-off and flat timing read one corner
+  a session.
+- In shift mode the partitions' three clock pins see scan_clk up to about
+  200 ps apart, because only the core branch carries the chain that matches
+  the divider's clock-to-output. The partitions' chains cross between their
+  clocks, so flat timing finds hold misses there that neither level's own
+  sign-off sees.
+- The crossing-skew and clock-budget reports count the two root-clocked
+  divider registers as tree sinks, which sign-off leaves out.
 
 ## Building
 
