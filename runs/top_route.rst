@@ -106,8 +106,16 @@ unfinished at the landing. Of the checks it had finished, these failed::
             fail hold/shift/SS: -0.23579 ns (at least 0), scan_in[0] to u_clkrst.core_reset_n$_SDFFE_PP0P_/SI;
             115 of 7375 endpoints miss
 
+    FAIL  clocks       17 of 19 items passed
+            fail slew/func/TT: 154.62 ps (at most 60), u_combine.south[0][5]$_DFF_P_/CLK; 33 of 3105 pins over
+    FAIL  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/M5: 5 in .../routing/violations.txt: VDD and beam_data[29] at 114.510 163.452 um, ...
+            fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt: VDD and beam_data[59] at 157.596 163.614 um
+
 and lock, design, bench, placement, coverage, size, grid, structure, equiv,
-parasitics, corners, crossings, macros and gatesim passed. Functional hold
+parasitics, corners, crossings, macros, gatesim, exceptions, constrained,
+power and sdc passed. drc, lvs, ir, rtl, mutants and the rest had not
+finished. Functional hold
 passes at every corner. The shift-mode hold misses sit at the clock root,
 where in shift mode the core_clk chain that matches the divider no longer
 has a divider to match.
@@ -119,7 +127,9 @@ partitions, whose three pins see scan_clk up to about 200 ps apart in that
 mode; crossing skew +78.5 ps at SS from the top's core_clk registers into
 the partitions; skew 103.9 and 124.0 ps on half_clk and qtr_clk at SS.
 Insertion passes (570.7 ps at most on core_clk). The top's 21,214 cells
-hold 0.91% SLVT.
+hold 0.91% SLVT. The layout review finds a quarter of the top's clock wire
+below M5 (2,459 of 9,990 um beyond 1 um of a pin, longest 48.2 um on M4),
+and no global-route overflow at the ten SRAMs' pin faces (R7).
 
 ==========================  ==========================
 figure                      run 5

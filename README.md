@@ -47,7 +47,7 @@ flow of commit e6554ff and the later commits named in the records.
 | Router violations, DRC, LVS, partition | none | 0, drc and lvs pass | sign-off of txbf_beam run 9 |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `make bench` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make bench` |
-| Sign-off | SIGNOFF PASS at both levels | txbf_beam: 25 checks pass, setup open; txbf: stopped unfinished, slack and electrical failing so far | runs/signoff.csv, runs/top_route.rst |
+| Sign-off | SIGNOFF PASS at both levels | txbf_beam: 25 checks pass, setup open; txbf: stopped unfinished, 19 checks passed and routing, slack, clocks and electrical failed by then | runs/signoff.csv, runs/top_route.rst |
 
 ## Closed and open
 
@@ -68,11 +68,12 @@ runs/signoff.csv.
 
 Open, each with its figure in [signoff/pending](signoff/pending): the
 partition's setup miss of 3.7 ps at SS; the top's 6 router markers, its
-setup miss of 26.2 ps, its shift-mode hold, four pins over the slew limit
-and its unfinished sign-off run; flat hold in shift mode, crossing skew and
+setup miss of 26.2 ps, its shift-mode hold, 33 clock pins over the clock
+slew limit, four pins over the slew limit and its unfinished sign-off run; flat hold in shift mode, crossing skew and
 skew across the hierarchy; the partition's utilization of 59.28% after
-routing against 58%; and R5, with about a fifth of the partition's clock
-wire on M2 and M3. The hierarchy reports ran on the flows' own netlists
+routing against 58%; and R5, with about a fifth of the partition's and a
+quarter of the top's clock wire below the clock layers. R7 passes (no
+overflow at the SRAMs' pin faces). The hierarchy reports ran on the flows' own netlists
 and SPEF (`FLAT_SOURCE=flow`), since the top's sign-off run did not finish.
 
 The RTL is frozen at commit 3e05854 (doc/plan.rst, section RTL freeze).
