@@ -21,6 +21,7 @@ FLAT_TOP_NETLIST ?=
 FLAT_TOP_SPEF_SS ?= $(FLAT_BEAM_SPEF_SS)
 FLAT_TOP_SPEF_FF ?= $(FLAT_BEAM_SPEF_FF)
 FLAT_INSTANCES ?=
+CLOCK_SOURCES ?=
 FLAT_SDC_func ?= constraints/txbf_beam.func.sdc
 FLAT_SDC_shift ?= constraints/txbf_beam.shift.sdc
 BUDGET_CLOCKS ?= core_clk half_clk qtr_clk
@@ -48,6 +49,7 @@ endif
 
 FLAT_DESIGN ?= txbf
 FLAT_INSTANCES ?= u_beam0 u_beam1 u_beam2 u_beam3
+CLOCK_SOURCES ?= u_clkrst.half_divided u_clkrst.qtr_divided
 FLAT_SPEF_INSTANCES ?= $(FLAT_INSTANCES)
 FLAT_SDC_func ?= constraints/txbf.func.sdc
 FLAT_SDC_shift ?= constraints/txbf.shift.sdc
@@ -107,14 +109,14 @@ flat-timing: flat-sessions
 crossing-skew: FLAT_MODES = func
 crossing-skew: flat-sessions
 	python3 flow/reports/crossing_skew.py --report $(REPORTS_OUT)/crossing_skew.txt --limit $(CROSSING_LIMIT) \
-	  --instances "$(FLAT_INSTANCES)" $(dir $(call flat_done,func,$(FLAT_CORNERS)))
+	  --instances "$(FLAT_INSTANCES)" --sources '$(CLOCK_SOURCES)' $(dir $(call flat_done,func,$(FLAT_CORNERS)))
 
 clock-budget: FLAT_MODES = func
 clock-budget: flat-sessions
 	python3 flow/reports/clock_budget.py --report $(REPORTS_OUT)/clock_budget.txt --clocks "$(BUDGET_CLOCKS)" \
 	  --skew-limit $(BUDGET_SKEW_LIMIT) --insertion-limit core_clk=$(BUDGET_CORE_INSERTION) \
 	  --insertion-limit half_clk=$(BUDGET_DIVIDED_INSERTION) --insertion-limit qtr_clk=$(BUDGET_DIVIDED_INSERTION) \
-	  --instances "$(FLAT_INSTANCES)" $(dir $(call flat_done,func,$(FLAT_CORNERS)))
+	  --instances "$(FLAT_INSTANCES)" --sources '$(CLOCK_SOURCES)' $(dir $(call flat_done,func,$(FLAT_CORNERS)))
 
 FORCE:
 

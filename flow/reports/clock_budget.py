@@ -9,16 +9,19 @@ parser.add_argument("--clocks", default="core_clk half_clk qtr_clk reg_clk")
 parser.add_argument("--skew-limit", type=float, default=100.0)
 parser.add_argument("--insertion-limit", action="append", default=[], help="CLOCK=PS")
 parser.add_argument("--instances", default="")
+parser.add_argument("--sources", default="", help="divider registers, left out as sinks")
 parser.add_argument("directories", nargs="+")
 arguments = parser.parse_args()
 limits = {clock: float(value) for clock, value in (item.split("=") for item in arguments.insertion_limit)}
 instances = set(arguments.instances.split())
+sources = set(arguments.sources.split())
 
 try:
     corners = []
     for directory in arguments.directories:
         corner = sessions.inputs(directory)["corner"][0]
         times, stopped = sessions.arrivals(directory)
+        times, dropped = sessions.left_out(times, sources)
         if stopped:
             raise sessions.Unread(f"no clock reaches the SRAM pins {' '.join(stopped[:4])} at {corner}")
         sinks = {}
@@ -31,6 +34,9 @@ except (sessions.Unread, OSError, ValueError) as error:
 lines = [sessions.header("clock skew and insertion in OpenSTA", arguments.directories)
          + "; arrival is the mean of early and late clock latency at each register and SRAM clock pin, "
          "from the clock's port, and from core_clk for the divided clocks", ""]
+if sources:
+    lines[-1:-1] = ["The divider registers are clocked at the root and make the divided clocks, so they are left out "
+                    f"as sinks: {', '.join(dropped)}. Sign-off times their paths."]
 lines.append(f"{'clock':<9} {'corner':<6} {'registers':>9} {'srams':>5} {'in top':>7} {'min ps':>8} {'mean ps':>8} "
              f"{'max ps':>8} {'skew ps':>8}  latest sink")
 checks = []

@@ -8,9 +8,11 @@ parser.add_argument("--report", required=True)
 parser.add_argument("--limit", type=float, default=60.0)
 parser.add_argument("--instances", default="")
 parser.add_argument("--divided", default="half_clk qtr_clk")
+parser.add_argument("--sources", default="", help="divider registers, left out of the pairs")
 parser.add_argument("directories", nargs="+")
 arguments = parser.parse_args()
 instances = set(arguments.instances.split())
+sources = set(arguments.sources.split())
 
 try:
     corners = []
@@ -18,6 +20,8 @@ try:
         found = sessions.inputs(directory)
         times, _ = sessions.arrivals(directory)
         pairs = sessions.pairs(directory)
+        _, dropped = sessions.left_out(times, sources)
+        pairs = [pair for pair in pairs if not sessions.source(pair[1], sources) and not sessions.source(pair[3], sources)]
         if not pairs:
             raise sessions.Unread(f"no crossing pair in {directory}/pairs.txt")
         places = {}
@@ -45,6 +49,9 @@ except (sessions.Unread, OSError, ValueError) as error:
 
 lines = [sessions.header("crossing skew in OpenSTA", arguments.directories)
          + "; arrival is the mean of early and late clock latency at a clock pin, capture minus launch", ""]
+if sources:
+    lines[-1:-1] = ["The divider registers are clocked at the root and make the divided clocks, so pairs with them are "
+                    f"left out: {', '.join(dropped)}. Sign-off times their paths."]
 lines.append(f"{'corner':<7} {'pairs':>6}  where")
 for corner, count, places, _, _ in corners:
     lines.append(f"{corner:<7} {count:>6}  " + ", ".join(f"{places[place]} {place}" for place in sorted(places)))

@@ -58,6 +58,22 @@ def pairs(directory):
     return [tuple(row) for row in rows(os.path.join(directory, "pairs.txt"), {4})]
 
 
+# clock pins of the registers that make a clock rather than take it, by register
+# name as synthesis leaves it (name, or name$ and the cell type)
+def source(pin, sources):
+    head = pin.split("/", 1)[0]
+    return any(head == name or head.startswith(name + "$") for name in sources)
+
+
+def left_out(found, sources):
+    kept = {key: value for key, value in found.items() if not source(key[1], sources)}
+    dropped = sorted(pin for _, pin in set(found) - set(kept))
+    for name in sorted(sources):
+        if not any(source(pin, {name}) for pin in dropped):
+            raise Unread(f"no clock pin of the clock source {name}")
+    return kept, dropped
+
+
 # the partition copy that holds a pin, or the top
 def level(pin, instances):
     head = pin.split("/", 1)[0]
