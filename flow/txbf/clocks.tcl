@@ -32,7 +32,7 @@ proc delay_until {lateness insert label} {
     set late $now
     incr count $batch
   }
-  puts [format "%s: %d buffers, %.1f ps early at the slow corner" $label $count $late]
+  puts [format "%s: %d buffers, %.1f ps early" $label $count $late]
 }
 
 # mean of early and late clock latency at a pin, in ps

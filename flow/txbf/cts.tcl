@@ -9,49 +9,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M6
 
-# clock root cluster
-# The divider registers, the gates from them to the clock muxes and the muxes
-# themselves go beside the core_clk mux, one size up, since the divided clocks'
-# roots are late by their clock-to-output and the wires between them.
-set muxes {}
-foreach net {clk_core clk_half clk_qtr} {
-  foreach iterm [[$block findNet $net] getITerms] {
-    if {[$iterm isOutputSignal]} { dict set muxes $net [$iterm getInst] }
-  }
-}
-set cluster [dict values $muxes]
-foreach inst [$block getInsts] {
-  if {![string match {u_clkrst.half_divided*} [$inst getName]] && ![string match {u_clkrst.qtr_divided*} [$inst getName]]} continue
-  lappend cluster $inst
-  foreach load [[[$inst findITerm QN] getNet] getITerms] {
-    set gate [$load getInst]
-    if {![$load isInputSignal] || $gate in $cluster} continue
-    foreach output [$gate getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach sink [[$output getNet] getITerms] {
-        if {[$sink getInst] in [dict values $muxes]} { lappend cluster $gate }
-      }
-    }
-  }
-}
-lassign [[dict get $muxes clk_core] getLocation] x y
-foreach inst $cluster {
-  set master [[$inst getMaster] getName]
-  set larger [string map {x1_ASAP7 x3_ASAP7} $master]
-  if {![string match DFF* $master]} { set larger [string map {x1_ASAP7 x2_ASAP7} $master] }
-  if {$larger ne $master && [llength [get_lib_cells -quiet */$larger]]} {
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
-  }
-  $inst setLocation $x $y
-  puts "clock root: [$inst getName] ([[$inst getMaster] getName])"
-}
-detailed_placement
-estimate_parasitics -placement
-
 # srams off the tree
 # The tree builder would put the SRAMs on a macro tree of their own. Each SRAM
-# clock pin is taken off and later joins the leaf net of the nearest register
-# that shared its clock net.
+# clock pin is taken off and joins a leaf of the register tree afterwards.
 set sram_peers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
@@ -79,13 +39,33 @@ foreach beam $beams {
 # clock tree
 # No wire rule while the tree is built and repaired, since repair_timing stops
 # with ODB-0445 on one. The rule goes on at the end.
+# Leaf clusters are kept within 25 um and 16 sinks, and long branches get a buffer
+# every 40 um: with the defaults, some leaf buffers stood up to 45 um from their
+# registers and the clock slew reached 155 ps at the typical corner after routing
+# (run top 5).
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_max_diameter 25 \
+  -sink_clustering_size 16 -distance_between_buffers 40 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
+# The rows kept free beside the clock root open for its root and delay buffers.
+set root [[[$block findNet clk_core] getFirstOutput] getInst]
+lassign [$root getLocation] root_x root_y
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set box_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set box_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$blockage isSoft] || abs($box_x - $root_x) > 10000 || abs($box_y - $root_y) > 10000} continue
+  puts "clock root: rows from [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] to [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] opened"
+  odb::dbBlockage_destroy $blockage
+}
+
 # srams on the register trees
+# Each SRAM clock pin joins the leaf net, among those of the registers that shared
+# its clock net, whose driver is nearest the pin. Joining the nearest register's
+# leaf instead stretched some leaves to 80 um (run top 5).
 dict for {name peers} $sram_peers {
   set sram [$block findInst $name]
   set pin [$sram findITerm clk]
@@ -93,16 +73,33 @@ dict for {name peers} $sram_peers {
   set nearest ""
   set best 1e30
   foreach peer $peers {
-    set flop [$block findInst $peer]
-    lassign [$flop getLocation] x y
+    set net [[[$block findInst $peer] findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
     set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
     if {$distance < $best} {
       set best $distance
-      set nearest $flop
+      set nearest $net
     }
   }
-  $pin connect [[$nearest findITerm CLK] getNet]
-  puts [format "%s clock from the leaf of %s, %.1f um away" $name [$nearest getName] [ord::dbu_to_microns $best]]
+  if {$nearest eq ""} { error "$name: no driven leaf among its peers" }
+  $pin connect $nearest
+  puts [format "%s clock from %s, driver %.1f um away" $name [$nearest getName] [ord::dbu_to_microns $best]]
+  dict set sram_distance $name $best
+}
+estimate_parasitics -placement
+
+# A pin far from every such driver gets a buffer of its own beside it, since the
+# long leaf broke the clock slew limit at the pin (run top 5).
+dict for {name distance} $sram_distance {
+  if {[ord::dbu_to_microns $distance] <= 15.0} continue
+  set box [[[$block findInst $name] findITerm clk] getBBox]
+  set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] -location $location \
+    -buffer_name ${label}_clock -net_name ${label}_clock
 }
 estimate_parasitics -placement
 

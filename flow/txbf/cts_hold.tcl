@@ -1,6 +1,6 @@
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/clocks.tcl
-read_db $::env(TOP_DIR)/cts_setup.odb
+read_db $::env(TOP_DIR)/cts_shift.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M5-M7

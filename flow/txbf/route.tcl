@@ -22,8 +22,11 @@ report_wns
 report_tns
 
 # setup repair on routed parasitics, slow corner alone, as in the tree stage
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -verbose
+# Detailed routing and extraction took up to 31 ps of setup and pushed four pins
+# 2 to 18% over the slew limit after a global route that met both (run top 5),
+# hence the wider margins here.
+repair_design -slew_margin 40 -cap_margin 20
+repair_timing -setup -setup_margin 25 -verbose
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

@@ -51,6 +51,7 @@ export TOP_LIBS_SLOW = $(call top_libs,SS) $(TOP_DIR)/views/fakeram_256x64_slow.
 export TOP_LIBS_FAST = $(call top_libs,FF) $(TOP_DIR)/views/fakeram_256x64_fast.lib $(TOP_BEAM_VIEWS)/txbf_beam_fast.lib
 export TOP_THREADS TOP_DIR TOP_NETLIST TOP_DONT_USE
 export TOP_SDC = constraints/txbf.func.sdc
+export TOP_SHIFT_SDC = constraints/txbf.shift.sdc
 
 TOP_OPENROAD = openroad -no_init -exit
 
@@ -121,13 +122,15 @@ top-early: $(TOP_DIR)/place.odb top-beam-views
 # clock tree to GDS
 # Setup is repaired in sessions with the slow corner alone and hold in sessions with
 # the fast corner alone, so that a divided clock never takes the other corner's
-# latency. The final report reads both.
+# latency. The shift-mode session between them balances the scan clock and repairs
+# hold in shift mode. The final report reads both corners.
 TOP_GDS_CELLS := $(foreach vt,L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_BEAM_GDS ?= build/txbf_beam/final.gds
+TOP_BEAM_GDS ?= build/txbf_beam/eco.gds
 TOP_KLAYOUT := $(TOP_DIR)/klayout.lyt
 
 $(eval $(call top_stamp,cts,$(TOP_DIR)/place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW)))
-$(eval $(call top_stamp,cts_hold,$(TOP_DIR)/cts_setup.odb $(TOP_FLOW)/cts_hold.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,cts_shift,$(TOP_DIR)/cts_setup.odb $(TOP_FLOW)/cts_shift.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.shift.sdc $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,cts_hold,$(TOP_DIR)/cts_shift.odb $(TOP_FLOW)/cts_hold.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,route,$(TOP_DIR)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW)))
 $(eval $(call top_stamp,detail,$(TOP_DIR)/route_setup.odb $(TOP_FLOW)/detail.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,final,$(TOP_DIR)/route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
@@ -136,6 +139,9 @@ $(eval $(call top_stamp,route_picture,$(TOP_DIR)/final.odb $(TOP_FLOW)/picture.t
 
 $(TOP_DIR)/cts_setup.odb: $(TOP_DIR)/stamps/cts
 	TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_DIR)/logs/cts.log 2>&1
+
+$(TOP_DIR)/cts_shift.odb: $(TOP_DIR)/stamps/cts_shift
+	TOP_CORNERS=fast $(TOP_OPENROAD) $(TOP_FLOW)/cts_shift.tcl > $(TOP_DIR)/logs/cts_shift.log 2>&1
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_hold
 	TOP_CORNERS=fast $(TOP_OPENROAD) $(TOP_FLOW)/cts_hold.tcl > $(TOP_DIR)/logs/cts_hold.log 2>&1
