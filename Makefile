@@ -132,7 +132,7 @@ $(eval $(call stamp,cts,$(BEAM_BUILD)/5_place.odb flow/scripts/cts.tcl flow/scri
 $(eval $(call stamp,route,$(BEAM_BUILD)/6_cts.odb flow/scripts/route.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
 $(eval $(call stamp,final,$(BEAM_BUILD)/7_route.odb flow/scripts/finish.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
 $(eval $(call stamp,gds,$(BEAM_BUILD)/final.def $(BEAM_LEFS) $(BEAM_GDS_CELLS)))
-$(eval $(call stamp,views,$(BEAM_BUILD)/8_final.odb $(BEAM_BUILD)/final.spef flow/scripts/views.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,views,$(BEAM_BUILD)/9_eco.odb $(BEAM_BUILD)/eco.spef flow/scripts/views.tcl $(BEAM_SCRIPTS)))
 $(eval $(call stamp,route_image,$(BEAM_BUILD)/8_final.odb flow/scripts/route_image.tcl flow/scripts/load.tcl $(BEAM_SETTINGS)))
 
 $(BEAM_BUILD)/6_cts.odb: $(BEAM_BUILD)/stamps/cts
@@ -160,6 +160,7 @@ runs/$(BEAM_NAME)_route.png: $(BEAM_BUILD)/stamps/route_image
 	$(BEAM_STAGE) QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$@ \
 		$(OPENROAD) -no_init -exit flow/scripts/route_image.tcl > $(BEAM_BUILD)/logs/8_image.log 2>&1
 
+# The views are written from the ECO's database, the one that sign-off reads.
 # Each corner's Liberty comes from a session with only that corner loaded, and
 # from the func constraints without set_driving_cell, which write_timing_model
 # would count into every arc.
@@ -168,13 +169,13 @@ $(BEAM_VIEWS)/$(BEAM_NAME).views.sdc: constraints/txbf_beam.func.sdc
 	grep -v set_driving_cell $< > $@
 
 $(BEAM_VIEWS)/$(BEAM_NAME)_%.lib: $(BEAM_BUILD)/stamps/views $(BEAM_VIEWS)/$(BEAM_NAME).views.sdc
-	$(BEAM_STAGE) FLOW_CORNER=$* FLOW_VIEWS=$(BEAM_VIEWS) FLOW_ODB=8_final.odb FLOW_SPEF=final.spef \
+	$(BEAM_STAGE) FLOW_CORNER=$* FLOW_VIEWS=$(BEAM_VIEWS) FLOW_ODB=9_eco.odb FLOW_SPEF=eco.spef \
 		$(OPENROAD) -no_init -exit flow/scripts/views.tcl > $(BEAM_BUILD)/logs/9_views_$*.log 2>&1
 
 $(BEAM_VIEWS)/$(BEAM_NAME).lef: $(BEAM_VIEWS)/$(BEAM_NAME)_slow.lib
 
 # ECO on the routed partition
-# Slew and hold repair on the extracted parasitics of the final database,
+# Setup repair by sizing and hold repair on the extracted parasitics of the final database,
 # then an incremental route, fill, and a GDS streamed from the ECO's DEF.
 .PHONY: beam-eco
 
@@ -211,7 +212,7 @@ SIGNOFF_REPORTS = flat-timing crossing-skew clock-budget slvt-util layout-review
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) beam-final beam-views || failed="$$failed partition-flow"; \
+	$(MAKE) beam-final beam-eco beam-views || failed="$$failed partition-flow"; \
 	signoff run signoff/txbf_beam.toml -j $(SIGNOFF_CORES) --out build/signoff/txbf_beam || failed="$$failed txbf_beam"; \
 	$(MAKE) top-final TOP_BEAM_VIEWS=$(BEAM_VIEWS) TOP_THREADS=$(BEAM_THREADS) || failed="$$failed top-flow"; \
 	signoff run signoff/txbf.toml -j $(SIGNOFF_CORES) --out build/signoff/txbf || failed="$$failed txbf"; \

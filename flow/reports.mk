@@ -29,7 +29,7 @@ REPORTS_OUT ?= $(REPORTS_WORK)/beam
 endif
 
 # The partition's routed database, as its sign-off reads it.
-BEAM_STEM := final
+BEAM_STEM := eco
 
 ifeq ($(FLAT_SOURCE),flow)
 FLAT_BEAM_NETLIST ?= build/txbf_beam/$(BEAM_STEM).v

@@ -6,7 +6,7 @@ patience = 3
 # reads early views written from the placed partition (-D beam=build/txbf/beam).
 [vars]
 beam = "build/txbf_beam/views"
-layout = "build/txbf_beam/final.gds"
+layout = "build/txbf_beam/eco.gds"
 stage = "final"
 
 [[mode]]

@@ -16,8 +16,8 @@ sdc = ["constraints/txbf_beam.shift.sdc"]
 
 [files]
 synth = "build/txbf_beam/1_synth.v"
-odb = "build/txbf_beam/8_final.odb"
-gds = "build/txbf_beam/final.gds"
+odb = "build/txbf_beam/9_eco.odb"
+gds = "build/txbf_beam/eco.gds"
 
 # Port budgets, derived in the constraints from the top's timing: half of each
 # cycle at the boundary, and 4 ns on every port in shift mode.

@@ -54,13 +54,17 @@ foreach net [signal_nets $block] {
 }
 
 # repair
+# A net made here has no wire until it is routed (EST-0027), so setup is
+# mended by sizing alone and slew is judged on the extracted report below.
+# repair_design buffered the rst_n fanout into the half_clk registers, whose
+# extracted slew was 51 ps, and the new stage cost half_clk 35 ps once routed.
 remove_fillers
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
+set sizing_only {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+repair_timing -setup -setup_margin $eco_setup_margin {*}$sizing_only -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin {*}$sizing_only -verbose
 
 # legalize new and resized cells
 # New cells keep a site free on each side, so that no pin of an untouched

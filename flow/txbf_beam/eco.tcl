@@ -3,4 +3,3 @@
 # 10 ps margin and hold with twice the earlier stages' margin over the uncertainty.
 set eco_setup_margin 10
 set eco_hold_margin 10
-set eco_slew_margin 20
