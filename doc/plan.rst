@@ -372,7 +372,9 @@ south         clocks, resets, div_sync, register port (89), scan (78)      M5 in
 
 The top grid is M6 and M7 straps over everything but the keep-out, joined
 to the partitions' M5 supply pins, and to the SRAMs' M4 stripes through M5
-straps over the SRAMs. The static IR drop limit of 3% per rail is shared
+straps over the SRAMs. The M6 pairs are placed so that none runs along a
+partition's pin edge, where the router could not reach the pins beside a
+strap. The static IR drop limit of 3% per rail is shared
 out as 1% in the partition and 2% at the top, because the drops add. The
 partitions draw most of the current through the top's straps, so the top's
 drop is computed with each partition copy drawing its own workload power
@@ -404,8 +406,10 @@ At the top the proportions are reversed: about 40 registers on core_clk
 against 1,300 on half_clk and 1,500 on qtr_clk. The tree builder builds
 the register trees alone. The two divider registers are taken off the core
 tree and clocked from the core_clk mux's own net, and they, the gates after
-them and the three muxes are placed together one size up, so that the
-divided clocks start at the root. Each mux drives one large buffer, whose
+them and the three muxes are placed one size up and fixed before global
+placement, in one row at the mean of the partitions' twelve clock pins,
+so that the divided clocks start at the root. Rows beside them are kept
+free until the tree is built, for the root and delay buffers. Each mux drives one large buffer, whose
 net feeds a chain of buffers ahead of its register tree and a branch of
 two buffers to each partition's pin. The chains bring the three register
 trees to one mean arrival at the slow corner, which makes the core branch
@@ -414,8 +418,18 @@ insertion delay (the ``max_clock_tree_path`` of the partition's Liberty
 view) ahead of the top's registers, and no earlier than the latest of its
 copy's three pins, since the partition balances its clocks from its pins.
 Chains beside the pins delay the early ones. The SRAM clock pins are taken
-off before the tree and join the leaf net of the nearest register of their
-old net afterwards.
+off before the tree and afterwards join the leaf, among those of the
+registers of their old net, whose driver is nearest. A pin more than 15 um
+from that driver gets a buffer of its own.
+
+In shift mode the muxes pass scan_clk and the divided trees lose the
+divider's clock-to-output that the core chain matches. Chains of buffers on
+the scan inputs of the half, qtr and reg muxes restore it, so that each
+partition's three pins and the top's trees see scan_clk together, and hold
+is then repaired in shift mode as well. Both balances are made on estimated
+parasitics at one corner. After extraction a partition's pins still differ
+by 10 to 40 ps, which its crossings between core_clk and the divided clocks
+must absorb.
 
 The divided clocks are generated clocks, and with both corners loaded in
 one session OpenSTA gives them the slow corner's latency up to the divider

@@ -17,3 +17,6 @@ txbf,4,4,views of the routed partition (run 7),detailed placement,255.7,0.0,288.
 txbf_beam,9,4,"hold margin 15 ps, slew and load margin 20%, scan tie-offs removed",detailed route and fill,-3.7,-25.3,-3.6,156.0,6.8,0,0,36713,4652.4,59.28,0.7,txbf_beam_6_rebuild.rst
 txbf_beam,10,4,"ECO: setup, slew and hold repair on the extracted database",ECO route (stopped by its setup check),8.9,0.0,-35.1,156.4,9.9,,0,36772,4657.6,59.35,,txbf_beam_6_rebuild.rst
 txbf,5,4,"clock tree with root dividers, branches per partition pin, routing, GDS",detailed route (6 markers) and fill,,,,-26.2,,0,6,21214,,,0.9,top_route.rst
+txbf,6,4,"grid clear of the partitions' pin edges, clock root fixed before placement, shift-mode tree stage",detailed route and fill,,,,-12.0,-9.3,0,0,21838,3110.1,,,top_6.rst
+txbf,7,4,insertion target at the partitions' latest register arrival,global route (stopped in detailed route),0.0,0.0,,,,0,,,,,,top_6.rst
+txbf_beam,11,4,"ECO: setup by sizing alone, hold repair",ECO route and fill,8.8,0.0,19.0,166.3,9.9,,0,36761,4656.1,59.33,,txbf_beam_7_eco.rst

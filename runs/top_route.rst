@@ -114,8 +114,21 @@ unfinished at the landing. Of the checks it had finished, these failed::
 
 and lock, design, bench, placement, coverage, size, grid, structure, equiv,
 parasitics, corners, crossings, macros, gatesim, exceptions, constrained,
-power and sdc passed. drc, lvs, ir, rtl, mutants and the rest had not
-finished. Functional hold
+power and sdc passed. drc, lvs, ir, rtl and mutants had not finished then.
+A second whole run on the same database (``-j 6``, 58 minutes, most of it in
+drc) finished with 23 checks passed and routing, drc, slack, clocks,
+electrical, levels and record failed::
+
+    FAIL  drc          3 of 4 items passed, 3478 s
+            fail rule/M5.S.1: 2 of 'Min. horizontal spacing between M5 : 24nm' at (146.77, 163.48) in txbf,
+            (146.76, 163.48) in txbf; stock blocks have none
+    FAIL  levels       0 of 1 items passed
+            fail txbf_beam: build/signoff/txbf_beam/report.json says FAIL
+    SIGNOFF FAIL txbf (not signed off): 23 passed; failed: routing, drc, slack, clocks, electrical, levels, record
+
+The two drc markers are at the same pin edge as the router's. lvs, ir, rtl
+and mutants passed, and the record failed only because that run was not
+made with ``--record``. Functional hold
 passes at every corner. The shift-mode hold misses sit at the clock root,
 where in shift mode the core_clk chain that matches the divider no longer
 has a divider to match.
