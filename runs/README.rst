@@ -19,4 +19,4 @@ from the last placement of its level, ``txbf_beam_route.png`` and
 
 ``txbf_beam/`` holds the reports of ``make flat-timing crossing-skew
 clock-budget slvt-util layout-review FLAT_LEVEL=beam`` on the partition's
-sign-off run 9 alone.
+sign-off run 11 (ECO) alone.

@@ -91,6 +91,26 @@ on the north partitions' pin edge alone. The 27 clock pins sit on the
 register block's reg_clk leaves, whose drivers the tree left 28 to 44 um
 from their registers, and on two egress leaves.
 
+Sign-off on the partition's ECO views
+-------------------------------------
+
+The partition's ECO (run 11, runs/txbf_beam_7_eco.rst) changed its views
+and its GDS. The top's GDS was streamed again with the ECO's, and a whole
+``signoff run signoff/txbf.toml --record`` on the same top database gave
+the same slack, clock slew and drop, drc passing in 2,763 s. Its levels
+check failed there because the partition's own run was still going when the
+top's began (``no run of its own has judged this GDS``); with the
+partition's run at SIGNOFF PASS, ``--only levels`` passes, and the whole top
+run was made again (``-j 12``, drc 1,994 s)::
+
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN txbf (not signed off): 26 passed; open: ir, slack, clocks
+
+Power at the workload is 87.0 mW, with each partition copy counted at its
+own run's 13.7 mW and the SRAMs at what their Liberty and the 1.2 mW each
+of the configuration give (an estimate, since the SRAM model is typical
+only).
+
 Flat timing and the hierarchy reports on the flows' netlists and SPEF
 (``FLAT_SOURCE=flow``): setup -12.0 ps at SS on one endpoint, functional
 hold -6.1 ps at SS (161 endpoints) and -2.9 ps at FF (32 endpoints), shift
@@ -104,6 +124,14 @@ its crossings with its pins in step and keeps under 10 ps of hold margin,
 so 10 to 40 ps of pin skew after extraction shows up as hold misses inside
 it. The top's chains and the dividers' paths do not scale alike between SS
 and FF, so balancing at one corner cannot close both.
+
+On the sign-off netlists and SPEF with the partition's ECO (``make
+reports``, runs/flat_timing.txt and the others): setup -12.0 ps at SS; hold
+-29.0 ps at SS and -13.8 ps at FF in functional mode and -33.4 ps at SS in
+shift mode, 3,270 endpoints, all inside the partitions; crossing skew +67.3
+and +81.8 ps at SS; qtr_clk skew 117.9 ps at SS; insertion 508.7 ps at most;
+SLVT 1.31% at the top. The partition alone passes flat timing, crossing
+skew and skew (runs/txbf_beam/), so the misses come from the pins' skew.
 
 Trials that did not land
 ------------------------
