@@ -91,3 +91,9 @@ max = 16.0
 figure = "latency_lane_budget"
 value = "bench_latency_qtr_cycles + 46 * bench_lanes"
 max = 328
+
+# Die outline at RTL freeze: four partition outlines, 12 um channels, the spine and
+# the keep-out strip (specification, Floorplan).
+[[goal]]
+figure = "die_area_um2"
+max = 70340.1

@@ -34,3 +34,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.3]
+
+# Die outline at RTL freeze: the partition's core at 58% utilization of its placed
+# standard-cell area, 2:1, with an eight-row margin (specification, Floorplan).
+[[goal]]
+figure = "die_area_um2"
+max = 8678.1

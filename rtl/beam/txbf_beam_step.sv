@@ -24,10 +24,10 @@ module txbf_beam_step #(
   logic [DEPTH-1:0] chain_sob;
 
   // With four lanes the schedule runs one core cycle ahead of the qtr_clk
-  // edge, and the departure control changes at the edge before a qtr_clk
-  // edge, so that no register read on half_clk changes at a half_clk edge.
+  // edge. At either lane count the departure control changes at the edge before
+  // a qtr_clk edge, so the half_clk output register never samples it changing.
   localparam logic [1:0] UPDATE_PHASE = (txbf_pkg::LANES == 4) ? 2'd3 : 2'd0;
-  localparam logic [1:0] CHAIN_PHASE = (txbf_pkg::LANES == 4) ? 2'd3 : 2'd2;
+  localparam logic [1:0] CHAIN_PHASE = 2'd3;
 
   // The input stage registers hold for a whole qtr_clk cycle, so this copy is
   // refreshed on every core edge and read only at div_phase 0 and 2.

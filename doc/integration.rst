@@ -1,0 +1,662 @@
+Plywood-TXBF integration notes
+==============================
+
+``txbf`` is delivered as a hard block of 304.344 x 231.12 um in ASAP7. It is
+routed on M1 to M7, its supply pins are on M7, and its 812 signal pins lie
+on the west, east and south edges. Inside it are four copies of the beam
+partition ``txbf_beam``, ten ``fakeram_256x64`` SRAMs and the spine logic.
+The radio unit places eight copies of the block, whose divided clocks are
+kept in step through ``div_sync``. The function of every port is given in
+the interface manual, section Top-level ports, and the clocking in the
+specification, section Clocks, resets and modes.
+
+Top-level figures come from run top 6, which was routed on the views of
+partition run 9 and signed off with the views and layout of partition run
+11. Partition run 11 passes sign-off. Run top 6 does not, because sign-off
+leaves its IR drop, slack and clock slew open, so its figures are not final
+(section Open items).
+
+Outline
+-------
+
+==========  ======================  ======================  =================
+Level       Die                     Core                    Run
+==========  ======================  ======================  =================
+txbf        304.344 x 231.12 um     303.264 x 230.04 um     run top 6
+txbf_beam   129.60 x 66.96 um       125.28 x 62.64 um       partition run 11
+==========  ======================  ======================  =================
+
+Coordinates are in um from the south-west corner of the die. The partition
+copies are placed inside the block as follows, with the SRAMs in one row
+across the spine at y = 95.04 um.
+
+========  ===========  =====================
+Copy      Orientation  Origin
+========  ===========  =====================
+u_beam0   R0           (0.576, 163.620)
+u_beam1   MY           (142.152, 163.620)
+u_beam2   MX           (0.576, 0.540)
+u_beam3   R180         (142.152, 0.540)
+========  ===========  =====================
+
+A keep-out fills the north-east corner from (273.804, 200.580) to the die
+corner at (304.344, 231.12), 30.54 um square. In run top 6 it holds no cell,
+row, rail, strap or wire on any layer. The database blocks M1 to M6 there
+for routing and placement, and leaves M7 open to the router, which put no
+wire in it.
+
+Pin map
+-------
+
+Every signal pin is one rectangle reaching 0.2 um in from the die edge, on
+a track of its layer, and no pin is on the north edge. Pins on M4 and M6
+face west or east, and pins on M5 and M7 face south. Pin widths are 0.024 um
+on M4 and M5 and 0.032 um on M6 and M7. The table gives pin centres along
+the edge (y on the west and east edges, x on the south edge), read from the
+routed database of run top 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 45 28 12
+
+   * - Edge
+     - Layer
+     - Ports, in order along the edge
+     - Centres (um)
+     - Pitch (um)
+   * - west
+     - M4
+     - ``ing_data`` odd bits 127 down to 65
+     - 103.068 to 114.972
+     - 0.384
+   * - west
+     - M4
+     - ``ing_valid``, ``ing_sob``
+     - 115.356, 115.740
+     - 0.384
+   * - west
+     - M4
+     - ``ing_data`` odd bits 63 down to 1
+     - 116.124 to 128.028
+     - 0.384
+   * - west
+     - M6
+     - ``ing_data`` even bits 126 down to 64
+     - 98.896 to 114.768
+     - 0.512
+   * - west
+     - M6
+     - ``ing_ready``, ``ing_eob``
+     - 115.280, 115.792
+     - 0.512
+   * - west
+     - M6
+     - ``ing_data`` even bits 62 down to 0
+     - 116.304 to 132.176
+     - 0.512
+   * - east
+     - M4
+     - ``egr_data`` odd bits 511 down to 257
+     - 84.828 to 115.308
+     - 0.240
+   * - east
+     - M4
+     - ``egr_valid``
+     - 115.548
+     -
+   * - east
+     - M4
+     - ``egr_data`` even bits 254 down to 0
+     - 115.788 to 146.268
+     - 0.240
+   * - east
+     - M6
+     - ``egr_data`` even bits 510 down to 256
+     - 82.896 to 115.408
+     - 0.256
+   * - east
+     - M6
+     - ``egr_data`` odd bits 255 down to 1
+     - 115.664 to 148.176
+     - 0.256
+   * - south
+     - M5
+     - ``reg_rst_n``, ``reg_clk``, ``scan_clk``, ``core_clk``,
+       ``div_sync``, ``core_rst_n``
+     - 135.180 to 137.100
+     - 0.384
+   * - south
+     - M7
+     - ``csr_req``, ``csr_we``, ``csr_ack``
+     - 44.368 to 45.392
+     - 0.512
+   * - south
+     - M7
+     - ``csr_addr`` bits 0 to 15
+     - 45.904 to 53.584
+     - 0.512
+   * - south
+     - M7
+     - ``csr_wdata`` bits 0 to 31
+     - 54.096 to 69.968
+     - 0.512
+   * - south
+     - M7
+     - ``csr_rdata`` bits 0 to 31
+     - 70.480 to 86.352
+     - 0.512
+   * - south
+     - M7
+     - ``scan_mode``, ``scan_en``
+     - 187.216, 187.728
+     - 0.512
+   * - south
+     - M7
+     - ``scan_in[c]`` and ``scan_out[c]`` in turn, c = 0 to 37
+       (``scan_in[c]`` at 188.240 + 1.024c, ``scan_out[c]`` at
+       188.752 + 1.024c)
+     - 188.240 to 226.640
+     - 0.512
+
+The west edge holds 132 pins, the east edge 513 and the south edge 167. On
+the west and east edges the bit index falls from south to north, so beam 0
+(``ing_data[31:0]``) and element 0 (``egr_data[31:0]``) are at the north
+end of their spans, and neighbouring bits alternate between M4 and M6. The
+ingress and egress pins lie at the height of the spine, between the north
+and south partitions. On the south edge the clocks, resets and ``div_sync``
+sit in the channel between the two south partitions, the register port
+under ``u_beam2`` and the scan pins under ``u_beam3``, with indices rising
+eastward.
+
+Supplies
+--------
+
+VDD and VSS are pins on M7 only, the block's top supply layer. Each is 28
+vertical straps, 0.544 um wide at a pitch of 10.8 um. The VSS straps are
+centred at x = 2.540 + 10.8n um and the VDD straps 0.672 um east of them,
+up to x = 294.140 and 294.812 um. They run from y = 0.531 to 230.589 um,
+except the two eastmost straps of each net, which stop at y = 200.508 um
+below the keep-out. Below M7 the block has its own grid: M6 straps at
+5.4 um pitch, M5 straps over the standard-cell areas and the SRAMs, M1 and
+M2 rails, and each partition's 42 M5 straps per net at 2.976 um pitch under
+the M6 straps.
+
+The block routes nothing above M7, so M8 and M9 are the chip's over the
+whole block. The chip's grid joins the supply pins from M8, with horizontal
+straps that cross the block and drop V7 vias onto every M7 strap they pass.
+The block's drop was computed with each M7 strap held at the supply along
+its whole length, so the drop along the straps between the chip's vias is
+outside the block's figures. The chip's M8 pitch should keep it small.
+
+IR drop
+~~~~~~~
+
+The requirement is a static drop of at most 3% per rail inside the block,
+counted from its M7 supply pins. It is shared out as 2% to the top and 1% to
+the partition, because the two drops add (the specification, section
+Floorplan, Top level). The block thus leaves none of the 3% to the chip, and
+the drop in the chip's grid down to the M7 pins comes on top of it. Drop was
+computed at TT at the workload's power, with each partition copy drawing
+its own run's 13.7 mW at its M5 supply pins and each SRAM 1.2 mW.
+
+==========  ======  ====================  ====================  =================
+Level       Limit   VDD                   VSS                   Run
+==========  ======  ====================  ====================  =================
+txbf        2%      4.35% (30.4 mV)       2.26% (15.8 mV)       run top 6
+txbf_beam   1%      0.15% (1.08 mV)       0.15% (1.06 mV)       partition run 11
+==========  ======  ====================  ====================  =================
+
+The top misses its share. Its drop peaks at (225.2, 68.3) um, in the rows
+just outside the north edge of the south partitions, which the 1 um halo of
+the partitions' grid keeps clear of M5 straps. With both levels added the
+VDD drop is 4.50% against 3%.
+
+Clocks
+------
+
+==========  ===================================  ===========  ==================
+Clock       Source                               Period       Setup uncertainty
+==========  ===================================  ===========  ==================
+core_clk    pin, from the chip                   0.8889 ns    26.67 ps
+half_clk    core_clk / 2, inside the block       1.7778 ns    53.34 ps
+qtr_clk     core_clk / 4, aligned by div_sync    3.5556 ns    106.67 ps
+reg_clk     pin, asynchronous to core_clk        10 ns        300 ps
+scan_clk    pin, shift mode only                 10 ns        300 ps
+==========  ===================================  ===========  ==================
+
+core_clk runs at 1.125 GHz and reg_clk at 100 MHz. Hold uncertainty is
+10 ps on every clock, and cells and nets are derated by 5% early and late.
+Each clock passes a mux that selects scan_clk in shift mode. The dividers,
+which make half_clk and qtr_clk, sit with the muxes at the root of the tree,
+midway between the partitions' clock pins. qtr_clk has no pin. It clocks
+the ingress and egress ports, which are timed against the block's own
+qtr_clk, kept in step with the neighbours' through ``div_sync``.
+
+Insertion from each clock pin over both levels, in the clock-budget report
+of run top 6 on partition run 11, is given below. The divided clocks count
+from the core_clk pin, and the two divider registers are left out.
+
+==========  =========================  =========================  ==========  ===============
+Clock       SS min / mean / max (ps)   FF min / mean / max (ps)   Skew, SS    Insertion limit
+==========  =========================  =========================  ==========  ===============
+core_clk    420.7 / 464.5 / 472.2      244.8 / 276.7 / 282.2      51.5 ps     600 ps
+half_clk    389.7 / 438.3 / 489.2      220.0 / 249.6 / 278.6      99.5 ps     715 ps
+qtr_clk     390.8 / 446.6 / 508.7      218.8 / 254.9 / 289.7      117.9 ps    715 ps
+reg_clk     149.2 / 156.3 / 167.7      86.0 / 93.6 / 105.5        18.5 ps     none
+==========  =========================  =========================  ==========  ===============
+
+Skew is limited to 100 ps per clock, which qtr_clk misses at SS.
+
+Alignment to div_sync
+~~~~~~~~~~~~~~~~~~~~~
+
+``div_sync`` is a core_clk input that is 1 for one core_clk cycle, the cycle
+whose ending edge is a rising edge of the neighbours' qtr_clk. Once aligned,
+the block's qtr_clk rises at the core_clk edge that samples ``div_sync`` at
+1, and half_clk rises at that edge and two core_clk cycles later. The chip
+should pulse ``div_sync`` on every fourth core_clk cycle, and must pulse it
+at least once after every core reset. Until a pulse has been seen and the
+dividers agree with it, STATUS.aligned is 0 and the datapath stays idle,
+whatever CTRL.enable says.
+
+The dividers realign only by holding their count, one core_clk cycle at a
+time and at most three times. Each hold stretches a divided-clock cycle by
+one core_clk cycle, and no cycle is ever shortened. They realign only while
+the datapath is idle, reset included. A pulse that disagrees with the
+running phase while the datapath runs or drains sets STATUS.sync_error and
+changes nothing else. The pin timing of ``div_sync`` is given under Port
+budgets.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous, and may be
+pulses of any length, 0.5 ns included. Each is captured at once by a
+two-stage synchronizer and released on its own clock, so core_clk must run
+for the core domains to leave reset, and reg_clk for the register block.
+The chip needs no timing relation between a reset and any clock at the pins.
+Inside, the path from each reset pin to its synchronizer is bounded at one
+period of the capturing clock, and core_rst_n had +388.0 ps of recovery
+margin at SS in run top 6.
+
+A core reset runs this sequence:
+
+1. As ``core_rst_n`` falls, ``ing_ready`` and ``egr_valid`` fall and
+   ``egr_data`` goes to 0, and within 4 core_clk cycles the core, half and
+   qtr domains enter reset.
+2. The dividers run for 8 more core_clk cycles, so every divided-clock
+   register takes the reset and every SRAM enable is off, and then stop with
+   half_clk and qtr_clk low.
+3. Once ``core_rst_n`` has been 1 for 2 core_clk cycles the dividers
+   restart, and at least 32 core_clk cycles later the domains leave reset
+   together, one core_clk cycle after a qtr_clk rising edge.
+
+Any pulse gives the whole sequence, and the core domains stay in reset for
+at least 48 core_clk cycles, so the register block always sees it. At
+power-up the dividers are parked at once instead of in step 2. Either reset
+can be asserted alone, with these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * -
+     - ``core_rst_n`` alone
+     - ``reg_rst_n`` alone
+   * - Reset
+     - datapath, partitions, slope-table control, scatter buffers and
+       egress, on core_clk, half_clk and qtr_clk
+     - the register block on reg_clk
+   * - Ports
+     - ``ing_ready`` and ``egr_valid`` at 0, and a block that was leaving
+       is cut short and must be discarded by the IFFT
+     - ``csr_ack`` at 0, and a request seen during the reset is served
+       after it
+   * - Cleared
+     - datapath state (idle, enable not armed), active table back to 0,
+       the datapath's STATUS bits, STATUS.aligned
+     - CTRL, GUARD, the low-word holding register and STATUS.access_error
+   * - Kept
+     - the contents of both slope tables
+     - the datapath, both tables and their contents
+   * - Effect on the other domain
+     - the register block clears CTRL.enable when it sees
+       STATUS.core_reset, and a datapath access in flight ends with
+       access_error set
+     - CTRL.enable falls, so a running datapath drains its complete blocks
+       and goes idle, as after a disable
+   * - Restart
+     - write CTRL.enable 1 once STATUS.core_reset reads 0 and
+       STATUS.aligned reads 1
+     - write CTRL.enable 1
+
+The register rules behind these results are in the interface manual,
+sections Resets and Datapath states.
+
+Port budgets
+------------
+
+An input's figure is the delay outside the block after the launching edge,
+and an output's is the time the outside logic needs before the capturing
+edge. Both count from the mean clock arrival at the block's port registers,
+not from the clock pin. Every input is driven by a BUFx4_ASAP7_75t_R and
+every output carries 4 fF in both modes, and every port has a buffer of its
+own inside the block.
+
+Functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 7 12 12 10 19
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max (ps)
+     - Min (ps)
+     - Note
+   * - ``ing_valid``, ``ing_sob``, ``ing_eob``, ``ing_data``
+     - in
+     - qtr_clk
+     - 1780
+     - 0
+     - mapper two blocks away
+   * - ``ing_ready``
+     - out
+     - qtr_clk
+     - 1780
+     - 0
+     -
+   * - ``egr_valid``, ``egr_data``
+     - out
+     - qtr_clk
+     - 1600
+     - 0
+     - IFFT adjacent
+   * - ``div_sync``
+     - in
+     - core_clk
+     - 400
+     - 0
+     -
+   * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
+     - in
+     - reg_clk
+     - 4000
+     - 0
+     -
+   * - ``csr_ack``, ``csr_rdata``
+     - out
+     - reg_clk
+     - 4000
+     - 0
+     -
+   * - ``scan_out``
+     - out
+     - core_clk
+     - 100
+     - 0
+     - not read in this mode
+   * - ``core_rst_n``
+     - in
+     - none
+     - 888.9
+     - no hold
+     - bound to its synchronizer
+   * - ``reg_rst_n``
+     - in
+     - none
+     - 10000
+     - no hold
+     - bound to its synchronizer
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_clk``
+     - in
+     - none
+     -
+     -
+     - held at 0
+
+Shift mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 7 12 12 10 19
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max (ps)
+     - Min (ps)
+     - Note
+   * - ``scan_in``, ``div_sync``, ``ing_valid``, ``ing_sob``, ``ing_eob``,
+       ``ing_data``, ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
+     - in
+     - scan_clk
+     - 4000
+     - 0
+     -
+   * - ``scan_out``, ``ing_ready``, ``egr_valid``, ``egr_data``,
+       ``csr_ack``, ``csr_rdata``
+     - out
+     - scan_clk
+     - 4000
+     - 0
+     -
+   * - ``scan_mode``, ``scan_en``, ``core_rst_n``, ``reg_rst_n``
+     - in
+     - none
+     -
+     -
+     - held at 1
+   * - ``core_clk``, ``reg_clk``
+     - in
+     - none
+     -
+     -
+     - held at 0
+
+The mean arrivals that the budgets count from, in run top 6, are listed
+below. At SS the port registers lie within 32.0 ps of their clock's mean
+in functional mode and within 41.7 ps in shift mode.
+
+==========  ==============  =========  =========  =========
+Clock       Port registers  SS (ps)    TT (ps)    FF (ps)
+==========  ==============  =========  =========  =========
+qtr_clk     933             402.9      292.3      231.0
+core_clk    4               403.7      296.8      234.7
+reg_clk     131             156.3      115.2      93.6
+scan_clk    1,074           474.4      355.4      285.9
+==========  ==============  =========  =========  =========
+
+In run top 6 the functional ports meet their budgets at SS, TT and FF, with
+hold at ``div_sync`` +25.9 ps at SS. In shift mode, with a minimum input
+delay of 0, hold misses by 9.3 ps at SS on 3 endpoints (from ``scan_in[0]``,
+``div_sync`` and ``scan_in[4]``), by 2.1 ps at TT on 5 and by 4.4 ps at FF
+on 11. The misses at TT and the five worst at FF start at register-port
+inputs (``csr_addr[8]`` the worst) and ``scan_in[0]``. Until these are
+closed, the chip should hold its inputs more than 9.3 ps past the scan_clk
+edge in shift mode.
+
+Scan
+----
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1, scan_clk runs, core_clk
+and reg_clk are held at 0 and both resets are held at 1. scan_clk then
+clocks every register of both levels through the clock muxes. Eight
+registers of the top are on no chain: the two divider registers, which are
+clocked at the root of the tree, and the six flip-flops of the reset
+synchronizers, which have an asynchronous reset that no scan flip-flop of
+the kit offers. Only shift is constrained and timed. No capture mode is
+defined. In functional mode ``scan_mode``, ``scan_en`` and ``scan_in`` are
+0 and scan_clk is held at 0.
+
+There are 38 chains, each from ``scan_in[c]`` to ``scan_out[c]``. Chains 0
+to 5 are the top's own, and chain 6 + 8p + k is chain k of partition
+``u_beam<p>``, which the top passes through with buffers and no inverter.
+ASAP7's scan flip-flop has an inverting output, so a chain's output repeats
+its input after the chain's length in scan_clk cycles, inverted when the
+length is odd.
+
+=====================================  ===========  ===========  =============
+Chains                                 Level        Flip-flops   scan_out
+=====================================  ===========  ===========  =============
+0 to 4                                 top          516 each     true
+5                                      top          517          inverted
+6 + 8p + k, for k = 0, 1, 3, 4, 6      partition    325 each     inverted
+6 + 8p + k, for k = 2, 5, 7            partition    326 each     true
+=====================================  ===========  ===========  =============
+
+The chains hold 13,509 flip-flops, 3,097 in the top and 2,603 in each
+partition copy. The lengths were traced through the routed databases of run
+top 6 and partition run 11. The scan shift simulation (``make scan-shift``)
+flushed the top's six chains and the partition's eight on earlier placed
+databases. It has not been run on the routed databases, nor on the
+partitions' chains through the top.
+
+Views
+-----
+
+``make handoff`` builds the views of both levels into ``build/handoff``,
+``txbf`` and ``txbf_beam`` each in a folder of its own, and reads every one
+back at each corner and mode before it writes the manifest. The manifest
+lists each file with its size and the source it was copied or written from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 40
+
+   * - View
+     - Corner
+     - Mode
+     - Made from
+   * - GDS
+     - none
+     - none
+     - the top's layout of run top 6 with the partition's of run 11
+   * - LEF abstract
+     - none
+     - none
+     - outline, signal pins, M7 supply pins and obstructions, from the
+       routed database
+   * - Liberty, SS
+     - SS, 0.63 V, 100 C
+     - func
+     - one session with SS alone, on the SS extraction
+   * - Liberty, TT
+     - TT, 0.70 V, 25 C
+     - func
+     - one session with TT alone, on the TT extraction
+   * - Liberty, FF
+     - FF, 0.77 V, 0 C
+     - func
+     - one session with FF alone, on the FF extraction
+   * - sign-off netlist
+     - all
+     - both
+     - the routed netlist
+   * - SPEF
+     - one file each for SS, TT and FF
+     - both
+     - the sign-off extraction of each corner
+   * - SDC, func
+     - all
+     - func
+     - the block's functional constraints
+   * - SDC, shift
+     - all
+     - shift
+     - the block's shift constraints
+   * - crossing-skew report
+     - SS and FF
+     - func
+     - section Crossing skew
+
+Each Liberty view is written from the functional constraints without the
+driving cell on the clock port, because the model builder would otherwise
+count that cell's delay into every arc. Each is written with its own corner
+alone loaded, because with several corners in one session every view takes
+the slow corner's clock-to-output and hides hold at the chip. The top's
+view of a corner reads the partition's view of the same corner. The Liberty
+views cover functional mode only, with ``scan_mode``, ``scan_en`` and
+``scan_in`` at 0 and scan_clk stopped. Shift mode is timed from the
+netlists, the SPEF and the shift constraints.
+
+The constraints count the port budgets from the layout's clock arrival
+through the SDC helper of the sign-off tool, which they source, so that
+helper must be present wherever they are read. ASAP7 has one set of RC
+rules, so the three SPEF files of run top 6's sign-off are identical.
+
+Crossing skew
+-------------
+
+Timing on the block's Liberty views cannot see its internal crossings
+between core_clk and the divided clocks, so their clock skew is a named
+hand-off item. The limit is 60 ps either way at every crossing register
+pair, at SS and at FF. The report times the whole hierarchy in OpenSTA
+from the sign-off netlists and SPEF of both levels with the functional
+constraints, and takes the capture arrival minus the launch
+arrival at each pair's clock pins (the mean of early and late latency). It
+is made by ``make reports``. The two divider registers make the divided
+clocks and are left out by name, and sign-off times their paths.
+
+The report on run top 6 and partition run 11 covers 5,060 pairs at each
+corner: 3,348 inside a partition, 676 inside the top and 1,036 from the top
+into a partition.
+
+======  ====================  =====  ==========  =======
+Corner  Direction             Pairs  Worst       Result
+======  ====================  =====  ==========  =======
+SS      core_clk to half_clk  3,389  +67.3 ps    fail
+SS      half_clk to core_clk  308    -24.4 ps    pass
+SS      core_clk to qtr_clk   810    +81.8 ps    fail
+SS      qtr_clk to core_clk   553    -47.2 ps    pass
+FF      core_clk to half_clk  3,389  +33.3 ps    pass
+FF      half_clk to core_clk  308    +10.3 ps    pass
+FF      core_clk to qtr_clk   810    +40.6 ps    pass
+FF      qtr_clk to core_clk   553    +17.8 ps    pass
+======  ====================  =====  ==========  =======
+
+Both misses lie between the top's core_clk registers and partition
+registers on half_clk and qtr_clk, whose clock arrives up to about 80 ps
+after the top's. The worst pair of each starts at the domain-reset register
+``u_clkrst.core_reset_n``.
+
+Estimates
+---------
+
+The SRAM model ``fakeram_256x64`` is typical only. It has a typical Liberty
+view and a LEF abstract, and no layout. These figures therefore are
+estimates:
+
+* Timing at SS and FF on every path that touches an SRAM, in the block's
+  Liberty views and in run top 6's slack. The constraints derate the
+  typical view by 10% at both corners.
+* The block's power at the workload, 87.0 mW in run top 6, of which 81.9 mW
+  is in the macros (the four partition copies at 13.7 mW each and the ten
+  SRAMs at their Liberty's figure and 1.2 mW each).
+* The top's IR drop (section IR drop), which is computed from that power.
+
+The GDS holds each of the ten SRAMs as an empty cell named
+``fakeram_256x64``, so DRC and LVS of run top 6 saw no SRAM layout.
+
+Open items
+----------
+
+============================  ==========================================  =======  ============================
+Item                          Figure                                      Limit    Source
+============================  ==========================================  =======  ============================
+setup, func, SS               -12.0 ps on 1 of 7,337 endpoints            0        run top 6
+hold, shift                   -9.3 ps SS, -2.1 ps TT, -4.4 ps FF          0        run top 6
+clock slew, TT                81.6 ps on 27 of 3,105 clock pins           60 ps    run top 6
+IR drop, top                  4.35% VDD, 2.26% VSS                        2%       run top 6
+flat hold, func               -29.0 ps at SS, -13.8 ps at FF              0        run top 6, partition run 11
+flat hold, shift              -33.4 ps at SS                              0        run top 6, partition run 11
+crossing skew, SS             +67.3 ps and +81.8 ps                       60 ps    run top 6, partition run 11
+qtr_clk skew, SS              117.9 ps                                    100 ps   run top 6, partition run 11
+============================  ==========================================  =======  ============================
+
+The setup miss runs from the domain reset into the egress register. The
+clock slew misses sit on the register block's reg_clk leaves and two egress
+leaves. The flat hold misses, 3,270 endpoints over both modes, lie inside
+the partitions between core_clk and divided-clock registers, because the top
+delivers each copy's three clock pins 10 to 40 ps apart after extraction.

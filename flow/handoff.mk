@@ -1,0 +1,167 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_THREADS ?= 1
+HANDOFF_KIT ?= $(FLOW_HOME)/platforms/asap7
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+
+# partition sources
+HANDOFF_BEAM_VIEWS ?= build/txbf_beam/views
+HANDOFF_BEAM_GDS ?= build/txbf_beam/eco.gds
+HANDOFF_BEAM_NETLIST ?= build/txbf_beam/eco.v
+HANDOFF_BEAM_SPEF ?= build/txbf_beam/eco.spef
+HANDOFF_BEAM_SIGNOFF ?= build/signoff/txbf_beam
+HANDOFF_BEAM_FUNC_SDC ?= constraints/txbf_beam.func.sdc
+HANDOFF_BEAM_SHIFT_SDC ?= constraints/txbf_beam.shift.sdc
+
+# top sources
+HANDOFF_TOP_ODB ?= build/txbf/final.odb
+HANDOFF_TOP_GDS ?= build/txbf/final.gds
+HANDOFF_TOP_NETLIST ?= build/txbf/final.v
+HANDOFF_TOP_SPEF ?= build/txbf/final.spef
+HANDOFF_TOP_SIGNOFF ?= build/signoff/txbf
+HANDOFF_TOP_FUNC_SDC ?= constraints/txbf.func.sdc
+HANDOFF_TOP_SHIFT_SDC ?= constraints/txbf.shift.sdc
+HANDOFF_SRAM_LIB ?= $(HANDOFF_KIT)/lib/NLDM/fakeram_256x64.lib
+HANDOFF_SRAM_LEF ?= $(HANDOFF_KIT)/lef/fakeram_256x64.lef
+
+# The SRAM is an abstract that the top's stream-out leaves empty.
+HANDOFF_TOP_GDS_EMPTY ?= fakeram_256x64
+
+HANDOFF_BEAM = $(HANDOFF_DIR)/txbf_beam
+HANDOFF_TOP = $(HANDOFF_DIR)/txbf
+HANDOFF_ORIGIN = $(HANDOFF_DIR)/origin
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_CHECKS = $(HANDOFF_DIR)/check
+
+# kit views by corner
+handoff_sign = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+handoff_kit_libs = $(foreach vt,LVT SLVT,$(wildcard $(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+  $(wildcard $(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_2*.lib*)
+HANDOFF_KIT_LEFS = $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL,$(HANDOFF_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.DELETE_ON_ERROR:
+
+# origin records
+# Each file made has a line under origin/ naming its source, which the manifest
+# lists. The line is rewritten only when it changes, so pointing a variable at
+# another source remakes the file even when that source is older.
+define handoff_origin
+$(HANDOFF_ORIGIN)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@echo '$(2)' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define handoff_copy
+$(eval $(call handoff_origin,$(notdir $(1)),copied from $(abspath $(2))$(3)))
+$(1): $(2) $(HANDOFF_ORIGIN)/$(notdir $(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# copies
+$(eval $(call handoff_copy,$(HANDOFF_BEAM)/txbf_beam.gds,$(HANDOFF_BEAM_GDS)))
+$(eval $(call handoff_copy,$(HANDOFF_BEAM)/txbf_beam.v,$(HANDOFF_BEAM_NETLIST)))
+$(eval $(call handoff_copy,$(HANDOFF_BEAM)/txbf_beam.lef,$(HANDOFF_BEAM_VIEWS)/txbf_beam.lef))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/txbf.gds,$(HANDOFF_TOP_GDS)))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/txbf.v,$(HANDOFF_TOP_NETLIST)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_BEAM)/txbf_beam_$(corner).lib,$(HANDOFF_BEAM_VIEWS)/txbf_beam_$(corner).lib)))
+
+# The constraints measure port budgets against the layout's clock arrival, so
+# they need the sign-off SDC helper wherever they are read.
+HANDOFF_SDC_NOTE = ; it sources /opt/signoff/sdc.tcl
+$(eval $(call handoff_copy,$(HANDOFF_BEAM)/txbf_beam.func.sdc,$(HANDOFF_BEAM_FUNC_SDC),$(HANDOFF_SDC_NOTE)))
+$(eval $(call handoff_copy,$(HANDOFF_BEAM)/txbf_beam.shift.sdc,$(HANDOFF_BEAM_SHIFT_SDC),$(HANDOFF_SDC_NOTE)))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/txbf.func.sdc,$(HANDOFF_TOP_FUNC_SDC),$(HANDOFF_SDC_NOTE)))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/txbf.shift.sdc,$(HANDOFF_TOP_SHIFT_SDC),$(HANDOFF_SDC_NOTE)))
+
+# parasitics
+# Sign-off extracts each corner from its own copy of the layout, and that SPEF
+# is handed off. A corner that sign-off did not write takes the flow's SPEF,
+# and the manifest says so.
+handoff_signoff_spef = $(wildcard $(1)/parasitics/$(call handoff_sign,$(2)).spef)
+handoff_spef = $(or $(call handoff_signoff_spef,$(1),$(2)),$(3))
+handoff_spef_note = $(if $(call handoff_signoff_spef,$(1),$(2)),,; note: sign-off wrote no $(call handoff_sign,$(2)).spef under $(abspath $(1)) and the flow SPEF stands in)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_BEAM)/txbf_beam_$(corner).spef,\
+  $(call handoff_spef,$(HANDOFF_BEAM_SIGNOFF),$(corner),$(HANDOFF_BEAM_SPEF)),$(call handoff_spef_note,$(HANDOFF_BEAM_SIGNOFF),$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP)/txbf_$(corner).spef,\
+  $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(corner),$(HANDOFF_TOP_SPEF)),$(call handoff_spef_note,$(HANDOFF_TOP_SIGNOFF),$(corner)))))
+
+# top abstract and timing model
+# The model is written one corner a session, from the func constraints without
+# set_driving_cell, which write_timing_model would count into every arc. The
+# partitions take their own model of the same corner.
+$(HANDOFF_DIR)/work/txbf.model.sdc: $(HANDOFF_TOP)/txbf.func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(eval $(call handoff_origin,txbf.lef,write_abstract_lef -bloat_occupied_layers on $(abspath $(HANDOFF_TOP_ODB))))
+$(HANDOFF_TOP)/txbf.lef: $(HANDOFF_TOP_ODB) $(HANDOFF_ORIGIN)/txbf.lef flow/handoff/abstract.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_OUT=$@ $(OPENROAD) -no_init -exit flow/handoff/abstract.tcl > $(HANDOFF_LOGS)/txbf_abstract.log 2>&1 \
+	  || { tail -3 $(HANDOFF_LOGS)/txbf_abstract.log; exit 1; }
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_origin,txbf_$(corner).lib,write_timing_model on \
+  $(abspath $(HANDOFF_TOP_ODB)) with txbf_$(corner).spef and txbf_beam_$(corner).lib and $(abspath $(HANDOFF_SRAM_LIB)) from txbf.func.sdc without set_driving_cell)))
+
+$(HANDOFF_TOP)/txbf_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP)/txbf_%.spef $(HANDOFF_BEAM)/txbf_beam_%.lib $(HANDOFF_SRAM_LIB) \
+  $(HANDOFF_DIR)/work/txbf.model.sdc $(HANDOFF_ORIGIN)/txbf_%.lib flow/handoff/model.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DESIGN=txbf HANDOFF_LIBRARY=txbf_$* \
+	  HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 5,$^) HANDOFF_OUT=$@ \
+	  HANDOFF_LIBS="$(call handoff_kit_libs,$(call handoff_sign,$*)) $(word 3,$^) $(HANDOFF_SRAM_LIB)" \
+	  $(OPENROAD) -no_init -exit flow/handoff/model.tcl > $(HANDOFF_LOGS)/txbf_model_$*.log 2>&1 \
+	  || { tail -3 $(HANDOFF_LOGS)/txbf_model_$*.log; exit 1; }
+
+# read-back
+# Every corner and mode is read in its own session: the netlist linked on the
+# kit's and the macros' LEF and Liberty, its SPEF, the mode's SDC, a timing
+# report, and the level's own abstract and model against its ports.
+define handoff_readback
+$(HANDOFF_CHECKS)/$(1)_$(2)_$(3).rpt: $(4)/$(1).v $(4)/$(1).lef $(4)/$(1)_$(2).lib $(4)/$(1)_$(2).spef $(4)/$(1).$(3).sdc \
+  $(5) $(6) flow/handoff/readback.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) \
+	  HANDOFF_LEVEL=$(4) HANDOFF_REPORT=$$@ HANDOFF_LEFS="$(HANDOFF_KIT_LEFS) $(5)" \
+	  HANDOFF_LIBS="$(call handoff_kit_libs,$(call handoff_sign,$(2))) $(6)" \
+	  $(OPENROAD) -no_init -exit flow/handoff/readback.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -3 $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_readback,txbf_beam,$(corner),$(mode),$(HANDOFF_BEAM)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_readback,txbf,$(corner),$(mode),$(HANDOFF_TOP),\
+  $(HANDOFF_SRAM_LEF) $(HANDOFF_BEAM)/txbf_beam.lef,$(HANDOFF_BEAM)/txbf_beam_$(corner).lib $(HANDOFF_SRAM_LIB)))))
+
+$(HANDOFF_CHECKS)/txbf_beam_gds.rpt: $(HANDOFF_BEAM)/txbf_beam.gds flow/handoff/gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/handoff/gds.py $< txbf_beam $@
+
+$(HANDOFF_CHECKS)/txbf_gds.rpt: $(HANDOFF_TOP)/txbf.gds flow/handoff/gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/handoff/gds.py $< txbf $@ $(HANDOFF_TOP_GDS_EMPTY)
+
+# manifest
+# It is written once every view has been read back.
+handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
+HANDOFF_FILES = $(addprefix txbf_beam/,$(call handoff_views,txbf_beam)) $(addprefix txbf/,$(call handoff_views,txbf))
+HANDOFF_READBACK = $(foreach design,txbf_beam txbf,$(HANDOFF_CHECKS)/$(design)_gds.rpt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(design)_$(corner)_$(mode).rpt)))
+
+$(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_READBACK)
+	{ echo 'txbf_beam and txbf hand-off, every corner (slow SS, typical TT, fast FF) read back in func and shift mode'; \
+	  for file in $(HANDOFF_FILES); do \
+	    printf '%-30s %10s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) "$$(cat $(HANDOFF_ORIGIN)/$$(basename $$file))"; \
+	  done; } > $@
+	@grep 'note:' $@ || true
+
+.PHONY: handoff FORCE
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+FORCE:

@@ -1,0 +1,115 @@
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+set_thread_count $::env(HANDOFF_THREADS)
+
+set design $::env(HANDOFF_DESIGN)
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set level $::env(HANDOFF_LEVEL)
+set netlist $level/$design.v
+set abstract $level/$design.lef
+set model $level/${design}_$corner.lib
+set spef $level/${design}_$corner.spef
+set sdc $level/$design.$mode.sdc
+
+foreach file [list $netlist $abstract $model $spef $sdc] {
+  if {![file isfile $file] || [file size $file] == 0} { error "$file is missing or empty" }
+}
+
+# netlist on the kit and macro views
+foreach lef $::env(HANDOFF_LEFS) { read_lef $lef }
+foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
+read_verilog $netlist
+link_design $design
+
+set cells [get_cells *]
+set unmodelled [lmap cell $cells { if {[$cell liberty_cell] ni {NULL {}}} continue; get_full_name $cell }]
+if {[llength $unmodelled]} { error "[llength $unmodelled] instances have no Liberty cell, such as [lrange $unmodelled 0 4]" }
+set placed [llength [[ord::get_db_block] getInsts]]
+if {$placed != [llength $cells]} { error "the netlist links [llength $cells] instances in STA and $placed in the database" }
+
+# parasitics
+# A driver that the SPEF leaves out counts only when its net has a load. Clock
+# tree dummy loads and unread inputs drive nothing.
+read_spef $spef
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)$} $annotation -> count names partial partial_names]} {
+  error "unparsed annotation report:\n$annotation"
+}
+set bare {}
+foreach name [concat $names $partial_names] {
+  set pin [sta::find_pin $name]
+  if {$pin in {{} NULL}} { error "annotation report names $name, which is no pin" }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {{} NULL}} continue
+  set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+  if {$others > 0} { lappend bare $name }
+}
+if {$partial > 0 || [llength $bare]} {
+  error "[llength $bare] loaded drivers lack parasitics ($partial partly), such as [lrange $bare 0 4]"
+}
+
+# constraints and timing
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+if {![llength [all_clocks]]} { error "$sdc creates no clock" }
+
+# The report takes its name only once every check has passed.
+set report $::env(HANDOFF_REPORT).part
+set out [open $report w]
+puts $out "$design $corner $mode: [llength $cells] instances, $count drivers without parasitics and none of them loaded"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach side {max min} {
+    set paths [find_timing_paths -path_group $name -path_delay $side]
+    if {![llength $paths]} { error "no $side path is timed on $name" }
+    puts $out [format "%-10s %s slack %.1f" $name $side [get_property [lindex $paths 0] slack]]
+  }
+}
+close $out
+report_checks -path_delay max -digits 1 >> $report
+report_checks -path_delay min -digits 1 >> $report
+
+# own abstract and model
+# Both are read after the link, so that the block's ports are known, and each
+# must carry exactly those ports.
+set ports [lmap port [get_ports *] { get_full_name $port }]
+read_lef $abstract
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL" || [$master getType] ne "BLOCK"} { error "$abstract holds no block named $design" }
+if {[$master getWidth] <= 0 || [$master getHeight] <= 0} { error "$abstract gives $design no size" }
+set pins [lmap term [$master getMTerms] { if {[$term getSigType] in {POWER GROUND}} continue; $term getName }]
+if {[lsort $pins] ne [lsort $ports]} {
+  error "$abstract pins differ from the netlist ports: [llength $pins] against [llength $ports]"
+}
+
+read_liberty $model
+set library [sta::find_liberty ${design}_$corner]
+if {$library eq "NULL"} { error "$model holds no library ${design}_$corner" }
+set cell [$library find_liberty_cell $design]
+if {$cell eq "NULL"} { error "$model holds no cell $design" }
+foreach port $ports {
+  if {[$cell find_liberty_port $port] eq "NULL"} { error "$model has no pin $port" }
+}
+
+# The model's corner is checked against the kit's Liberty of the session.
+proc nominal {file} {
+  set channel [open $file rb]
+  if {[string match *.gz $file]} { zlib push gunzip $channel }
+  set text [read $channel 20000]
+  close $channel
+  foreach key {nom_voltage nom_temperature} {
+    if {![regexp "$key\\s*:\\s*(\[0-9.\]+)" $text -> value]} { error "$file gives no $key" }
+    lappend found [expr {double($value)}]
+  }
+  return $found
+}
+set kit [nominal [lindex $::env(HANDOFF_LIBS) 0]]
+if {[nominal $model] ne $kit} { error "$model is at [nominal $model] (V, C), the kit's $corner Liberty at $kit" }
+
+set out [open $report a]
+puts $out "$abstract: $design [ord::dbu_to_microns [$master getWidth]] x [ord::dbu_to_microns [$master getHeight]] um, [llength $pins] pins"
+puts $out "$model: library ${design}_$corner, nominal [join $kit { V, }] C"
+close $out
+file rename -force $report $::env(HANDOFF_REPORT)
+puts "read back $design $corner $mode"
