@@ -202,12 +202,18 @@ include flow/checks.mk
 # project reports across the hierarchy
 include flow/reports.mk
 
+# views for chip integration
+include flow/handoff.mk
+
+# three-lane bench
+include flow/lanes.mk
+
 # sign-off from a clean checkout
 # Both levels are built to GDS and signed off, the partition first, since the
 # top reads its views and its run. Every step runs, and the target fails at the
 # end if any of them failed.
 SIGNOFF_CORES ?= 12
-SIGNOFF_REPORTS = flat-timing crossing-skew clock-budget slvt-util layout-review xstate scan-shift
+SIGNOFF_REPORTS = flat-timing crossing-skew clock-budget slvt-util layout-review pin-spread hold-classes xstate scan-shift
 
 .PHONY: signoff
 signoff:
@@ -234,5 +240,5 @@ early: beam-early top-early
 # continuous integration
 # The partition is built through placement and held to its floorplan and scan
 # targets. The top is placed on the partition's early views.
-ci: bench xstate xstate-fault beam-place beam-check beam-check-fault early top-check \
+ci: bench bench-lanes3 xstate xstate-fault beam-place beam-check beam-check-fault early top-check \
 	scan-shift-beam-place scan-shift-top scan-shift-fault

@@ -118,6 +118,72 @@ clock-budget: flat-sessions
 	  --insertion-limit half_clk=$(BUDGET_DIVIDED_INSERTION) --insertion-limit qtr_clk=$(BUDGET_DIVIDED_INSERTION) \
 	  --instances "$(FLAT_INSTANCES)" --sources '$(CLOCK_SOURCES)' $(dir $(call flat_done,func,$(FLAT_CORNERS)))
 
+# top with the partitions as Liberty macros
+# The top's netlist and SPEF alone, with each partition copy timed by its
+# Liberty view, one mode and corner a session.
+.PHONY: pin-spread hold-classes pin-spread-fault hold-classes-fault
+
+ifeq ($(FLAT_SOURCE),flow)
+MACRO_NETLIST ?= build/txbf/final.v
+MACRO_SPEF_SS ?= build/txbf/final.spef
+MACRO_SPEF_FF ?= build/txbf/final.spef
+else
+MACRO_NETLIST ?= build/signoff/txbf/layout/final.v
+MACRO_SPEF_SS ?= build/signoff/txbf/parasitics/SS.spef
+MACRO_SPEF_FF ?= build/signoff/txbf/parasitics/FF.spef
+endif
+MACRO_VIEWS ?= build/txbf_beam/views
+MACRO_LIBRARY_SS ?= $(MACRO_VIEWS)/txbf_beam_slow.lib
+MACRO_LIBRARY_FF ?= $(MACRO_VIEWS)/txbf_beam_fast.lib
+MACRO_SDC_func ?= constraints/txbf.func.sdc
+MACRO_SDC_shift ?= constraints/txbf.shift.sdc
+MACRO_INSTANCES ?= u_beam0 u_beam1 u_beam2 u_beam3
+MACRO_CLOCK_NETS ?= clk_core clk_half clk_qtr clk_reg
+MACRO_DIVIDERS ?= u_clkrst.half_divided u_clkrst.qtr_divided
+MACRO_WORK ?= $(REPORTS_WORK)/macro
+
+# Hold buffers are repair_timing's, and the shift-mode delay chains ahead of the
+# clock muxes.
+HOLD_CELLS ?= hold* clk_half_scan_delay_* clk_qtr_scan_delay_* clk_reg_scan_delay_* clk_*_scan_trim_*
+PIN_SPREAD_LIMIT ?= 20
+PIN_SPREAD_SESSIONS ?= func_SS func_FF shift_SS shift_FF
+HOLD_SESSIONS ?= func_FF shift_SS shift_FF
+
+macro_files = $(MACRO_NETLIST) $(MACRO_SPEF_$(3)) $(MACRO_LIBRARY_$(3)) $(MACRO_SDC_$(2))
+macro_done = $(foreach session,$(2),$(MACRO_WORK)/$(1)_$(session)/done)
+
+define macro_session
+$(MACRO_WORK)/$(1)_$(2)_$(3)/stamp: FORCE
+	@mkdir -p $$(@D)
+	@for file in $(call macro_files,$(1),$(2),$(3)); do \
+	  test -s $$$$file || { echo "$(1) $(2) $(3): no $$$$file"; exit 1; }; \
+	done
+	@{ sha256sum $(call macro_files,$(1),$(2),$(3)) flow/reports/$(1).tcl /opt/signoff/sdc.tcl \
+	  && echo '$(MACRO_CLOCK_NETS) $(MACRO_DIVIDERS) $(HOLD_CELLS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(MACRO_WORK)/$(1)_$(2)_$(3)/done: $(MACRO_WORK)/$(1)_$(2)_$(3)/stamp
+	rm -f $$@
+	printf 'mode\t$(2)\ncorner\t$(3)\ndesign\ttxbf\nsdc\t$(MACRO_SDC_$(2))\nnetlists\t$(MACRO_NETLIST)\nparasitics\t-\t$(MACRO_SPEF_$(3))\nmacro\t$(MACRO_LIBRARY_$(3))\n' > $$(@D)/inputs.txt
+	FLOW_HOME=$(FLOW_HOME) MACRO_THREADS=$(REPORTS_THREADS) MACRO_CORNER=$(3) MACRO_WORK=$$(@D) MACRO_DESIGN=txbf \
+	  MACRO_NETLIST=$(MACRO_NETLIST) MACRO_SPEF=$(MACRO_SPEF_$(3)) MACRO_SDC=$(MACRO_SDC_$(2)) MACRO_LIBRARY=$(MACRO_LIBRARY_$(3)) \
+	  MACRO_CLOCK_NETS="$(MACRO_CLOCK_NETS)" MACRO_DIVIDERS="$(MACRO_DIVIDERS)" MACRO_HOLD_CELLS="$(HOLD_CELLS)" \
+	  sta -no_init -no_splash -exit flow/reports/$(1).tcl > $$(@D)/session.log 2>&1 \
+	  || { tail -20 $$(@D)/session.log; echo "$(1) $(2) $(3): the session failed, see $$(@D)/session.log"; exit 1; }
+	touch $$@
+endef
+$(foreach report,pin_spread hold_classes,$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call macro_session,$(report),$(mode),$(corner))))))
+
+pin-spread:
+	$(MAKE) --no-print-directory -f $(REPORTS_MK) -j $(REPORTS_JOBS) $(call macro_done,pin_spread,$(PIN_SPREAD_SESSIONS))
+	python3 flow/reports/pin_spread.py --report $(REPORTS_OUT)/pin_spread.txt --limit $(PIN_SPREAD_LIMIT) \
+	  --instances "$(MACRO_INSTANCES)" $(dir $(call macro_done,pin_spread,$(PIN_SPREAD_SESSIONS)))
+
+hold-classes:
+	$(MAKE) --no-print-directory -f $(REPORTS_MK) -j $(REPORTS_JOBS) $(call macro_done,hold_classes,$(HOLD_SESSIONS))
+	python3 flow/reports/hold_classes.py --report $(REPORTS_OUT)/hold_classes.txt --cells "$(HOLD_CELLS)" \
+	  $(dir $(call macro_done,hold_classes,$(HOLD_SESSIONS)))
+
 FORCE:
 
 # final databases
@@ -132,10 +198,11 @@ report_odb = $(if $(filter txbf,$(1)),$(REPORTS_TOP_ODB),$(REPORTS_BEAM_ODB))
 # slvt share and utilization
 SLVT_LIMIT ?= 28
 UTIL_BEAM_LIMIT ?= 58
+REPORTS_BEAM_PLACED ?= build/txbf_beam/5_place.odb
 
 slvt-util:
 	$(OPENROAD) -python -exit flow/reports/slvt_util.py --report $(REPORTS_OUT)/slvt_util.txt --slvt-limit $(SLVT_LIMIT) \
-	  --utilization-limit txbf_beam=$(UTIL_BEAM_LIMIT) $(foreach level,$(report_levels),$(level)=$(call report_odb,$(level)))
+	  --utilization-limit txbf_beam=$(UTIL_BEAM_LIMIT) --placed txbf_beam=$(REPORTS_BEAM_PLACED) $(foreach level,$(report_levels),$(level)=$(call report_odb,$(level)))
 
 # layout review
 # Each level's clock wires and SRAM faces come from one session on its routed
@@ -143,6 +210,7 @@ slvt-util:
 REVIEW_BEAM_LAYERS ?= M4 M5
 REVIEW_TOP_LAYERS ?= M5 M6 M7
 REVIEW_STUB ?= 1.0
+REVIEW_LEAF ?= 15.0
 REVIEW_BAND ?= 4.0
 REVIEW_TOP_CONGESTION ?= build/txbf/reports/route_congestion.rpt
 REVIEW_TOP_CONGESTION_TABLE ?= build/txbf/logs/route.log
@@ -151,7 +219,7 @@ REVIEW_BEAM_CONGESTION_TABLE ?= build/txbf_beam/reports/7_congestion.txt
 REVIEW_WORK = $(REPORTS_WORK)/layout_$(FLAT_LEVEL)
 review_sdc = constraints/$(1).func.sdc
 review_layers = $(if $(filter txbf,$(1)),$(REVIEW_TOP_LAYERS),$(REVIEW_BEAM_LAYERS))
-review_file = $(REVIEW_WORK)/$(1)_stub$(REVIEW_STUB).txt
+review_file = $(REVIEW_WORK)/$(1)_stub$(REVIEW_STUB)_leaf$(REVIEW_LEAF).txt
 
 define review_session
 # The database is read as it stands, never rebuilt from here.
@@ -159,14 +227,14 @@ $(call review_file,$(1)): $(call review_sdc,$(1)) flow/reports/layout.py FORCE
 	mkdir -p $$(@D)
 	test -s $(call report_odb,$(1)) || { echo "layout review: no $(call report_odb,$(1))"; exit 1; }
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit flow/reports/layout.py --odb $(call report_odb,$(1)) \
-	  --sdc $(call review_sdc,$(1)) --stub $(REVIEW_STUB) $(if $(filter txbf,$(1)),--extra-clocks scan_clk) --out $$@ \
+	  --sdc $(call review_sdc,$(1)) --stub $(REVIEW_STUB) --leaf $(REVIEW_LEAF) $(if $(filter txbf,$(1)),--extra-clocks scan_clk) --out $$@ \
 	  > $(REVIEW_WORK)/$(1).log 2>&1 || { tail -5 $(REVIEW_WORK)/$(1).log; exit 1; }
 	test -s $$@
 endef
 $(foreach level,txbf_beam txbf,$(eval $(call review_session,$(level))))
 
 layout-review: $(foreach level,$(report_levels),$(call review_file,$(level)))
-	python3 flow/reports/layout_review.py --report $(REPORTS_OUT)/layout_review.txt --stub $(REVIEW_STUB) --band $(REVIEW_BAND) \
+	python3 flow/reports/layout_review.py --report $(REPORTS_OUT)/layout_review.txt --stub $(REVIEW_STUB) --leaf $(REVIEW_LEAF) --band $(REVIEW_BAND) \
 	  $(foreach level,$(report_levels),--level "$(level)=$(call report_odb,$(level))=$(call review_file,$(level))=$(call review_layers,$(level))") \
 	  --congestion txbf=$(REVIEW_TOP_CONGESTION)=$(REVIEW_TOP_CONGESTION_TABLE) \
 	  --context txbf_beam=$(REVIEW_BEAM_CONGESTION)=$(REVIEW_BEAM_CONGESTION_TABLE)
@@ -224,5 +292,32 @@ else
 	@echo "layout-review-fault: R5 failed on the narrowed layers, as it should, and R7 was not tried without the top"
 endif
 
-reports: flat-timing crossing-skew clock-budget slvt-util layout-review
-reports-fault: flat-timing-fault crossing-skew-fault clock-budget-fault slvt-util-fault layout-review-fault
+# The pin spread at a limit of 1 ps, and with u_beam1's qtr_clk pin left
+# unconnected in a copy of the netlist. The hold classes with one hold buffer's
+# output left unconnected, so that it pads nothing.
+pin-spread-fault:
+	mkdir -p $(FAULT_OUT)
+	! $(MAKE) --no-print-directory -f $(REPORTS_MK) pin-spread PIN_SPREAD_LIMIT=1 REPORTS_OUT=$(FAULT_OUT)
+	grep -q '^FAIL pin spread' $(FAULT_OUT)/pin_spread.txt
+	test -s $(MACRO_NETLIST) || { echo "pin-spread-fault: no $(MACRO_NETLIST)"; exit 1; }
+	awk '/^ *txbf_beam +u_beam1 / { inside = 1 } inside && sub(/\.qtr_clk\([^)]*\)/, ".qtr_clk()") { inside = 0 } { print }' \
+	  $(MACRO_NETLIST) > $(FAULT_OUT)/open_pin.v
+	grep -q '\.qtr_clk()' $(FAULT_OUT)/open_pin.v
+	! $(MAKE) --no-print-directory -f $(REPORTS_MK) pin-spread PIN_SPREAD_SESSIONS=func_SS MACRO_NETLIST=$(FAULT_OUT)/open_pin.v \
+	  MACRO_WORK=$(FAULT_OUT)/macro REPORTS_OUT=$(FAULT_OUT)
+	grep -q '^FAIL pin spread u_beam1 func SS: no clock arrival at qtr_clk' $(FAULT_OUT)/pin_spread.txt
+	@echo "pin-spread-fault: the check failed at a limit of 1 ps and on an unconnected qtr_clk pin, as it should"
+
+hold-classes-fault:
+	mkdir -p $(FAULT_OUT)
+	test -s $(MACRO_NETLIST) || { echo "hold-classes-fault: no $(MACRO_NETLIST)"; exit 1; }
+	awk '!cut && /^ *[A-Za-z0-9_]+ +hold[0-9]+ / { inside = 1 } inside && sub(/\.Y\([^)]*\)/, ".Y()") { inside = 0; cut = 1 } { print }' \
+	  $(MACRO_NETLIST) > $(FAULT_OUT)/open_hold.v
+	grep -q '\.Y()' $(FAULT_OUT)/open_hold.v
+	! $(MAKE) --no-print-directory -f $(REPORTS_MK) hold-classes HOLD_SESSIONS=func_FF MACRO_NETLIST=$(FAULT_OUT)/open_hold.v \
+	  MACRO_WORK=$(FAULT_OUT)/macro REPORTS_OUT=$(FAULT_OUT)
+	grep -q '^FAIL attribution' $(FAULT_OUT)/hold_classes.txt
+	@echo "hold-classes-fault: the check failed on a hold buffer that drives nothing, as it should"
+
+reports: flat-timing crossing-skew clock-budget slvt-util layout-review pin-spread hold-classes
+reports-fault: flat-timing-fault crossing-skew-fault clock-budget-fault slvt-util-fault layout-review-fault pin-spread-fault hold-classes-fault

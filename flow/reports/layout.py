@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--sdc", required=True)
 parser.add_argument("--stub", type=float, required=True)
+parser.add_argument("--leaf", type=float, required=True)
 parser.add_argument("--extra-clocks", default="")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
@@ -57,12 +58,28 @@ if not nets or None in nets:
     raise SystemExit(f"layout: no clock net found in {arguments.odb}")
 
 # wire by layer
-# Each layer's wire, and the part of it that lies within the stub distance of a
-# pin of its net. The clock layers are applied to these figures later.
+# Each layer's wire, the part of it that lies within the stub distance of a
+# pin of its net, and the straight pieces of leaf nets no longer than the leaf
+# allowance. A leaf net drives clock pins of registers, SRAMs or partitions
+# alone. The clock layers are applied to these figures later.
 reach = round(arguments.stub * dbu)
+allowance = round(arguments.leaf * dbu)
+sink_pins = {"CLK", "clk", "core_clk", "half_clk", "qtr_clk"}
 lengths = {}
 far = {}
 unrouted = []
+
+
+# The tree builder's dummy loads, buffers with no output net, count as sinks.
+def is_sink(iterm):
+    if iterm.getMTerm().getName() in sink_pins:
+        return True
+    return all(pin.getNet() is None for pin in iterm.getInst().getITerms() if pin.isOutputSignal())
+
+
+def is_leaf(net):
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    return bool(loads) and all(is_sink(iterm) for iterm in loads)
 
 
 def pin_boxes(net):
@@ -73,6 +90,7 @@ def pin_boxes(net):
 
 
 for net in nets:
+    leaf = is_leaf(net)
     wire = net.getWire()
     if wire is None:
         unrouted.append(net.getName())
@@ -96,10 +114,12 @@ for net in nets:
             if last is not None and (x, y) != last:
                 length = abs(x - last[0]) + abs(y - last[1])
                 box = (min(x, last[0]), min(y, last[1]), max(x, last[0]), max(y, last[1]))
-                total = lengths.setdefault(layer.getName(), [0, 0])
+                total = lengths.setdefault(layer.getName(), [0, 0, 0])
                 total[0] += length
                 if any(box[0] >= pin[0] and box[1] >= pin[1] and box[2] <= pin[2] and box[3] <= pin[3] for pin in near):
                     total[1] += length
+                elif leaf and length <= allowance:
+                    total[2] += length
                 else:
                     far.setdefault(layer.getName(), []).append((length, net.getName(), box[0], box[1]))
             last = (x, y)
@@ -123,7 +143,7 @@ levels = {layer.getName(): layer.getRoutingLevel() for layer in block.getTech().
 with open(arguments.out, "w") as out:
     out.write(f"nets\t{len(nets)}\t{len(unrouted)}\t{' '.join(unrouted[:5])}\n")
     for name in sorted(lengths, key=levels.get):
-        out.write(f"layer\t{name}\t{lengths[name][0] / dbu:.3f}\t{lengths[name][1] / dbu:.3f}\n")
+        out.write(f"layer\t{name}\t{lengths[name][0] / dbu:.3f}\t{lengths[name][1] / dbu:.3f}\t{lengths[name][2] / dbu:.3f}\n")
         for length, net, x, y in sorted(far.get(name, []), reverse=True)[:3]:
             out.write(f"far\t{name}\t{net}\t{length / dbu:.3f}\t{x / dbu:.3f}\t{y / dbu:.3f}\n")
     for name, side, edge, low, high in faces:

@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True)
 parser.add_argument("--level", action="append", default=[], help="LEVEL=ODB=LAYOUT=LAYERS")
 parser.add_argument("--stub", type=float, required=True)
+parser.add_argument("--leaf", type=float, required=True)
 parser.add_argument("--congestion", required=True, help="LEVEL=MARKERS=TABLE, the level that holds the SRAMs")
 parser.add_argument("--band", type=float, default=4.0)
 parser.add_argument("--context", action="append", default=[], help="LEVEL=MARKERS=TABLE, overflow reported only")
@@ -27,7 +28,7 @@ def read_layout(path):
             if fields[0] == "nets" and len(fields) == 4:
                 found["nets"], found["unrouted"] = int(fields[1]), int(fields[2])
                 found["unrouted names"] = fields[3]
-            elif fields[0] == "layer" and len(fields) == 4 and re.fullmatch(r"M\d+", fields[1]):
+            elif fields[0] == "layer" and len(fields) == 5 and re.fullmatch(r"M\d+", fields[1]):
                 found["layers"].append((fields[1], *map(float, fields[2:])))
             elif fields[0] == "far" and len(fields) == 6:
                 found["far"].append((fields[1], fields[2], *map(float, fields[3:])))
@@ -127,22 +128,26 @@ lines.append("layout review R5 and R7: routed databases " + ", ".join(f"{level} 
              + f"; {sram_level} congestion from {congestion} or {congestion_table}")
 lines.append("")
 lines.append(f"R5 clock wires. A net is a clock net if a pin of it is in the clock network of the func constraints "
-             f"(scan_clk started too). Wire on a clock layer is accepted, wire below them only within "
-             f"{arguments.stub:.1f} um of a pin of its net (a stub), and any other wire counts against the rule.")
-lines.append(f"{'level':<10} {'layer':<6} {'wire um':>10} {'share %':>8} {'stub um':>9} {'outside um':>11}")
+             f"(scan_clk started too). Wire on a clock layer is accepted. Below them, wire within "
+             f"{arguments.stub:.1f} um of a pin of its net (a stub) is accepted on every net, and a straight piece of "
+             f"at most {arguments.leaf:.1f} um on a leaf net (one that drives register, SRAM or partition clock pins "
+             f"alone); any other wire counts against the rule.")
+lines.append(f"{'level':<10} {'layer':<6} {'wire um':>10} {'share %':>8} {'stub um':>9} {'leaf um':>9} {'outside um':>11}")
 for level, odb, layers, found in levels:
     lowest = min(int(name[1:]) for name in layers)
     total = sum(row[1] for row in found["layers"])
     outside = 0.0
-    for name, length, near in found["layers"]:
+    for name, length, near, leaf in found["layers"]:
         stub = near if int(name[1:]) < lowest else 0.0
-        off = 0.0 if name in layers else length - stub
+        leaf = leaf if int(name[1:]) < lowest else 0.0
+        off = 0.0 if name in layers else length - stub - leaf
         outside += off
         lines.append(f"{level:<10} {name:<6} {length:>10.1f} {100 * length / total if total else 0:>8.1f} "
-                     f"{stub:>9.1f} {off:>11.1f}")
+                     f"{stub:>9.1f} {leaf:>9.1f} {off:>11.1f}")
     far = sorted((row for row in found["far"] if row[0] not in layers), key=lambda row: -row[2])
     worst = "; ".join(f"{net} {length:.2f} um on {name} at ({x:.2f}, {y:.2f})" for name, net, length, x, y in far[:3])
-    detail = f"{found['nets']} clock nets, {total:.1f} um of wire, {outside:.1f} um off {'-'.join(layers)} beyond the stubs"
+    detail = (f"{found['nets']} clock nets, {total:.1f} um of wire, {outside:.1f} um off {'-'.join(layers)} "
+              f"beyond the stubs and leaf pieces")
     if found["unrouted"]:
         detail += f", {found['unrouted']} without wires ({found['unrouted names']})"
     if outside:

@@ -8,10 +8,12 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True)
 parser.add_argument("--slvt-limit", type=float, default=28.0)
 parser.add_argument("--utilization-limit", action="append", default=[], help="LEVEL=PERCENT")
+parser.add_argument("--placed", action="append", default=[], help="LEVEL=ODB, the placed database that the limit reads")
 parser.add_argument("--partition", default="txbf_beam")
 parser.add_argument("levels", nargs="+", help="LEVEL=ODB")
 arguments = parser.parse_args()
 limits = {level: float(value) for level, value in (item.split("=") for item in arguments.utilization_limit)}
+placed_paths = dict(item.split("=", 1) for item in arguments.placed)
 physical = ("TAPCELL", "DECAP", "FILLER")
 flavours = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_R": "RVT"}
 
@@ -82,8 +84,15 @@ for level, path, figures in levels:
     checks.append((share <= arguments.slvt_limit, f"{level} SLVT share",
                    f"{figures['SLVT']} of {figures['cells']} cells, {share:.2f}% (limit {arguments.slvt_limit:.0f}%)"))
     if level in limits:
-        checks.append((utilization <= limits[level], f"{level} utilization",
-                       f"{utilization:.2f}% of the core (limit {limits[level]:.0f}%)"))
+        # The outline is sized on the placed standard-cell area, before the clock
+        # tree and hold buffers, so the limit reads the placed database.
+        if level not in placed_paths:
+            fail(f"no placed database for the {level} utilization limit")
+        placed = measure(placed_paths[level])
+        at_placement = 100 * placed["area"] / (placed["core"] - placed["macro area"])
+        checks.append((at_placement <= limits[level], f"{level} utilization",
+                       f"{at_placement:.2f}% of the core placed ({placed_paths[level]}, {placed['cells']} cells, "
+                       f"{placed['area']:.1f} um2; limit {limits[level]:.0f}%), {utilization:.2f}% routed ({path})"))
     else:
         lines[-1] += ", no utilization limit"
     if figures["other"] or figures["unplaced"]:
