@@ -85,8 +85,10 @@ runs/$(BEAM_NAME)_place.png: $(BEAM_BUILD)/stamps/image
 beam-check: $(BEAM_BUILD)/5_place.odb
 	$(BEAM_STAGE) $(OPENROAD) -no_init -exit flow/scripts/check_beam.tcl
 
+EARLY_CORES ?= 4
+
 beam-early: $(BEAM_BUILD)/5_place.odb
-	signoff run signoff/txbf_beam.toml --early $(BEAM_BUILD)/5_place.odb --out build/signoff_early_beam
+	signoff run signoff/txbf_beam.toml -j $(EARLY_CORES) --early $(BEAM_BUILD)/5_place.odb --out build/signoff_early_beam
 
 # three lanes
 # The flow runs on a copy of the RTL with LANES set to 3, built beside the
@@ -213,7 +215,7 @@ include flow/lanes.mk
 # top reads its views and its run. Every step runs, and the target fails at the
 # end if any of them failed.
 SIGNOFF_CORES ?= 12
-SIGNOFF_REPORTS = flat-timing crossing-skew clock-budget slvt-util layout-review pin-spread hold-classes xstate scan-shift
+SIGNOFF_REPORTS = flat-timing crossing-skew clock-budget slvt-util layout-review pin-spread hold-classes drop-map xstate scan-shift
 
 .PHONY: signoff
 signoff:
@@ -226,11 +228,15 @@ signoff:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # bench and mutants
-.PHONY: bench mutants early ci
+.PHONY: bench mutants early ci ci-checks
+
+# The partition's bench is the top's testbench seen through u_beam0, with the
+# same runs, so the partition's own run here checks only its design file.
+BENCH_CORES ?= 4
 
 bench:
-	signoff run signoff/txbf.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_top
-	signoff run signoff/txbf_beam.toml --only lock,design,bench --out build/signoff_bench_beam
+	signoff run signoff/txbf.toml -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_bench_top
+	signoff run signoff/txbf_beam.toml -j $(BENCH_CORES) --only lock,design --out build/signoff_bench_beam
 
 mutants:
 	signoff run signoff/txbf.toml --only mutants --out build/signoff_mutants_top
@@ -239,6 +245,23 @@ early: beam-early top-early
 
 # continuous integration
 # The partition is built through placement and held to its floorplan and scan
-# targets. The top is placed on the partition's early views.
-ci: bench bench-lanes3 xstate xstate-fault beam-place beam-check beam-check-fault early top-check \
+# targets. The top is placed on the partition's early views. The benches and the
+# four-state runs go beside the flow, and each check starts once the database
+# it reads is built. The flow, the bench and an early sign-off take four
+# threads each and the other checks one, about 12 in all.
+CI_JOBS ?= 4
+CI_THREADS ?= 4
+CI_BENCH_CORES ?= 4
+CI_EARLY_CORES ?= 4
+
+ci:
+	$(MAKE) -j $(CI_JOBS) ci-checks BEAM_THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) \
+		BENCH_CORES=$(CI_BENCH_CORES) EARLY_CORES=$(CI_EARLY_CORES) LANES3_THREADS=$(CI_THREADS)
+
+ci-checks: top-early bench bench-lanes3 xstate xstate-fault beam-check beam-check-fault beam-early top-check \
 	scan-shift-beam-place scan-shift-top scan-shift-fault
+
+ifneq ($(filter ci-checks,$(MAKECMDGOALS)),)
+scan-shift-beam-place: $(SCAN_BEAM_PLACE_ODB)
+scan-shift-top top-check: $(SCAN_TOP_ODB)
+endif

@@ -96,9 +96,9 @@ scan-shift-top: scan-models
 	$(call scan_shift,txbf,$(SCAN_TOP_ODB),0 1 2 3 4 5,-DSCAN_TOP $(SCAN_DIR)/txbf_beam_stub.v rtl/model/fakeram_256x64.v)
 
 # A netlist copy in which one flop's scan input skips its predecessor must
-# fail, the chain being a flop shorter than the database says.
-scan-shift-fault: scan-models
-	$(call scan_netlist,txbf_beam_place,$(SCAN_BEAM_PLACE_ODB),0 1 2 3 4 5 6 7)
+# fail, the chain being a flop shorter than the database says. The copy is
+# made from the netlist that has just passed.
+scan-shift-fault: scan-shift-beam-place
 	mkdir -p $(SCAN_DIR)/fault
 	python3 tests/scan/scan_shift.py bypass $(SCAN_DIR)/txbf_beam_place.v $(SCAN_DIR)/fault/txbf_beam_place.v
 	cp $(SCAN_DIR)/txbf_beam_place_chains.txt $(SCAN_DIR)/fault/txbf_beam_place_chains.txt

@@ -184,6 +184,21 @@ hold-classes:
 	python3 flow/reports/hold_classes.py --report $(REPORTS_OUT)/hold_classes.txt --cells "$(HOLD_CELLS)" \
 	  $(dir $(call macro_done,hold_classes,$(HOLD_SESSIONS)))
 
+# static drop map of the top's VDD, from the sign-off run's pin voltages
+DROP_VOLTAGES ?= build/signoff/txbf/ir/VDD.voltage.csv
+DROP_MAP ?= $(REPORTS_OUT)/top_drop_vdd.png
+
+.PHONY: drop-map drop-map-fault
+drop-map:
+	python3 flow/reports/drop_map.py --voltages $(DROP_VOLTAGES) --out $(DROP_MAP)
+
+drop-map-fault:
+	mkdir -p $(FAULT_OUT)
+	! python3 flow/reports/drop_map.py --voltages $(FAULT_OUT)/none.csv --out $(FAULT_OUT)/drop.png
+	printf 'Instance,Terminal,Layer,X location,Y location,Voltage\nu0,VDD,M1,1.0,1.0,high\n' > $(FAULT_OUT)/bad.csv
+	! python3 flow/reports/drop_map.py --voltages $(FAULT_OUT)/bad.csv --out $(FAULT_OUT)/drop.png
+	@echo "drop-map-fault: the map failed on a missing and an unparsed voltage table, as it should"
+
 FORCE:
 
 # final databases
@@ -319,5 +334,8 @@ hold-classes-fault:
 	grep -q '^FAIL attribution' $(FAULT_OUT)/hold_classes.txt
 	@echo "hold-classes-fault: the check failed on a hold buffer that drives nothing, as it should"
 
-reports: flat-timing crossing-skew clock-budget slvt-util layout-review pin-spread hold-classes
-reports-fault: flat-timing-fault crossing-skew-fault clock-budget-fault slvt-util-fault layout-review-fault pin-spread-fault hold-classes-fault
+# The pin spread, the hold classes and the drop map are the top's alone.
+top_reports = $(if $(filter top,$(FLAT_LEVEL)),pin-spread hold-classes drop-map)
+reports: flat-timing crossing-skew clock-budget slvt-util layout-review $(top_reports)
+reports-fault: flat-timing-fault crossing-skew-fault clock-budget-fault slvt-util-fault layout-review-fault \
+  $(addsuffix -fault,$(top_reports))

@@ -65,9 +65,12 @@ $(TOP_DIR)/views/fakeram_256x64_%.lib: $(TOP_KIT)/lib/NLDM/fakeram_256x64.lib
 # The views are written set_driving_cell left out, since write_timing_model would
 # count the clock port's driver into every arc.
 ifeq ($(TOP_BEAM_VIEWS),$(TOP_DIR)/beam)
-$(TOP_BEAM_VIEWS)/txbf_beam_%.lib: $(TOP_BEAM_ODB) $(TOP_BEAM_SDC) $(TOP_FLOW)/beam_views.tcl
-	mkdir -p $(TOP_BEAM_VIEWS) $(TOP_DIR)/logs
-	grep -v set_driving_cell $(TOP_BEAM_SDC) > $(TOP_BEAM_VIEWS)/txbf_beam.views.sdc
+$(TOP_BEAM_VIEWS)/txbf_beam.views.sdc: $(TOP_BEAM_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_BEAM_VIEWS)/txbf_beam_%.lib: $(TOP_BEAM_ODB) $(TOP_BEAM_VIEWS)/txbf_beam.views.sdc $(TOP_FLOW)/beam_views.tcl
+	mkdir -p $(TOP_DIR)/logs
 	BEAM_CORNER=$* BEAM_ODB=$(TOP_BEAM_ODB) BEAM_SDC=$(TOP_BEAM_VIEWS)/txbf_beam.views.sdc BEAM_OUT=$(TOP_BEAM_VIEWS) \
 	BEAM_LIBS="$(call top_libs,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)))" \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/beam_views.tcl > $(TOP_DIR)/logs/beam_views_$*.log 2>&1
@@ -117,7 +120,7 @@ top-check:
 	openroad -python -exit $(TOP_FLOW)/check.py $(TOP_CHECK_ODB)
 
 top-early: $(TOP_DIR)/place.odb top-beam-views
-	signoff run signoff/txbf.toml -D beam=$(TOP_BEAM_VIEWS) --early $(TOP_DIR)/place.odb --out build/signoff_early_top
+	signoff run signoff/txbf.toml -j $(EARLY_CORES) -D beam=$(TOP_BEAM_VIEWS) --early $(TOP_DIR)/place.odb --out build/signoff_early_top
 
 # clock tree to GDS
 # Setup is repaired in sessions with the slow corner alone and hold in sessions with
@@ -132,7 +135,8 @@ $(eval $(call top_stamp,cts,$(TOP_DIR)/place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)
 $(eval $(call top_stamp,cts_shift,$(TOP_DIR)/cts_setup.odb $(TOP_FLOW)/cts_shift.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.shift.sdc $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,cts_hold,$(TOP_DIR)/cts_shift.odb $(TOP_FLOW)/cts_hold.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,route,$(TOP_DIR)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW)))
-$(eval $(call top_stamp,detail,$(TOP_DIR)/route_setup.odb $(TOP_FLOW)/detail.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,route_shift,$(TOP_DIR)/route_setup.odb $(TOP_FLOW)/route_shift.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,detail,$(TOP_DIR)/route_shift.odb $(TOP_FLOW)/detail.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,final,$(TOP_DIR)/route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,gds,$(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(TOP_BEAM_GDS)))
 $(eval $(call top_stamp,route_picture,$(TOP_DIR)/final.odb $(TOP_FLOW)/picture.tcl))
@@ -148,6 +152,9 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_hold
 
 $(TOP_DIR)/route_setup.odb: $(TOP_DIR)/stamps/route
 	TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_DIR)/logs/route.log 2>&1
+
+$(TOP_DIR)/route_shift.odb: $(TOP_DIR)/stamps/route_shift
+	TOP_CORNERS="slow fast" $(TOP_OPENROAD) $(TOP_FLOW)/route_shift.tcl > $(TOP_DIR)/logs/route_shift.log 2>&1
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/detail
 	TOP_CORNERS=fast $(TOP_OPENROAD) $(TOP_FLOW)/detail.tcl > $(TOP_DIR)/logs/detail.log 2>&1
