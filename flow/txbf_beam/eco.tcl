@@ -1,5 +1,7 @@
-# Extraction left core_clk and half_clk a few ps short at SS (run 9), and the
-# divided clocks arrive 8 to 16 ps after core_clk, so setup is repaired with a
-# 10 ps margin and hold with twice the earlier stages' margin over the uncertainty.
-set eco_setup_margin 10
+# Extraction took up to 20 ps from the sizing's setup slack on the rst_n fanout
+# into the half_clk registers, which the hold budget between the partition's
+# clocks pads (run 12: +10.7 ps repaired, -9.3 ps extracted), so setup is
+# repaired with a 30 ps margin and hold with twice the earlier stages' margin
+# over the uncertainty.
+set eco_setup_margin 30
 set eco_hold_margin 10
