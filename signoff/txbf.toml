@@ -34,7 +34,7 @@ output_ns = [0.0, 0.1]
 [files]
 synth = "build/txbf/orfs/results/asap7/txbf/base/1_2_yosys.v"
 odb = "build/txbf/$stage.odb"
-gds = "build/txbf/final.gds"
+gds = "build/txbf/$stage.gds"
 
 [[macro]]
 name = "txbf_beam"

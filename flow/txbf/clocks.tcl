@@ -1,14 +1,20 @@
-# clock tree delay inside the partition, in ps, as its Liberty view gives it
+# clock tree delay inside the partition, in ps, as its Liberty view gives it: the
+# mean of its shortest and longest path from the pin
 proc beam_insertion {lib clock} {
   set text [read [set file [open $lib]]]
   close $file
   set at [string first "pin(\"$clock\")" $text]
   if {$at < 0} { error "$lib has no pin $clock" }
   set body [string range $text $at [expr {$at + 2000}]]
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $body -> value]} {
-    error "$lib gives $clock no max_clock_tree_path"
+  set paths {}
+  foreach kind {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $kind]
+    if {![regexp $pattern $body -> value]} {
+      error "$lib gives $clock no ${kind}_clock_tree_path"
+    }
+    lappend paths $value
   }
-  return $value
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 }
 
 # buffer chains
@@ -77,5 +83,127 @@ proc report_arrivals {out} {
       }
     }
     puts $out "$line ps at the pins"
+  }
+}
+
+# pin trim by sizing
+# A delay chain ends within half a buffer of its due time, about 12 ps, so the
+# three pins of one copy could land 20 ps apart (run top 7). The buffer beside each
+# pin, and the one ahead of it, are then sized to bring the pin to the copy's median
+# arrival. Sizing keeps every net, so the global route stays valid.
+set ::trim_masters [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUFx $size _ASAP7_75t_L }]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc trim_cells {beam clock} {
+  set block [ord::get_db_block]
+  set cells {}
+  set inst [net_driver [[[$block findInst $beam] findITerm $clock] getNet]]
+  for {set depth 0} {$depth < 2 && $inst ne ""} {incr depth} {
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend cells $inst
+    set input [[$inst findITerm A] getNet]
+    if {[llength [$input getITerms]] != 2} break
+    set inst [net_driver $input]
+  }
+  if {![llength $cells]} { error "$beam/$clock has no buffer beside it" }
+  return $cells
+}
+
+proc copy_spread {beam corner} {
+  set times [lmap clock {core_clk half_clk qtr_clk} { pin_arrival $beam/$clock $clock $corner }]
+  return [list [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $times]
+}
+
+# A pin within the tolerance of the target is left alone. Each sizing costs a
+# timing update of the whole top, so the global route's trim tries fewer sizes.
+proc trim_pins {corner parasitics {masters ""} {tolerance 0.0}} {
+  if {![llength $masters]} { set masters $::trim_masters }
+  foreach beam {u_beam0 u_beam1 u_beam2 u_beam3} {
+    lassign [copy_spread $beam $corner] before times
+    set target [lindex [lsort -real $times] 1]
+    foreach clock {core_clk half_clk qtr_clk} {
+      foreach inst [trim_cells $beam $clock] {
+        set name [$inst getName]
+        set best [[$inst getMaster] getName]
+        set error [expr {abs([pin_arrival $beam/$clock $clock $corner] - $target)}]
+        if {$error <= $tolerance} break
+        foreach master $masters {
+          replace_cell $name $master
+          estimate_parasitics $parasitics
+          set now [expr {abs([pin_arrival $beam/$clock $clock $corner] - $target)}]
+          if {$now < $error - 0.1} {
+            set best $master
+            set error $now
+          }
+        }
+        replace_cell $name $best
+        estimate_parasitics $parasitics
+      }
+    }
+    lassign [copy_spread $beam $corner] after times
+    puts [format "%s pins at the %s corner: spread %.1f ps before trim, %.1f after (%s ps)" \
+      $beam $corner $before $after [join [lmap time $times { format %.1f $time }] " "]]
+  }
+}
+
+# scan inputs of the clock muxes
+# {net pin}: the pin by which scan_clk enters the mux that drives each clock net,
+# found from the scan_clk port through its buffers.
+proc scan_mux_pins {} {
+  set block [ord::get_db_block]
+  set muxes {}
+  foreach net {clk_core clk_half clk_qtr clk_reg} {
+    foreach iterm [[$block findNet $net] getITerms] {
+      if {[$iterm isOutputSignal]} { dict set muxes [[$iterm getInst] getName] $net }
+    }
+  }
+  set scan_pins {}
+  set nets [list [[$block findBTerm scan_clk] getNet]]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $muxes [$inst getName]]} {
+          dict set scan_pins [dict get $muxes [$inst getName]] "[$inst getName]/[[$iterm getMTerm] getName]"
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach net {clk_core clk_half clk_qtr clk_reg} {
+    if {![dict exists $scan_pins $net]} { error "no path from scan_clk to the $net mux" }
+  }
+  return $scan_pins
+}
+
+# scan clock nets as clock nets
+# Every net from the scan_clk port through its buffers to the clock muxes is typed
+# as a clock net, so that global route keeps it on the clock layers.
+proc type_scan_clock_nets {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_clk] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      $net setSigType CLOCK
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set nets $next
   }
 }

@@ -62,6 +62,45 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# leaf buffers among their registers
+# The tree builder left the register block's leaf buffers in one column up to 44 um
+# from their registers, and the clock slew reached 81.6 ps at the typical corner
+# after routing (run top 6). Each buffer that drives registers only is moved to the
+# median of its loads, if it stands more than 5 um from it, and legalized there.
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set xs {}
+      break
+    }
+    set box [$iterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {$driver eq "" || ![llength $xs]} continue
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set box [$driver getBBox]
+  set width [$box getDX]
+  set height [$box getDY]
+  set distance [expr {abs($x - [$box xMin] - $width / 2) + abs($y - [$box yMin] - $height / 2)}]
+  if {$distance <= [ord::microns_to_dbu 5.0]} continue
+  $driver setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  incr moved
+}
+puts "leaf buffers moved to their registers: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 # srams on the register trees
 # Each SRAM clock pin joins the leaf net, among those of the registers that shared
 # its clock net, whose driver is nearest the pin. Joining the nearest register's
@@ -138,20 +177,64 @@ foreach clock {core_clk half_clk qtr_clk} net {clk_core clk_half clk_qtr} {
 }
 estimate_parasitics -placement
 
+# partition branches
+# Each pin hangs on the clock's root net through a buffer at the root and one
+# beside the pin. The partition's own tree then adds its insertion delay, so
+# a pin is due that much ahead of the top's registers. The pins of one copy must
+# also see core, half and qtr together, since the partition balances its three
+# clocks from its pins.
+set beam_lib [lsearch -inline $::env(TOP_LIBS_SLOW) *txbf_beam_slow.lib]
+foreach beam $beams {
+  foreach clock {core_clk half_clk qtr_clk} {
+    [[$block findInst $beam] findITerm $clock] connect [$block findNet [dict get $roots $clock]]
+  }
+}
+estimate_parasitics -placement
+
+set branches {}
+foreach beam $beams {
+  foreach clock {core_clk half_clk qtr_clk} {
+    set net [$block findNet [dict get $roots $clock]]
+    set pin [[$block findInst $beam] findITerm $clock]
+    set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $beam/$clock] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${beam}_${clock}_root -net_name ${beam}_${clock}_branch
+    lappend branches [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $beam/$clock]] -filter "direction == output"]]]
+    set box [$pin getBBox]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $beam/$clock] \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name ${beam}_${clock}_pin -net_name ${beam}_${clock}_pin
+  }
+}
+estimate_parasitics -placement
+
 # one insertion target
 # Most of the top's registers are on qtr_clk and half_clk, and core_clk has only a
-# few dozen, so the trees differ in depth. A chain of buffers ahead of each early
-# tree brings its mean arrival at the top's registers to the latest one's at the
-# slow corner.
+# few dozen, so the trees differ in depth. The target is the latest tree's mean
+# arrival at the top's registers, or the latest arrival that a partition's
+# registers can have through their branch, whichever is later, at the slow
+# corner. With the top's mean alone, the partitions' registers came about 50 ps
+# after the top's (run top 6), against a crossing-skew limit of 60 ps.
 set target 0.0
 foreach clock {core_clk half_clk qtr_clk} {
   puts [format "%s mean arrival %.1f ps at the slow corner" $clock [mean_clock_arrival $clock slow]]
   set target [expr {max($target, [mean_clock_arrival $clock slow])}]
+  foreach beam $beams {
+    set through [expr {[pin_arrival $beam/$clock $clock slow] + [beam_insertion $beam_lib $clock]}]
+    puts [format "%s/%s: partition registers at %.1f ps at the latest" $beam $clock $through]
+    set target [expr {max($target, $through)}]
+  }
 }
+puts [format "insertion target %.1f ps at the slow corner" $target]
+
+# A chain of buffers ahead of each tree of the top's own registers brings its mean
+# arrival to the target.
 foreach clock {core_clk half_clk qtr_clk} {
   set loads {}
   foreach iterm [[$block findNet [dict get $roots $clock]] getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $branches} continue
     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   delay_until {expr {$target - [mean_clock_arrival $clock slow]}} {
@@ -164,37 +247,7 @@ foreach clock {core_clk half_clk qtr_clk} {
   } $clock
 }
 
-# partition branches
-# Each pin hangs on the clock's root net through a buffer at the root and one
-# beside the pin. The partition's own tree then adds its insertion delay, so
-# a pin is due that much ahead of the top's registers. The pins of one copy must
-# also see core, half and qtr together, since the partition balances its three
-# clocks from its pins. Chains of buffers beside the pins delay the early ones.
-set beam_lib [lsearch -inline $::env(TOP_LIBS_SLOW) *txbf_beam_slow.lib]
-foreach beam $beams {
-  foreach clock {core_clk half_clk qtr_clk} {
-    [[$block findInst $beam] findITerm $clock] connect [$block findNet [dict get $roots $clock]]
-  }
-}
-estimate_parasitics -placement
-
-foreach beam $beams {
-  foreach clock {core_clk half_clk qtr_clk} {
-    set net [$block findNet [dict get $roots $clock]]
-    set pin [[$block findInst $beam] findITerm $clock]
-    set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-    lassign [[$driver getInst] getLocation] x y
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $beam/$clock] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${beam}_${clock}_root -net_name ${beam}_${clock}_branch
-    set box [$pin getBBox]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $beam/$clock] \
-      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
-      -buffer_name ${beam}_${clock}_pin -net_name ${beam}_${clock}_pin
-  }
-}
-estimate_parasitics -placement
-
+# Chains of buffers beside the pins delay the early ones.
 foreach beam $beams {
   set due 0.0
   foreach clock {core_clk half_clk qtr_clk} {
@@ -209,6 +262,7 @@ foreach beam $beams {
     } "$beam/$clock, due at [format %.1f $due] ps,"
   }
 }
+trim_pins slow -placement
 report_arrivals stdout
 dict for {clock net} $roots {
   set driver [get_full_name [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]]

@@ -17,33 +17,8 @@ read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 
 # scan inputs of the clock muxes
-set muxes {}
+set scan_pins [scan_mux_pins]
 foreach net {clk_core clk_half clk_qtr clk_reg} {
-  foreach iterm [[$block findNet $net] getITerms] {
-    if {[$iterm isOutputSignal]} { dict set muxes [[$iterm getInst] getName] $net }
-  }
-}
-set scan_pins {}
-set nets [list [[$block findBTerm scan_clk] getNet]]
-for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[dict exists $muxes [$inst getName]]} {
-        dict set scan_pins [dict get $muxes [$inst getName]] "[$inst getName]/[[$iterm getMTerm] getName]"
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-      }
-    }
-  }
-  set nets $next
-}
-foreach net {clk_core clk_half clk_qtr clk_reg} {
-  if {![dict exists $scan_pins $net]} { error "no path from scan_clk to the $net mux" }
   puts "$net mux, scan input [dict get $scan_pins $net]"
 }
 

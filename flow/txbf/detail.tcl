@@ -1,5 +1,5 @@
 source [file dirname [info script]]/read.tcl
-read_db $::env(TOP_DIR)/route_setup.odb
+read_db $::env(TOP_DIR)/route_shift.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M5-M7

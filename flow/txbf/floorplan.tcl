@@ -147,8 +147,11 @@ foreach row [$block getRows] {
 }
 
 # taps, rows cut around the macros
+# Four rows go above and below each macro. The grid's M5 straps stop 1 um short of
+# the partitions, and the rows within that band got no strap via over the
+# partitions' width, so that cells there dropped 4.35% on VDD (run top 6).
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 1.08 -halo_width_y 0.54
+  -halo_width_x 1.08 -halo_width_y 1.08
 
 # pins
 # Evenly spread on whole tracks between lo and hi (um) along one edge.

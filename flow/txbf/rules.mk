@@ -183,3 +183,34 @@ runs/top_route.png: $(TOP_DIR)/stamps/route_picture
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds runs/top_route.png
+
+# ECO on the routed top
+# Setup is mended at the slow corner alone and functional hold at the fast corner
+# alone, and shift-mode hold at both, since shift mode has no generated clock. The
+# last session routes what they changed; extraction comes after the database and
+# DEF are written, since it drops the router's patches, and a router that read
+# such a database broke 594 nets (checkConnectivity break, scan_in[35]).
+$(eval $(call top_stamp,eco,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/read.tcl \
+  constraints/txbf.func.sdc constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,eco_gds,$(TOP_DIR)/eco.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(TOP_BEAM_GDS)))
+
+$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_DIR)/eco.spef &: $(TOP_DIR)/stamps/eco
+	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	TOP_CORNERS=slow TOP_ECO_STEP=setup $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_setup.log 2>&1
+	TOP_CORNERS=fast TOP_ECO_STEP=hold $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_hold.log 2>&1
+	TOP_CORNERS="slow fast" TOP_ECO_STEP=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_shift.log 2>&1
+	TOP_CORNERS=slow TOP_ECO_STEP=route $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_route.log 2>&1
+	grep 'Number of violations\|Total wire length' $(TOP_DIR)/logs/eco_route.log > $(TOP_DIR)/reports/eco_route.txt
+	for corner in slow fast; do for mode in func shift; do \
+	  TOP_CORNERS=$$corner TOP_ECO_STEP=report TOP_ECO_MODE=$$mode $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
+	    > $(TOP_DIR)/logs/eco_$${corner}_$$mode.log 2>&1 || exit 1; \
+	done; done
+
+$(TOP_DIR)/eco.gds: $(TOP_DIR)/stamps/eco_gds $(TOP_KLAYOUT)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=txbf -rd in_def=$(TOP_DIR)/eco.def \
+	  -rd 'in_files=$(TOP_GDS_CELLS) $(TOP_BEAM_GDS)' -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_KLAYOUT) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/eco_gds.log 2>&1
+
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.gds
