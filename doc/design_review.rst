@@ -75,10 +75,15 @@ alignment and disable rules added rows S1 to S5.
        so a clock planned on M5 and above has no horizontal layer in the
        partition.
      - high
-     - Partition clocks on M4 and M5, top clocks on M5 to M7, both with a
-       double-width, double-spacing rule.
-     - Partition clock tree and global route with these layers, and the
-       sign-off routing check at both levels. Not run yet.
+     - Partition clocks on M4 and M5, top clocks on M5 to M7, with a
+       double-spacing rule (the kit forbids the double width). The rule
+       covers every net of the trees in both modes, the scan clock's nets
+       to the clock muxes included: trunk nets stay on the clock layers but
+       for 1 um stubs at their pins, and a leaf net may leave them for
+       straight pieces of at most 15 um (specification, Clock trees). The
+       top types the scan clock's nets as clock nets before global route.
+     - The layout review's R5 on the routed databases of both levels, as
+       the specification states the rule.
    * - R6
      - The platform's model of ``fakeram_256x64`` ORs each write into the
        old word, so from an all-ones or unknown start every read is wrong
@@ -165,8 +170,13 @@ alignment and disable rules added rows S1 to S5.
        of the current through the top's straps.
      - high
      - The top's sign-off configuration gives the partition macro its own
-       workload power at its M5 supply pins, and the 2% limit stays.
-     - Top-level ir check of a full sign-off run. Not run yet.
+       workload power at its M5 supply pins, and the 2% limit stays. The
+       rows within 1.08 um of a partition's north and south edges are cut,
+       since the top's M5 straps stop 1 um short of the partitions and those
+       rows had no strap via over the partitions' width.
+     - Top-level ir check of a full sign-off run. Sign-off draws each copy's
+       own-run power (13.7 mW in partition run 11) as the current of one
+       instance, which its voltage table places at the copy's centre.
    * - S3
      - A core reset alone returns the active table to table 0, which may
        never have been written, while CTRL.enable stays 1 in the register

@@ -49,7 +49,9 @@ schedule needs a reorder buffer and a copy of the running phase in every
 lane, which outweigh the lane it saves. Both met timing at placement, so
 four lanes, which come nearer the estimate of 25,000 cells and have the
 shorter latency, are built (``txbf_pkg::LANES = 4``). The three-lane RTL is
-kept and elaborates, but it is not verified.
+kept and passes six bench runs in continuous integration (``make
+bench-lanes3``), at a latency of 181 qtr_clk cycles, but it is not taken
+through the flow.
 
 Arithmetic
 ----------
@@ -302,12 +304,63 @@ subcarrier per qtr_clk cycle with no bubble.
 Floorplan
 ---------
 
+Size
+~~~~
+
+The first estimate was 25,000 cells for a partition and 13,000 for the top's
+own logic, about 113,000 with four partitions. Synthesis gives 36,327 and
+14,856 standard cells, 160,164 with four partitions. The table counts the
+synthesized netlists by unit (the unit-size report, ``make unit-size``):
+flip-flops and SRAMs by their instance names, and each logic cell with the
+unit whose registers its output cone reaches most often.
+
+=========  =====================  ==========  ====  ======  ======
+Level      Unit                   Flip-flops  SRAM  Logic   Total
+=========  =====================  ==========  ====  ======  ======
+txbf_beam  input stage            301         0     2,914   3,215
+txbf_beam  phase accumulator      291         0     1,283   1,574
+txbf_beam  ramp lanes (four)      1,368       0     28,269  29,637
+txbf_beam  output stage           643         0     1,249   1,892
+txbf_beam  total                  2,603       0     33,724  36,327
+txbf       clock and reset unit   44          0     96      140
+txbf       ingress                169         0     567     736
+txbf       slope tables           781         2     2,618   3,401
+txbf       register block         178         0     539     717
+txbf       combine                804         0     5,075   5,879
+txbf       scatter buffers        533         8     1,501   2,042
+txbf       egress                 596         0     1,348   1,944
+txbf       total, own             3,105       10    11,751  14,866
+=========  =====================  ==========  ====  ======  ======
+
+The totals include the cells that tie the scan outputs (9 and 7), and the
+top's includes its ten SRAMs. The partition is larger than estimated
+because of its 14 products of 17 by 16 bits, three in each lane and two in
+the input stage, which take about 20,300 cells (56%). Synthesis runs with
+no adder map, since the kit's full and half adders gave slow carry chains
+at the core clock, so each carry-save bit takes two XOR2 or XNOR2 cells and
+a MAJx2 where a full adder would be one cell, about 5,500 cells more. The
+products are registered in carry-save form (63 flip-flops each against 34
+for a resolved product), the phasor table is read twice in every lane from
+logic, and the only flip-flop, DFFHQNx1, needs an inverter for a true
+output (641 of them) and gates for each bit with an enable or a
+synchronous reset. At the top the combine holds 40% of the own logic,
+because synthesis maps its final add against the core period although it
+has a whole half_clk cycle, and the wide SRAM, egress and coefficient paths
+cost one or two gates a bit for their enables and clears. Scan adds area
+(0.073 um2 a flip-flop) but no cells, and the mean placed cell, 0.128 um2,
+stays at the estimate's 0.13 um2, so the outlines grew with the cell count.
+Neither level has been padded or cut to meet the estimate.
+
 Beam partition
 ~~~~~~~~~~~~~~
 
 The partition is a 2:1 rectangle at 58% utilization, routed on M1 to M5.
-Its outline follows from the placed standard-cell area A (scan flip-flops
-included, taps and fill excluded): the core area is A / 0.58, the core
+Utilization is the placed standard-cell area A (scan flip-flops included,
+clock tree and hold buffers not yet inserted, taps and fill excluded) over
+the core area, and the utilization report reads it on the placed database,
+with the routed figure printed beside it. The tree, hold repair and the ECO
+add about three points after placement, which the outline does not provide
+for. The core area is A / 0.58, the core
 height is the square root of half of it, rounded up to a whole number of
 rows (0.27 um), and the width is twice the height. The first estimate of
 25,000 cells of about 0.13 um2 gave 3,250 um2, a core of 5,600 um2, and
@@ -392,7 +445,18 @@ branch carries a delay equal to the divider's clock-to-output), and each
 partition tree is built to one insertion target from its pins. SRAM clock
 pins are hung on the register trees after the tree is built. Clock nets
 route on M4 and M5 inside the partition and on M5 to M7 at the top, with a
-double-spacing rule. The width stays at the minimum, because ASAP7's rules
+double-spacing rule.
+
+The layer rule (review item R5) covers every net of the trees in both
+modes, the scan clock's nets from its port to the clock muxes included. A
+net that feeds another clock buffer, a gate or a mux is a trunk net and
+must lie on the clock layers except for stubs of up to 1 um at its pins. A
+leaf net, which drives registers, SRAM clock pins or partition clock pins
+alone, may leave the clock layers to reach its pins, but no straight piece
+of it below them may exceed 15 um. On M2, the lowest routing layer, such a
+piece adds about 0.7 kOhm and 3 fF to one register pin, under 2 ps, while
+a trunk net carries the whole tree's load and its slew. The layout review
+measures the rule in this form. The width stays at the minimum, because ASAP7's rules
 forbid an M4 or M5 wire whose width is an even multiple of 24 nm and the
 technology allows no width between 24 and 120 nm, so the planned double
 width cannot be drawn.
@@ -404,7 +468,9 @@ until its mean arrival at the slow corner meets core_clk's.
 
 At the top the proportions are reversed: about 40 registers on core_clk
 against 1,300 on half_clk and 1,500 on qtr_clk. The tree builder builds
-the register trees alone. The two divider registers are taken off the core
+the register trees alone, and every leaf buffer that stands more than 5 um
+from the median of its registers is moved there before the tree is
+legalized. The two divider registers are taken off the core
 tree and clocked from the core_clk mux's own net, and they, the gates after
 them and the three muxes are placed one size up and fixed before global
 placement, in one row at the mean of the partitions' twelve clock pins,
@@ -412,12 +478,17 @@ so that the divided clocks start at the root. Rows beside them are kept
 free until the tree is built, for the root and delay buffers. Each mux drives one large buffer, whose
 net feeds a chain of buffers ahead of its register tree and a branch of
 two buffers to each partition's pin. The chains bring the three register
-trees to one mean arrival at the slow corner, which makes the core branch
-carry the divider's clock-to-output. A partition pin is due one partition
-insertion delay (the ``max_clock_tree_path`` of the partition's Liberty
-view) ahead of the top's registers, and no earlier than the latest of its
-copy's three pins, since the partition balances its clocks from its pins.
-Chains beside the pins delay the early ones. The SRAM clock pins are taken
+trees to one insertion target at the slow corner, which makes the core
+branch carry the divider's clock-to-output. The target is the later of the
+latest tree's mean arrival and the latest arrival at a partition's
+registers through its branch (pin arrival plus the mean of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the partition's
+Liberty view), so that the top's registers that exchange data with the
+partitions are clocked together with the partitions' registers. A
+partition pin is due one partition insertion delay ahead of the target,
+and no earlier than the latest of its copy's three pins, since the
+partition balances its clocks from its pins. Chains beside the pins delay
+the early ones. The SRAM clock pins are taken
 off before the tree and afterwards join the leaf, among those of the
 registers of their old net, whose driver is nearest. A pin more than 15 um
 from that driver gets a buffer of its own.
@@ -426,10 +497,29 @@ In shift mode the muxes pass scan_clk and the divided trees lose the
 divider's clock-to-output that the core chain matches. Chains of buffers on
 the scan inputs of the half, qtr and reg muxes restore it, so that each
 partition's three pins and the top's trees see scan_clk together, and hold
-is then repaired in shift mode as well. Both balances are made on estimated
-parasitics at one corner. After extraction a partition's pins still differ
-by 10 to 40 ps, which its crossings between core_clk and the divided clocks
-must absorb.
+is then repaired in shift mode as well. The partition times its crossings between core_clk, half_clk and qtr_clk
+with the three pins in step, so the top must keep them close, and the
+partition must allow for what remains.
+
+Pin-skew budget. The three clock pins of one partition copy arrive within
+20 ps of one another at SS and at FF on extracted parasitics, in both
+modes. The partition's functional constraints carry the budget as 30 ps
+of hold uncertainty (10 ps plus 20 ps) on every path between two of its
+clocks, and its flow repairs hold against it with scan_en left free, so
+the scan hops between clocks are covered as well. Its shift constraints
+put all three pins on one clock and cannot state the budget, which flat
+timing across the hierarchy checks instead. At the top, a delay chain
+ends within about 12 ps of its due time, which alone could spread a copy
+by 20 ps. The buffer beside each pin and the one ahead of it are therefore
+sized, from BUFx2 to BUFx24, to bring the pin to the median of its copy,
+once on estimated parasitics after the tree and again on the global
+route at the slow corner. In shift mode the last buffer of each scan
+chain into the half and qtr muxes is sized the same way on the global
+route, and shift-mode hold is repaired there with 10 ps in hand, since
+the shift stage's 5 ps on estimated parasitics left the scan_in and
+register-port inputs up to 9.3 ps short at sign-off (run top 6). The pin
+spread report gives every copy's three arrivals per mode and corner from
+the sign-off netlist and SPEF.
 
 The divided clocks are generated clocks, and with both corners loaded in
 one session OpenSTA gives them the slow corner's latency up to the divider
@@ -440,11 +530,27 @@ corner alone.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit 3e05854. A later change needs a
-reason from a report, a review or a failing test, and is made as an ECO: a
-patch in ``eco/`` that the build applies to a copy, with its own sign-off
-configuration, so that the frozen RTL and scripts still rebuild their
-database.
+The RTL of both levels is frozen at commit 3e05854. Until the block is
+signed off, a change needs a reason from a report, a review or a failing
+test, is committed to ``rtl/`` as usual, and is listed below with its
+reason and the report it came from. Once the design is released, a
+change asked for on it is made as an ECO: a patch in ``eco/`` that the
+build applies to a copy, with its own sign-off configuration, so that the
+released RTL and scripts still rebuild their database.
+
+Changes since the freeze:
+
+=============================  ===========================================================
+Change                         Reason and source
+=============================  ===========================================================
+``txbf_beam_step``: the        The bench failed every run at three lanes (partition output
+departure control changes at   order wrong from block 0, bin 1). At ``div_phase`` 2 the
+``div_phase`` 3 at both lane   control changed at a half_clk edge, where the half_clk
+counts                         output register samples it, so each subcarrier's two beats
+                               left one half_clk cycle early. The four-lane netlist from
+                               synthesis is identical before and after (same SHA-256).
+=============================  ===========================================================
+
 
 The die outlines that follow from 58% utilization of the partition's core
 join the limits as goals:

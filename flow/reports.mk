@@ -184,6 +184,20 @@ hold-classes:
 	python3 flow/reports/hold_classes.py --report $(REPORTS_OUT)/hold_classes.txt --cells "$(HOLD_CELLS)" \
 	  $(dir $(call macro_done,hold_classes,$(HOLD_SESSIONS)))
 
+# cells by unit in the synthesized netlists of both levels
+SIZE_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SIZE_BEAM_NETLIST ?= build/txbf_beam/1_synth.v
+SIZE_TOP_NETLIST ?= build/txbf/orfs/results/asap7/txbf/base/1_2_yosys.v
+SIZE_BEAM_LEF ?= build/txbf_beam/views/txbf_beam.lef
+
+.PHONY: unit-size
+unit-size:
+	mkdir -p $(REPORTS_OUT)
+	python3 flow/reports/unit_size.py $(SIZE_BEAM_NETLIST) --top txbf_beam --lef $(SIZE_KIT_LEFS) > $(REPORTS_OUT)/unit_size.txt
+	python3 flow/reports/unit_size.py $(SIZE_TOP_NETLIST) --top txbf --lef $(SIZE_KIT_LEFS) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(SIZE_BEAM_LEF) >> $(REPORTS_OUT)/unit_size.txt
+
 # static drop map of the top's VDD, from the sign-off run's pin voltages
 DROP_VOLTAGES ?= build/signoff/txbf/ir/VDD.voltage.csv
 DROP_MAP ?= $(REPORTS_OUT)/top_drop_vdd.png
