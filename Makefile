@@ -222,7 +222,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) beam-final beam-eco beam-views || failed="$$failed partition-flow"; \
 	signoff run signoff/txbf_beam.toml -j $(SIGNOFF_CORES) --out build/signoff/txbf_beam || failed="$$failed txbf_beam"; \
-	$(MAKE) top-final TOP_BEAM_VIEWS=$(BEAM_VIEWS) TOP_THREADS=$(BEAM_THREADS) || failed="$$failed top-flow"; \
+	$(MAKE) top-final top-eco TOP_BEAM_VIEWS=$(BEAM_VIEWS) TOP_THREADS=$(BEAM_THREADS) || failed="$$failed top-flow"; \
 	signoff run signoff/txbf.toml -j $(SIGNOFF_CORES) --out build/signoff/txbf || failed="$$failed txbf"; \
 	for report in $(SIGNOFF_REPORTS); do $(MAKE) $$report || failed="$$failed $$report"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -83,7 +83,8 @@ alignment and disable rules added rows S1 to S5.
        straight pieces of at most 15 um (specification, Clock trees). The
        top types the scan clock's nets as clock nets before global route.
      - The layout review's R5 on the routed databases of both levels, as
-       the specification states the rule.
+       the specification states the rule. Run top 8 and partition run 12
+       miss it by 530.4 and 72.8 um.
    * - R6
      - The platform's model of ``fakeram_256x64`` ORs each write into the
        old word, so from an all-ones or unknown start every read is wrong
@@ -175,8 +176,9 @@ alignment and disable rules added rows S1 to S5.
        since the top's M5 straps stop 1 um short of the partitions and those
        rows had no strap via over the partitions' width.
      - Top-level ir check of a full sign-off run. Sign-off draws each copy's
-       own-run power (13.7 mW in partition run 11) as the current of one
+       own-run power (13.8 mW in partition run 12) as the current of one
        instance, which its voltage table places at the copy's centre.
+       Run top 8 passes it, 0.51% on VDD and 1.27% on VSS.
    * - S3
      - A core reset alone returns the active table to table 0, which may
        never have been written, while CTRL.enable stays 1 in the register

@@ -10,11 +10,13 @@ kept in step through ``div_sync``. The function of every port is given in
 the interface manual, section Top-level ports, and the clocking in the
 specification, section Clocks, resets and modes.
 
-Top-level figures come from run top 6, which was routed on the views of
-partition run 9 and signed off with the views and layout of partition run
-11. Partition run 11 passes sign-off. Run top 6 does not, because sign-off
-leaves its IR drop, slack and clock slew open, so its figures are not final
-(section Open items).
+Top-level timing, power, drop and skew figures come from run top 8, after
+its ECO, which was routed on the views of partition run 11 and signed off
+with the views and layout of partition run 12. Partition run 12 passes
+sign-off. Run top 8 does not yet, because sign-off leaves its clock slew
+and the partition's abstract open (section Open items). Pin positions,
+the keep-out and the scan chains are read from run top 6 and are the same
+in run top 8, whose floorplan and pins did not change.
 
 Outline
 -------
@@ -197,19 +199,19 @@ the partition, because the two drops add (the specification, section
 Floorplan, Top level). The block thus leaves none of the 3% to the chip, and
 the drop in the chip's grid down to the M7 pins comes on top of it. Drop was
 computed at TT at the workload's power, with each partition copy drawing
-its own run's 13.7 mW at its M5 supply pins and each SRAM 1.2 mW.
+its own run's 13.8 mW as the current of one instance and each SRAM 1.2 mW.
 
 ==========  ======  ====================  ====================  =================
 Level       Limit   VDD                   VSS                   Run
 ==========  ======  ====================  ====================  =================
-txbf        2%      4.35% (30.4 mV)       2.26% (15.8 mV)       run top 6
-txbf_beam   1%      0.15% (1.08 mV)       0.15% (1.06 mV)       partition run 11
+txbf        2%      0.51% (3.56 mV)       1.27% (8.91 mV)       run top 8
+txbf_beam   1%      0.16% (1.11 mV)       0.15% (1.07 mV)       partition run 12
 ==========  ======  ====================  ====================  =================
 
-The top misses its share. Its drop peaks at (225.2, 68.3) um, in the rows
-just outside the north edge of the south partitions, which the 1 um halo of
-the partitions' grid keeps clear of M5 straps. With both levels added the
-VDD drop is 4.50% against 3%.
+Both levels meet their shares, and with both added the worst rail drops
+1.42% (VSS) against the block's 3%. The rows within 1.08 um of a
+partition's north and south edges hold no cells, since the top's M5 straps
+stop 1 um short of the partitions.
 
 Clocks
 ------
@@ -233,19 +235,20 @@ the ingress and egress ports, which are timed against the block's own
 qtr_clk, kept in step with the neighbours' through ``div_sync``.
 
 Insertion from each clock pin over both levels, in the clock-budget report
-of run top 6 on partition run 11, is given below. The divided clocks count
+of run top 8 on partition run 12, is given below. The divided clocks count
 from the core_clk pin, and the two divider registers are left out.
 
 ==========  =========================  =========================  ==========  ===============
 Clock       SS min / mean / max (ps)   FF min / mean / max (ps)   Skew, SS    Insertion limit
 ==========  =========================  =========================  ==========  ===============
-core_clk    420.7 / 464.5 / 472.2      244.8 / 276.7 / 282.2      51.5 ps     600 ps
-half_clk    389.7 / 438.3 / 489.2      220.0 / 249.6 / 278.6      99.5 ps     715 ps
-qtr_clk     390.8 / 446.6 / 508.7      218.8 / 254.9 / 289.7      117.9 ps    715 ps
-reg_clk     149.2 / 156.3 / 167.7      86.0 / 93.6 / 105.5        18.5 ps     none
+core_clk    509.3 / 519.8 / 531.0      298.6 / 312.1 / 320.4      21.7 ps     600 ps
+half_clk    463.8 / 513.9 / 586.2      263.2 / 294.7 / 330.0      122.3 ps    715 ps
+qtr_clk     461.5 / 505.0 / 546.8      260.9 / 290.2 / 312.6      85.2 ps     715 ps
+reg_clk     154.6 / 167.1 / 180.7      90.5 / 103.8 / 116.8       26.1 ps     none
 ==========  =========================  =========================  ==========  ===============
 
-Skew is limited to 100 ps per clock, which qtr_clk misses at SS.
+Skew is limited to 100 ps per clock, which half_clk misses at SS on one SRAM
+clock pin (section Open items).
 
 Alignment to div_sync
 ~~~~~~~~~~~~~~~~~~~~~
@@ -532,7 +535,7 @@ lists each file with its size and the source it was copied or written from.
    * - GDS
      - none
      - none
-     - the top's layout of run top 6 with the partition's of run 11
+     - the top's layout of run top 8 (ECO) with the partition's of run 12
    * - LEF abstract
      - none
      - none
@@ -584,7 +587,7 @@ netlists, the SPEF and the shift constraints.
 The constraints count the port budgets from the layout's clock arrival
 through the SDC helper of the sign-off tool, which they source, so that
 helper must be present wherever they are read. ASAP7 has one set of RC
-rules, so the three SPEF files of run top 6's sign-off are identical.
+rules, so the three SPEF files of a sign-off run are identical.
 
 Crossing skew
 -------------
@@ -599,27 +602,27 @@ arrival at each pair's clock pins (the mean of early and late latency). It
 is made by ``make reports``. The two divider registers make the divided
 clocks and are left out by name, and sign-off times their paths.
 
-The report on run top 6 and partition run 11 covers 5,060 pairs at each
+The report on run top 8 and partition run 12 covers 5,060 pairs at each
 corner: 3,348 inside a partition, 676 inside the top and 1,036 from the top
-into a partition.
+into a partition. Every pair is within the limit.
 
 ======  ====================  =====  ==========  =======
 Corner  Direction             Pairs  Worst       Result
 ======  ====================  =====  ==========  =======
-SS      core_clk to half_clk  3,389  +67.3 ps    fail
+SS      core_clk to half_clk  3,389  +40.7 ps    pass
 SS      half_clk to core_clk  308    -24.4 ps    pass
-SS      core_clk to qtr_clk   810    +81.8 ps    fail
-SS      qtr_clk to core_clk   553    -47.2 ps    pass
-FF      core_clk to half_clk  3,389  +33.3 ps    pass
-FF      half_clk to core_clk  308    +10.3 ps    pass
-FF      core_clk to qtr_clk   810    +40.6 ps    pass
-FF      qtr_clk to core_clk   553    +17.8 ps    pass
+SS      core_clk to qtr_clk   810    -52.3 ps    pass
+SS      qtr_clk to core_clk   553    +44.9 ps    pass
+FF      core_clk to half_clk  3,389  +24.8 ps    pass
+FF      half_clk to core_clk  308    +17.4 ps    pass
+FF      core_clk to qtr_clk   810    -37.2 ps    pass
+FF      qtr_clk to core_clk   553    +32.4 ps    pass
 ======  ====================  =====  ==========  =======
 
-Both misses lie between the top's core_clk registers and partition
-registers on half_clk and qtr_clk, whose clock arrives up to about 80 ps
-after the top's. The worst pair of each starts at the domain-reset register
-``u_clkrst.core_reset_n``.
+The worst pairs start at the domain-reset register ``u_clkrst.core_reset_n``
+or end at ``u_clkrst.sync_error``, both top registers on core_clk. The
+report is committed with the other reports of the run (the crossing-skew
+report of the project's reports).
 
 Estimates
 ---------
@@ -629,15 +632,15 @@ view and a LEF abstract, and no layout. These figures therefore are
 estimates:
 
 * Timing at SS and FF on every path that touches an SRAM, in the block's
-  Liberty views and in run top 6's slack. The constraints derate the
+  Liberty views and in run top 8's slack. The constraints derate the
   typical view by 10% at both corners.
-* The block's power at the workload, 87.0 mW in run top 6, of which 81.9 mW
-  is in the macros (the four partition copies at 13.7 mW each and the ten
+* The block's power at the workload, 87.5 mW in run top 8, of which 82.4 mW
+  is in the macros (the four partition copies at 13.8 mW each and the ten
   SRAMs at their Liberty's figure and 1.2 mW each).
 * The top's IR drop (section IR drop), which is computed from that power.
 
 The GDS holds each of the ten SRAMs as an empty cell named
-``fakeram_256x64``, so DRC and LVS of run top 6 saw no SRAM layout.
+``fakeram_256x64``, so DRC and LVS of run top 8 saw no SRAM layout.
 
 Open items
 ----------
@@ -645,18 +648,21 @@ Open items
 ============================  ==========================================  =======  ============================
 Item                          Figure                                      Limit    Source
 ============================  ==========================================  =======  ============================
-setup, func, SS               -12.0 ps on 1 of 7,337 endpoints            0        run top 6
-hold, shift                   -9.3 ps SS, -2.1 ps TT, -4.4 ps FF          0        run top 6
-clock slew, TT                81.6 ps on 27 of 3,105 clock pins           60 ps    run top 6
-IR drop, top                  4.35% VDD, 2.26% VSS                        2%       run top 6
-flat hold, func               -29.0 ps at SS, -13.8 ps at FF              0        run top 6, partition run 11
-flat hold, shift              -33.4 ps at SS                              0        run top 6, partition run 11
-crossing skew, SS             +67.3 ps and +81.8 ps                       60 ps    run top 6, partition run 11
-qtr_clk skew, SS              117.9 ps                                    100 ps   run top 6, partition run 11
+clock slew, TT                93.3 ps on 7 of 3,105 clock pins            60 ps    run top 8
+partition abstract            top built on run 11's, signed off on 12's   same     run top 8, partition run 12
+LVS shorts                    8, through the south partitions' margin     none     run top 8, partition run 12
+flat hold, shift, FF          -5.7 ps on 22 endpoints                     0        run top 8, partition run 12
+half_clk skew, SS             122.3 ps (one SRAM clock pin)               100 ps   run top 8, partition run 12
+R5, clock wire off layers     530.4 um at the top, 72.8 um in partition   0        run top 8, partition run 12
 ============================  ==========================================  =======  ============================
 
-The setup miss runs from the domain reset into the egress register. The
-clock slew misses sit on the register block's reg_clk leaves and two egress
-leaves. The flat hold misses, 3,270 endpoints over both modes, lie inside
-the partitions between core_clk and divided-clock registers, because the top
-delivers each copy's three clock pins 10 to 40 ps apart after extraction.
+The clock slew misses sit on one net of the half_clk tree that drives 17
+combine registers over 36 by 68 um, and on two scatter and four egress
+pins. The top was placed and routed on partition run 11's abstract, and 14
+of its nets from the south pins run inside the south partitions' margin,
+where run 12's layout most likely makes the 8 shorts. The flat hold misses
+are scan hops from core_clk into qtr_clk registers inside the partitions,
+where the 5% derate on the clock paths that the core and qtr branches do
+not share adds about 25 ps to the 4 ps between the pins' mean arrivals.
+Each item, with its cause, stands in the block's list of open items, and
+none is waived.

@@ -18,10 +18,10 @@ HANDOFF_BEAM_FUNC_SDC ?= constraints/txbf_beam.func.sdc
 HANDOFF_BEAM_SHIFT_SDC ?= constraints/txbf_beam.shift.sdc
 
 # top sources
-HANDOFF_TOP_ODB ?= build/txbf/final.odb
-HANDOFF_TOP_GDS ?= build/txbf/final.gds
-HANDOFF_TOP_NETLIST ?= build/txbf/final.v
-HANDOFF_TOP_SPEF ?= build/txbf/final.spef
+HANDOFF_TOP_ODB ?= build/txbf/eco.odb
+HANDOFF_TOP_GDS ?= build/txbf/eco.gds
+HANDOFF_TOP_NETLIST ?= build/txbf/eco.v
+HANDOFF_TOP_SPEF ?= build/txbf/eco.spef
 HANDOFF_TOP_SIGNOFF ?= build/signoff/txbf
 HANDOFF_TOP_FUNC_SDC ?= constraints/txbf.func.sdc
 HANDOFF_TOP_SHIFT_SDC ?= constraints/txbf.shift.sdc

@@ -28,16 +28,17 @@ BUDGET_CLOCKS ?= core_clk half_clk qtr_clk
 REPORTS_OUT ?= $(REPORTS_WORK)/beam
 endif
 
-# The partition's routed database, as its sign-off reads it.
+# The routed databases of both levels, as their sign-off runs read them.
 BEAM_STEM := eco
+TOP_STEM := eco
 
 ifeq ($(FLAT_SOURCE),flow)
 FLAT_BEAM_NETLIST ?= build/txbf_beam/$(BEAM_STEM).v
 FLAT_BEAM_SPEF_SS ?= build/txbf_beam/$(BEAM_STEM).spef
 FLAT_BEAM_SPEF_FF ?= build/txbf_beam/$(BEAM_STEM).spef
-FLAT_TOP_NETLIST ?= build/txbf/final.v
-FLAT_TOP_SPEF_SS ?= build/txbf/final.spef
-FLAT_TOP_SPEF_FF ?= build/txbf/final.spef
+FLAT_TOP_NETLIST ?= build/txbf/$(TOP_STEM).v
+FLAT_TOP_SPEF_SS ?= build/txbf/$(TOP_STEM).spef
+FLAT_TOP_SPEF_FF ?= build/txbf/$(TOP_STEM).spef
 else
 FLAT_BEAM_NETLIST ?= build/signoff/txbf_beam/layout/final.v
 FLAT_BEAM_SPEF_SS ?= build/signoff/txbf_beam/parasitics/SS.spef
@@ -124,9 +125,9 @@ clock-budget: flat-sessions
 .PHONY: pin-spread hold-classes pin-spread-fault hold-classes-fault
 
 ifeq ($(FLAT_SOURCE),flow)
-MACRO_NETLIST ?= build/txbf/final.v
-MACRO_SPEF_SS ?= build/txbf/final.spef
-MACRO_SPEF_FF ?= build/txbf/final.spef
+MACRO_NETLIST ?= build/txbf/$(TOP_STEM).v
+MACRO_SPEF_SS ?= build/txbf/$(TOP_STEM).spef
+MACRO_SPEF_FF ?= build/txbf/$(TOP_STEM).spef
 else
 MACRO_NETLIST ?= build/signoff/txbf/layout/final.v
 MACRO_SPEF_SS ?= build/signoff/txbf/parasitics/SS.spef
@@ -144,7 +145,7 @@ MACRO_WORK ?= $(REPORTS_WORK)/macro
 
 # Hold buffers are repair_timing's, and the shift-mode delay chains ahead of the
 # clock muxes.
-HOLD_CELLS ?= hold* clk_half_scan_delay_* clk_qtr_scan_delay_* clk_reg_scan_delay_* clk_*_scan_trim_*
+HOLD_CELLS ?= hold* clk_half_scan_delay_* clk_qtr_scan_delay_* clk_reg_scan_delay_*
 PIN_SPREAD_LIMIT ?= 20
 PIN_SPREAD_SESSIONS ?= func_SS func_FF shift_SS shift_FF
 HOLD_SESSIONS ?= func_FF shift_SS shift_FF
@@ -220,7 +221,7 @@ REPORTS_BEAM_ODB ?= build/txbf_beam/$(if $(filter eco,$(BEAM_STEM)),9_eco,8_fina
 ifeq ($(FLAT_LEVEL),beam)
 REPORTS_TOP_ODB ?=
 endif
-REPORTS_TOP_ODB ?= build/txbf/final.odb
+REPORTS_TOP_ODB ?= build/txbf/$(TOP_STEM).odb
 report_levels = txbf_beam $(if $(REPORTS_TOP_ODB),txbf)
 report_odb = $(if $(filter txbf,$(1)),$(REPORTS_TOP_ODB),$(REPORTS_BEAM_ODB))
 

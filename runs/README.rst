@@ -17,6 +17,12 @@ from the last placement of its level, ``txbf_beam_route.png`` and
 ``top_route.png`` from the last routed database of each level, and
 ``txbf_beam_lanes3_place.png`` from the three-lane trial.
 
-``txbf_beam/`` holds the reports of ``make flat-timing crossing-skew
-clock-budget slvt-util layout-review FLAT_LEVEL=beam`` on the partition's
-sign-off run 11 (ECO) alone.
+``txbf_beam/`` holds the reports of ``make reports FLAT_LEVEL=beam`` on the
+partition's sign-off run 12 (ECO) alone. The reports at this level
+(``flat_timing.txt``, ``crossing_skew.txt``, ``clock_budget.txt``,
+``slvt_util.txt``, ``layout_review.txt``, ``pin_spread.txt`` and
+``hold_classes.txt``) come from ``make reports`` on the sign-off netlists
+and SPEF of run top 8 (ECO) and partition run 12. ``top_drop_vdd.png`` is
+the static VDD drop map of that sign-off run (``make drop-map``, worst drop
+red at 4%), and ``top_6_drop_vdd.png`` the same map of run top 6.
+``unit_size.txt`` is the unit-size report on the synthesized netlists.

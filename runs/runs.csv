@@ -20,3 +20,5 @@ txbf,5,4,"clock tree with root dividers, branches per partition pin, routing, GD
 txbf,6,4,"grid clear of the partitions' pin edges, clock root fixed before placement, shift-mode tree stage",detailed route and fill,,,,-12.0,-9.3,0,0,21838,3110.1,,,top_6.rst
 txbf,7,4,insertion target at the partitions' latest register arrival,global route (stopped in detailed route),0.0,0.0,,,,0,,,,,,top_6.rst
 txbf_beam,11,4,"ECO: setup by sizing alone, hold repair",ECO route and fill,8.8,0.0,19.0,166.3,9.9,,0,36761,4656.1,59.33,,txbf_beam_7_eco.rst
+txbf_beam,12,4,"hold budget of 30 ps between the three clocks for the pin skew; ECO setup margin 30 ps",ECO route and fill,8.6,0.0,1.7,136.6,11.7,,0,37767,4730.4,60.28,,txbf_beam_8_budget.rst
+txbf,8,4,"rows cut beside the macros, leaf buffers at their registers, insertion target at the partitions, pin trim by sizing, shift stage on the global route, ECO",ECO route and fill,,,,8.3,6.1,0,0,22723,,,1.37,top_8.rst

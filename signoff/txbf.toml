@@ -7,7 +7,7 @@ patience = 3
 [vars]
 beam = "build/txbf_beam/views"
 layout = "build/txbf_beam/eco.gds"
-stage = "final"
+stage = "eco"
 
 [[mode]]
 name = "func"
