@@ -513,13 +513,19 @@ ends within about 12 ps of its due time, which alone could spread a copy
 by 20 ps. The buffer beside each pin and the one ahead of it are therefore
 sized, from BUFx2 to BUFx24, to bring the pin to the median of its copy,
 once on estimated parasitics after the tree and again on the global
-route at the slow corner. In shift mode the last buffer of each scan
+route at the slow corner. Before that trim, every pin of every copy gets
+the same whole number of buffers, so that the partitions' registers sit
+midway between the earliest and the latest of the top's registers that
+exchange data with them, which keeps the crossing skew within 60 ps. In shift mode the last buffer of each scan
 chain into the half and qtr muxes is sized the same way on the global
 route, and shift-mode hold is repaired there with 10 ps in hand, since
 the shift stage's 5 ps on estimated parasitics left the scan_in and
 register-port inputs up to 9.3 ps short at sign-off (run top 6). The pin
 spread report gives every copy's three arrivals per mode and corner from
-the sign-off netlist and SPEF.
+the sign-off netlist and SPEF. It takes the mean of early and late
+arrival, while flat timing derates the clock paths that the core and qtr
+branches do not share by 5% early and late, which added about 25 ps at FF
+in shift mode (run top 8). The budget does not cover that yet.
 
 The divided clocks are generated clocks, and with both corners loaded in
 one session OpenSTA gives them the slow corner's latency up to the divider
