@@ -154,7 +154,10 @@ Fourteen of the top's nets from the south pins (``scan_in``, ``scan_out``,
 run 11's abstract has no obstruction. The router's checker read that
 abstract and passed; the GDS holds run 12's layout, and the 8 shorts most
 likely run through it. Both rows now stand in the pending list with that
-cause, and the run was repeated so that the record holds them.
+cause, and the run was repeated with ``--record`` (40 minutes at -j 14)::
+
+    OPEN  lvs          6 of 7 items passed
+    SIGNOFF OPEN txbf (not signed off): 26 passed; open: macros, lvs, clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
 ==========================  ===========================  ===========================
 Figure                      Run top 6                    Run top 8 (ECO)
