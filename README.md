@@ -88,9 +88,10 @@ on and the 8 LVS shorts that follow from it; flat shift-mode hold at FF inside t
 SRAM clock pin; R5 at both levels; and the hold buffer count at the top,
 4,903 against 4,120 in run top 6.
 
-No release has been made. `make handoff` is written and was tried on the
-databases of earlier runs only, and the release run (`make signoff` from a
-clean checkout, then `make handoff`) waits for the top to sign off.
+No release has been made. `make handoff` ran on the databases of run top 8
+(ECO) and partition run 12 and read every view back at SS, TT and FF in both
+modes; the release run (`make signoff` from a clean checkout, then `make
+handoff`) waits for the top to sign off.
 
 The outlines are those of the RTL freeze: 129.60 x 66.96 um (8,678.0 um2)
 for the partition and 304.344 x 231.12 um (70,340.0 um2) for the top, both
