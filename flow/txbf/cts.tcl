@@ -62,6 +62,104 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# registers on branch nets
+# The tree builder hangs a few registers directly on nets that drive other tree
+# buffers. Such a net spans up to 200 um, and a register on it sees its far end:
+# u_combine.north[2][16] on clknet_3_0__leaf_clk_half, a BUFx12 driving 15 leaf
+# buffers and two registers over 36 x 68 um, reached 93.3 ps of clock slew at the
+# typical corner against 60 (run top 8). Each such register, or each group of them
+# within 15 um of its first, gets a leaf buffer of its own on the branch net at
+# the group's median. Moving them onto a nearby leaf net instead stopped with
+# EST-0104 once the tree's parasitics were estimated.
+proc clock_sinks {net} {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc median_location {iterms} {
+  set xs [lsort -integer [lmap iterm $iterms { [$iterm getBBox] xCenter }]]
+  set ys [lsort -integer [lmap iterm $iterms { [$iterm getBBox] yCenter }]]
+  set middle [expr {[llength $iterms] / 2}]
+  return [list [ord::dbu_to_microns [lindex $xs $middle]] [ord::dbu_to_microns [lindex $ys $middle]]]
+}
+
+# A new buffer of the given size takes the given sinks from the net that drives them
+# and stands at their median; its net is typed as a clock net.
+proc leaf_for {iterms master label} {
+  insert_buffer -buffer_cell $master -load_pins [lmap iterm $iterms { iterm_pin $iterm }] \
+    -location [median_location $iterms] -buffer_name $label -net_name $label
+  [[lindex $iterms 0] getNet] setSigType CLOCK
+}
+
+set added 0
+foreach net [$block getNets] {
+  if {![regexp {^clknet_.*_(clk_[a-z]+)$} [$net getName] -> tree]} continue
+  lassign [clock_sinks $net] buffers sinks
+  if {![llength $buffers] || ![llength $sinks]} continue
+  set groups {}
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set first [[lindex [lindex $groups $index] 0] getBBox]
+      if {abs([$box xCenter] - [$first xCenter]) + abs([$box yCenter] - [$first yCenter]) <= [ord::microns_to_dbu 15.0]} {
+        lset groups $index [concat [lindex $groups $index] [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $iterm] }
+  }
+  foreach group $groups {
+    leaf_for $group BUFx8_ASAP7_75t_L clknet_sink_$added
+    incr added
+  }
+}
+puts "registers on branch nets: $added new leaf buffers"
+
+# long leaves
+# A leaf net whose registers span more than 60 um, half-perimeter, is split in
+# two along its longer side, and the second half gets a copy of the leaf buffer on
+# the same input net, so that both halves stay at the leaf level (clknet_leaf_77
+# of qtr_clk spanned 78 um, run top 8).
+set split 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  lassign [clock_sinks $net] buffers sinks
+  if {[llength $buffers] || [llength $sinks] < 4} continue
+  set xs [lmap iterm $sinks { [$iterm getBBox] xCenter }]
+  set ys [lmap iterm $sinks { [$iterm getBBox] yCenter }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= [ord::microns_to_dbu 60.0]} continue
+  set driver [net_driver $net]
+  set key [expr {$dx >= $dy ? "xCenter" : "yCenter"}]
+  set ordered [lsort -command [list apply {{key a b} { expr {[[$a getBBox] $key] - [[$b getBBox] $key]} }} $key] $sinks]
+  set half [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  set input [[$driver findITerm A] getNet]
+  foreach iterm $half {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  leaf_for $half [[$driver getMaster] getName] clknet_split_$split
+  incr split
+}
+puts "long leaves split: $split"
+estimate_parasitics -placement
+
 # leaf buffers among their registers
 # The tree builder left the register block's leaf buffers in one column up to 44 um
 # from their registers, and the clock slew reached 81.6 ps at the typical corner
@@ -104,7 +202,13 @@ estimate_parasitics -placement
 # srams on the register trees
 # Each SRAM clock pin joins the leaf net, among those of the registers that shared
 # its clock net, whose driver is nearest the pin. Joining the nearest register's
-# leaf instead stretched some leaves to 80 um (run top 5).
+# leaf instead stretched some leaves to 80 um (run top 5). A pin more than 15 um
+# from every such driver gets a leaf buffer of its own beside it, a copy of that
+# driver on the driver's input net. A buffer inserted at the pin behind the leaf
+# put the SRAM one stage and a long wire after its peers: the clock of
+# u_scatter.g_sram[6] came 122.3 ps after the earliest half_clk register at SS,
+# against a skew limit of 100 (run top 8), and the SRAMs' pins took hold buffers.
+set copies {}
 dict for {name peers} $sram_peers {
   set sram [$block findInst $name]
   set pin [$sram findITerm clk]
@@ -113,9 +217,8 @@ dict for {name peers} $sram_peers {
   set best 1e30
   foreach peer $peers {
     set net [[[$block findInst $peer] findITerm CLK] getNet]
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq ""} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match clknet_sink_* [$net getName]]} continue
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
     if {$distance < $best} {
@@ -124,22 +227,23 @@ dict for {name peers} $sram_peers {
     }
   }
   if {$nearest eq ""} { error "$name: no driven leaf among its peers" }
-  $pin connect $nearest
+  set driver [net_driver $nearest]
+  if {[ord::dbu_to_microns $best] > 15.0} {
+    $pin connect [[$driver findITerm A] getNet]
+    dict set copies $name [[$driver getMaster] getName]
+  } else {
+    $pin connect $nearest
+  }
   puts [format "%s clock from %s, driver %.1f um away" $name [$nearest getName] [ord::dbu_to_microns $best]]
-  dict set sram_distance $name $best
 }
 estimate_parasitics -placement
 
-# A pin far from every such driver gets a buffer of its own beside it, since the
-# long leaf broke the clock slew limit at the pin (run top 5).
-dict for {name distance} $sram_distance {
-  if {[ord::dbu_to_microns $distance] <= 15.0} continue
-  set box [[[$block findInst $name] findITerm clk] getBBox]
-  set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
-  set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] -location $location \
-    -buffer_name ${label}_clock -net_name ${label}_clock
+set index 0
+dict for {name master} $copies {
+  leaf_for [list [[$block findInst $name] findITerm clk]] $master clknet_sram_$index
+  incr index
 }
+puts "SRAM clock pins with a leaf buffer of their own: $index"
 estimate_parasitics -placement
 
 # dividers at the root
