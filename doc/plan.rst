@@ -448,7 +448,11 @@ route on M4 and M5 inside the partition and on M5 to M7 at the top, with a
 double-spacing rule.
 
 The layer rule (review item R5) covers every net of the trees in both
-modes, the scan clock's nets from its port to the clock muxes included. A
+modes, the scan clock's nets from its port to the clock muxes and the
+partition's nets from its clock pins to its first tree buffers included.
+Global route keeps a net on the clock layers only if it is typed as a clock
+net, so those nets are typed before global route (untyped, the partition's
+core_clk pin net ran 57 um on M2 along its pin edge, run 12). A
 net that feeds another clock buffer, a gate or a mux is a trunk net and
 must lie on the clock layers except for stubs of up to 1 um at its pins. A
 leaf net, which drives registers, SRAM clock pins or partition clock pins
@@ -468,9 +472,14 @@ until its mean arrival at the slow corner meets core_clk's.
 
 At the top the proportions are reversed: about 40 registers on core_clk
 against 1,300 on half_clk and 1,500 on qtr_clk. The tree builder builds
-the register trees alone, and every leaf buffer that stands more than 5 um
-from the median of its registers is moved there before the tree is
-legalized. The two divider registers are taken off the core
+the register trees alone. It hangs a few registers directly on nets that
+also drive tree buffers, whose far end they then see (93.3 ps of clock
+slew at TT on one such register, run top 8), so each such register, or
+group of registers within 15 um, gets a leaf buffer of its own on that net.
+A leaf whose registers span more than 60 um, half-perimeter, is split in
+two, the second half driven by a copy of its leaf buffer on the same input
+net. Every leaf buffer that stands more than 5 um from the median of its
+registers is then moved there before the tree is legalized. The two divider registers are taken off the core
 tree and clocked from the core_clk mux's own net, and they, the gates after
 them and the three muxes are placed one size up and fixed before global
 placement, in one row at the mean of the partitions' twelve clock pins,
@@ -491,7 +500,10 @@ partition balances its clocks from its pins. Chains beside the pins delay
 the early ones. The SRAM clock pins are taken
 off before the tree and afterwards join the leaf, among those of the
 registers of their old net, whose driver is nearest. A pin more than 15 um
-from that driver gets a buffer of its own.
+from that driver gets a leaf buffer of its own beside it, a copy of that
+driver on the driver's input net, so that the SRAM is clocked at the leaf
+level. A buffer behind the leaf put one SRAM 122.3 ps after the earliest
+half_clk register at SS (run top 8).
 
 In shift mode the muxes pass scan_clk and the divided trees lose the
 divider's clock-to-output that the core chain matches. Chains of buffers on
@@ -503,12 +515,20 @@ partition must allow for what remains.
 
 Pin-skew budget. The three clock pins of one partition copy arrive within
 20 ps of one another at SS and at FF on extracted parasitics, in both
-modes. The partition's functional constraints carry the budget as 30 ps
-of hold uncertainty (10 ps plus 20 ps) on every path between two of its
-clocks, and its flow repairs hold against it with scan_en left free, so
-the scan hops between clocks are covered as well. Its shift constraints
-put all three pins on one clock and cannot state the budget, which flat
-timing across the hierarchy checks instead. At the top, a delay chain
+modes, counted on the mean of early and late arrival. Flat timing also
+derates the top's clock path that the core, half and qtr branches do not
+share, by 5% early and late, which moved the early core pin and the late
+qtr pin of one copy about 20 ps further apart at FF (run top 8). The
+partition's functional constraints therefore carry 50 ps of hold
+uncertainty (10 ps, the 20 ps budget and 20 ps of derate) on every path
+between two of its clocks, and its flow repairs hold against it with
+scan_en left free, so the scan hops between clocks are covered as well.
+Its shift constraints put all three pins on one clock and cannot state
+the budget, which flat timing across the hierarchy checks instead. At SS
+the derate on the longer top path is about 37 ps. The slow corner's own
+hold margin covers it: the worst hop keeps 22 ps at 50 ps of uncertainty
+(partition run 12), and flat shift-mode hold passed at SS with +4.9 ps
+(run top 8). At the top, a delay chain
 ends within about 12 ps of its due time, which alone could spread a copy
 by 20 ps. The buffer beside each pin and the one ahead of it are therefore
 sized, from BUFx2 to BUFx24, to bring the pin to the median of its copy,
@@ -523,9 +543,7 @@ the shift stage's 5 ps on estimated parasitics left the scan_in and
 register-port inputs up to 9.3 ps short at sign-off (run top 6). The pin
 spread report gives every copy's three arrivals per mode and corner from
 the sign-off netlist and SPEF. It takes the mean of early and late
-arrival, while flat timing derates the clock paths that the core and qtr
-branches do not share by 5% early and late, which added about 25 ps at FF
-in shift mode (run top 8). The budget does not cover that yet.
+arrival, and the derate is allowed for in the partition as above.
 
 The divided clocks are generated clocks, and with both corners loaded in
 one session OpenSTA gives them the slow corner's latency up to the divider

@@ -60,7 +60,26 @@ foreach net [signal_nets $block] {
 # extracted slew was 51 ps, and the new stage cost half_clk 35 ps once routed.
 remove_fillers
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+# clock port nets
+# A port net that global route left below the clock layers, untyped, is typed
+# as a clock net and routed again. Its loads are connected anew so that the
+# incremental global route takes the net up (the core_clk port net ran 57 um on
+# M2 along the pin edge, run 12).
+set retyped {}
+foreach port {core_clk half_clk qtr_clk} {
+  set net [[$block findBTerm $port] getNet]
+  if {[$net getSigType] eq "CLOCK"} continue
+  $net setSigType CLOCK
+  dict set retyped [$net getName] 1
+}
 global_route -start_incremental
+dict for {name flag} $retyped {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 set sizing_only {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 repair_timing -setup -setup_margin $eco_setup_margin {*}$sizing_only -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -124,6 +143,11 @@ set rerouted 0
 foreach net [signal_nets $block] {
   set name [$net getName]
   set pins [net_pins $net]
+  if {[dict exists $retyped $name]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+    continue
+  }
   set beside 0
   if {[$net getSigType] ne "CLOCK"} {
     foreach pin $pins {

@@ -13,6 +13,14 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 
+# clock port nets
+# The nets from the clock pins to the first tree buffer are typed as clock nets,
+# so that global route keeps them on the clock layers. Untyped, the core_clk
+# port net ran 57 um on M2 along the pin edge (run 12).
+foreach port {core_clk half_clk qtr_clk} {
+  [[$block findBTerm $port] getNet] setSigType CLOCK
+}
+
 # global route
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 pin_access
