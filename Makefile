@@ -211,18 +211,23 @@ include flow/handoff.mk
 include flow/lanes.mk
 
 # sign-off from a clean checkout
-# Both levels are built to GDS and signed off, the partition first, since the
-# top reads its views and its run. Every step runs, and the target fails at the
-# end if any of them failed.
+# Both levels are built to GDS and signed off. The top reads the partition's
+# views and GDS, so the partition's sign-off runs beside the top's flow, and
+# the top's sign-off follows. Every step runs, and the target fails at the end
+# if any of them failed.
 SIGNOFF_CORES ?= 12
+SIGNOFF_BEAM_CORES ?= 6
 SIGNOFF_REPORTS = flat-timing crossing-skew clock-budget slvt-util layout-review pin-spread hold-classes drop-map xstate scan-shift
 
 .PHONY: signoff
 signoff:
-	@failed=""; \
+	@failed=""; mkdir -p build/logs; \
 	$(MAKE) beam-final beam-eco beam-views || failed="$$failed partition-flow"; \
-	signoff run signoff/txbf_beam.toml -j $(SIGNOFF_CORES) --out build/signoff/txbf_beam || failed="$$failed txbf_beam"; \
+	signoff run signoff/txbf_beam.toml -j $(SIGNOFF_BEAM_CORES) --out build/signoff/txbf_beam \
+	  > build/logs/signoff_txbf_beam.log 2>&1 & beam=$$!; \
 	$(MAKE) top-final top-eco TOP_BEAM_VIEWS=$(BEAM_VIEWS) TOP_THREADS=$(BEAM_THREADS) || failed="$$failed top-flow"; \
+	wait $$beam || failed="$$failed txbf_beam"; \
+	cat build/logs/signoff_txbf_beam.log; \
 	signoff run signoff/txbf.toml -j $(SIGNOFF_CORES) --out build/signoff/txbf || failed="$$failed txbf"; \
 	for report in $(SIGNOFF_REPORTS); do $(MAKE) $$report || failed="$$failed $$report"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
