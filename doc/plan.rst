@@ -451,8 +451,10 @@ The layer rule (review item R5) covers every net of the trees in both
 modes, the scan clock's nets from its port to the clock muxes and the
 partition's nets from its clock pins to its first tree buffers included.
 Global route keeps a net on the clock layers only if it is typed as a clock
-net, so those nets are typed before global route (untyped, the partition's
-core_clk pin net ran 57 um on M2 along its pin edge, run 12). A
+net and drives no register, so those nets are typed before global route and
+no register is left on a net that drives tree buffers. Partition run 12
+predates the typing, and its core_clk pin net runs 57 um on M2 along its
+pin edge. A
 net that feeds another clock buffer, a gate or a mux is a trunk net and
 must lie on the clock layers except for stubs of up to 1 um at its pins. A
 leaf net, which drives registers, SRAM clock pins or partition clock pins
@@ -515,20 +517,21 @@ partition must allow for what remains.
 
 Pin-skew budget. The three clock pins of one partition copy arrive within
 20 ps of one another at SS and at FF on extracted parasitics, in both
-modes, counted on the mean of early and late arrival. Flat timing also
-derates the top's clock path that the core, half and qtr branches do not
-share, by 5% early and late, which moved the early core pin and the late
-qtr pin of one copy about 20 ps further apart at FF (run top 8). The
-partition's functional constraints therefore carry 50 ps of hold
-uncertainty (10 ps, the 20 ps budget and 20 ps of derate) on every path
-between two of its clocks, and its flow repairs hold against it with
-scan_en left free, so the scan hops between clocks are covered as well.
-Its shift constraints put all three pins on one clock and cannot state
-the budget, which flat timing across the hierarchy checks instead. At SS
-the derate on the longer top path is about 37 ps. The slow corner's own
-hold margin covers it: the worst hop keeps 22 ps at 50 ps of uncertainty
-(partition run 12), and flat shift-mode hold passed at SS with +4.9 ps
-(run top 8). At the top, a delay chain
+modes. The partition's functional constraints carry the budget as 30 ps
+of hold uncertainty (10 ps plus 20 ps) on every path between two of its
+clocks, and its flow repairs hold against it with scan_en left free, so
+the scan hops between clocks are covered as well. Its shift constraints
+put all three pins on one clock and cannot state the budget, which flat
+timing across the hierarchy checks instead. The budget is counted on the
+mean of early and late arrival. Flat timing also derates the top's clock
+path that the core, half and qtr branches do not share, by 5% early and
+late, which moved the early core pin and the late qtr pin of one copy about
+20 ps further apart at FF (run top 8). Raising the partition's uncertainty
+to 50 ps to cover it also padded the input rst_n, whose delays count from
+core_clk, with two hold buffers, and the partition's ECO then missed setup
+by 47.2 ps on rst_n into the half_clk registers (partition run 13, not
+kept). The derate stays uncovered until the port paths can be held apart
+from the register crossings. At the top, a delay chain
 ends within about 12 ps of its due time, which alone could spread a copy
 by 20 ps. The buffer beside each pin and the one ahead of it are therefore
 sized, from BUFx2 to BUFx24, to bring the pin to the median of its copy,
@@ -543,7 +546,7 @@ the shift stage's 5 ps on estimated parasitics left the scan_in and
 register-port inputs up to 9.3 ps short at sign-off (run top 6). The pin
 spread report gives every copy's three arrivals per mode and corner from
 the sign-off netlist and SPEF. It takes the mean of early and late
-arrival, and the derate is allowed for in the partition as above.
+arrival, without the derate.
 
 The divided clocks are generated clocks, and with both corners loaded in
 one session OpenSTA gives them the slow corner's latency up to the divider
