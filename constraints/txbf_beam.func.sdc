@@ -54,7 +54,8 @@ source /opt/signoff/sdc.tcl
 # 1777.8 after the edge. out_* go to the top's combine on half_clk, so they
 # must leave 1777.8 / 2 = 888.9 before the edge. rst_n and div_phase come from
 # the top's clock and reset unit on core_clk and arrive 888.9 / 2 = 444.4
-# after the edge. The shortest delays are 0, a top register right at the pins.
+# after the edge (rst_n below). The shortest delays are 0, a top register right
+# at the pins.
 # The scan chain ports are static in this mode and are held to the core_clk
 # budget of the other control ports.
 
@@ -70,13 +71,18 @@ set_output_delay {*}$half_outside -min 0 [get_ports {out_valid out_first out_dat
 
 # core_clk interface
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 444.4 [get_ports {rst_n div_phase* scan_in*}]
+set_input_delay {*}$core_outside -max 444.4 [get_ports {div_phase* scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {div_phase* scan_in*}]
 
-# rst_n comes from the top's reset synchronizer through its reset tree, and its
-# hold slack at the partitions' pins was 150 ps or more at FF (run top 8). At a
-# shortest delay of 0 the 50 ps budget between the clocks padded rst_n into the
-# half_clk registers and cost 47 ps of setup (partition run 13).
+# rst_n comes from the top's reset synchronizer through its reset tree. At the
+# partitions' pins it had 130 ps or more of setup slack at SS and 150 ps or more
+# of hold slack at FF (run top 8), while inside the partition it sets the
+# half_clk setup slack through the synchronous resets of the output registers.
+# Its window is therefore moved inwards: at a shortest delay of 0 the budget
+# between the clocks padded rst_n into the half_clk registers and cost 47 ps of
+# setup (partition run 13), and at the longest delay of 444.4 ps the padding
+# after the reset gate left -7.0 ps (partition run 14).
+set_input_delay {*}$core_outside -max 380 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 100 [get_ports rst_n]
 set_output_delay {*}$core_outside -max 444.4 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
