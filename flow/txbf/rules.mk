@@ -185,8 +185,9 @@ top-route: $(TOP_DIR)/route.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds runs/top_route.png
 
 # ECO on the routed top
-# Setup is mended at the slow corner alone and functional hold at the fast corner
-# alone, and shift-mode hold at both, since shift mode has no generated clock. The
+# Leaves whose registers stand far from their buffer are split first. Setup is
+# mended at the slow corner alone and functional hold at the fast corner alone,
+# and shift-mode hold at both, since shift mode has no generated clock. The
 # last session routes what they changed; extraction comes after the database and
 # DEF are written, since it drops the router's patches, and a router that read
 # such a database broke 594 nets (checkConnectivity break, scan_in[35]).
@@ -196,6 +197,7 @@ $(eval $(call top_stamp,eco_gds,$(TOP_DIR)/eco.def $(TOP_LEFS) $(TOP_GDS_CELLS) 
 
 $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_DIR)/eco.spef &: $(TOP_DIR)/stamps/eco
 	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	TOP_CORNERS=slow TOP_ECO_STEP=clock $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_clock.log 2>&1
 	TOP_CORNERS=slow TOP_ECO_STEP=setup $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_setup.log 2>&1
 	TOP_CORNERS=fast TOP_ECO_STEP=hold $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_hold.log 2>&1
 	TOP_CORNERS="slow fast" TOP_ECO_STEP=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_shift.log 2>&1
