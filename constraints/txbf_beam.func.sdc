@@ -15,16 +15,15 @@ set_clock_uncertainty -hold 10 [get_clocks {core_clk half_clk qtr_clk}]
 
 # pin-skew budget
 # The top delivers the three clock pins within 20 ps of one another at SS and
-# FF after extraction (specification, Clocks, pin-skew budget). Flat timing
-# also derates the top's clock path that the core, half and qtr branches do not
-# share, by 5% early and late, which costs another 20 ps at FF. A crossing
-# between the clocks therefore holds against 50 ps in place of 10, and paths
-# inside one clock keep 10 ps. In the flow, where scan_en is left free, this
-# also covers the scan hops between clocks.
+# FF after extraction (specification, Clocks, pin-skew budget). A crossing
+# between them holds against that spread on top of the 10 ps uncertainty, so
+# that the partition's hold margin on its core, half and qtr crossings covers
+# the pins' spread at the top; paths inside one clock keep 10 ps. In the flow,
+# where scan_en is left free, this also covers the scan hops between clocks.
 foreach from {core_clk half_clk qtr_clk} {
   foreach to {core_clk half_clk qtr_clk} {
     if {$from ne $to} {
-      set_clock_uncertainty -hold 50 -from [get_clocks $from] -to [get_clocks $to]
+      set_clock_uncertainty -hold 30 -from [get_clocks $from] -to [get_clocks $to]
     }
   }
 }
@@ -54,8 +53,7 @@ source /opt/signoff/sdc.tcl
 # 1777.8 after the edge. out_* go to the top's combine on half_clk, so they
 # must leave 1777.8 / 2 = 888.9 before the edge. rst_n and div_phase come from
 # the top's clock and reset unit on core_clk and arrive 888.9 / 2 = 444.4
-# after the edge (rst_n below). The shortest delays are 0, a top register right
-# at the pins.
+# after the edge. The shortest delays are 0, a top register right at the pins.
 # The scan chain ports are static in this mode and are held to the core_clk
 # budget of the other control ports.
 
@@ -71,18 +69,7 @@ set_output_delay {*}$half_outside -min 0 [get_ports {out_valid out_first out_dat
 
 # core_clk interface
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 444.4 [get_ports {div_phase* scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {div_phase* scan_in*}]
-
-# rst_n comes from the top's reset synchronizer through its reset tree. At the
-# partitions' pins it had 130 ps or more of setup slack at SS and 150 ps or more
-# of hold slack at FF (run top 8), while inside the partition it sets the
-# half_clk setup slack through the synchronous resets of the output registers.
-# Its window is therefore moved inwards: at a shortest delay of 0 the budget
-# between the clocks padded rst_n into the half_clk registers and cost 47 ps of
-# setup (partition run 13), and at the longest delay of 444.4 ps the padding
-# after the reset gate left -7.0 ps (partition run 14).
-set_input_delay {*}$core_outside -max 380 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 100 [get_ports rst_n]
+set_input_delay {*}$core_outside -max 444.4 [get_ports {rst_n div_phase* scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {rst_n div_phase* scan_in*}]
 set_output_delay {*}$core_outside -max 444.4 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

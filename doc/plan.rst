@@ -527,11 +527,11 @@ mean of early and late arrival. Flat timing also derates the top's clock
 path that the core, half and qtr branches do not share, by 5% early and
 late, which moved the early core pin and the late qtr pin of one copy about
 20 ps further apart at FF (run top 8). Raising the partition's uncertainty
-to 50 ps to cover it also padded the input rst_n, whose delays count from
-core_clk, with two hold buffers, and the partition's ECO then missed setup
-by 47.2 ps on rst_n into the half_clk registers (partition run 13, not
-kept). The derate stays uncovered until the port paths can be held apart
-from the register crossings. At the top, a delay chain
+to 50 ps to cover it padded the crossings into the output registers ahead
+of their synchronous reset, and the reset's path from rst_n then missed
+setup by 7 to 47 ps; moving rst_n's input window inwards met setup, but
+the window is locked at the whole half period (partition runs 13 to 15,
+not kept). The derate is therefore not covered. At the top, a delay chain
 ends within about 12 ps of its due time, which alone could spread a copy
 by 20 ps. The buffer beside each pin and the one ahead of it are therefore
 sized, from BUFx2 to BUFx24, to bring the pin to the median of its copy,

@@ -23,3 +23,5 @@ txbf_beam,11,4,"ECO: setup by sizing alone, hold repair",ECO route and fill,8.8,
 txbf_beam,12,4,"hold budget of 30 ps between the three clocks for the pin skew; ECO setup margin 30 ps",ECO route and fill,8.6,0.0,1.7,136.6,11.7,,0,37767,4730.4,60.28,,txbf_beam_8_budget.rst
 txbf,8,4,"rows cut beside the macros, leaf buffers at their registers, insertion target at the partitions, pin trim by sizing, shift stage on the global route, ECO",ECO route and fill,,,,8.3,6.1,0,0,22723,,,1.37,top_8.rst
 txbf_beam,13,4,"hold budget of 50 ps between the three clocks, ECO alone from run 12 (stopped: setup)",ECO route (stopped at its setup check),21.0,0.0,-47.2,94.4,5.8,,0,38397,4776.8,60.87,,txbf_beam_9_budget50.rst
+txbf_beam,14,4,"hold budget of 50 ps between the clocks, rst_n shortest input delay 100 ps, ECO alone from run 12 (stopped: setup)",ECO route (stopped at its setup check),19.7,0.0,-7.0,103.0,6.0,,0,38395,4776.2,60.86,,txbf_beam_9_budget50.rst
+txbf_beam,15,4,"as run 14 with rst_n longest input delay 380 ps (sign-off sdc check refuses the window)",ECO route and fill,8.7,0.0,44.2,99.7,6.0,,0,38393,4775.6,60.86,,txbf_beam_9_budget50.rst
