@@ -1,6 +1,14 @@
 source [file dirname [info script]]/read.tcl
 set step $::env(TOP_ECO_STEP)
-set inputs {clock final.odb setup eco_clock.odb hold eco_setup.odb shift eco_hold.odb route eco_shift.odb report eco.odb}
+
+# rounds
+# The first round starts from the routed database and its extraction, and the
+# second from the first round's. The clock step belongs to the first round.
+set base $::env(TOP_ECO_BASE)
+set first [expr {$base eq "final"}]
+set output $::env(TOP_ECO_OUT)
+set inputs [dict create clock final.odb setup [expr {$first ? "eco_clock.odb" : "$base.odb"}] \
+  hold eco_setup.odb shift eco_hold.odb route eco_shift.odb report $output.odb]
 read_db $::env(TOP_DIR)/[dict get $inputs $step]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
@@ -129,12 +137,12 @@ set sdc [expr {$mode eq "shift" ? $::env(TOP_SHIFT_SDC) : $::env(TOP_SDC)}]
 # slack on the ECO's own extraction, one corner and one mode a session
 if {$step eq "report"} {
   foreach corner $::env(TOP_CORNERS) {
-    read_spef -corner $corner $::env(TOP_DIR)/eco.spef
+    read_spef -corner $corner $::env(TOP_DIR)/$output.spef
   }
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  set report $::env(TOP_DIR)/reports/eco_$::env(TOP_CORNERS)_$mode.rpt
+  set report $::env(TOP_DIR)/reports/${output}_$::env(TOP_CORNERS)_$mode.rpt
   close [open $report w]
   report_slack $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
@@ -150,8 +158,8 @@ if {$step eq "report"} {
 # a database broke connectivity on 594 nets and crashed (checkConnectivity break).
 if {$step eq "route"} {
   check_routable $block
-  detailed_route -output_drc $::env(TOP_DIR)/reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
-  check_antennas -report_file $::env(TOP_DIR)/reports/eco_antennas.rpt
+  detailed_route -output_drc $::env(TOP_DIR)/reports/${output}_drc.rpt -droute_end_iter 12 -verbose 1
+  check_antennas -report_file $::env(TOP_DIR)/reports/${output}_antennas.rpt
 
   # fill
   filler_placement [concat {*}[lmap vt {L SL} {
@@ -161,8 +169,8 @@ if {$step eq "route"} {
   check_placement -verbose
 
   # outputs
-  write_db $::env(TOP_DIR)/eco.odb
-  write_def $::env(TOP_DIR)/eco.def
+  write_db $::env(TOP_DIR)/$output.odb
+  write_def $::env(TOP_DIR)/$output.def
   set physical {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -171,18 +179,18 @@ if {$step eq "route"} {
       }
     }
   }
-  write_verilog -remove_cells $physical $::env(TOP_DIR)/eco.v
+  write_verilog -remove_cells $physical $::env(TOP_DIR)/$output.v
 
   # parasitics
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(TOP_DIR)/eco.spef
+  write_spef $::env(TOP_DIR)/$output.spef
   exit
 }
 
 # extracted parasitics of the routed top
 foreach corner $::env(TOP_CORNERS) {
-  read_spef -corner $corner $::env(TOP_DIR)/final.spef
+  read_spef -corner $corner $::env(TOP_DIR)/$base.spef
 }
 
 # constraints of the session's mode, scan held as at sign-off
@@ -190,7 +198,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-set report $::env(TOP_DIR)/reports/eco_$step.rpt
+set report $::env(TOP_DIR)/reports/${output}_$step.rpt
 set out [open $report w]
 puts $out "before, on the routed extraction"
 close $out

@@ -190,23 +190,36 @@ top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds runs/top_route.png
 # and shift-mode hold at both, since shift mode has no generated clock. The
 # last session routes what they changed; extraction comes after the database and
 # DEF are written, since it drops the router's patches, and a router that read
-# such a database broke 594 nets (checkConnectivity break, scan_in[35]).
-$(eval $(call top_stamp,eco,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/read.tcl \
+# such a database broke 594 nets (checkConnectivity break, scan_in[35]). A
+# second round repairs on the first round's extraction: the first round's
+# repairs saw the old parasitics of the nets that the clock step changed, and
+# its own extraction read hold -10.3 ps at FF in shift mode (run top 9).
+$(eval $(call top_stamp,eco1,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/read.tcl \
+  constraints/txbf.func.sdc constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,eco,$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/read.tcl \
   constraints/txbf.func.sdc constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,eco_gds,$(TOP_DIR)/eco.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(TOP_BEAM_GDS)))
 
-$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_DIR)/eco.spef &: $(TOP_DIR)/stamps/eco
-	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	TOP_CORNERS=slow TOP_ECO_STEP=clock $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_clock.log 2>&1
-	TOP_CORNERS=slow TOP_ECO_STEP=setup $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_setup.log 2>&1
-	TOP_CORNERS=fast TOP_ECO_STEP=hold $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_hold.log 2>&1
-	TOP_CORNERS="slow fast" TOP_ECO_STEP=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_shift.log 2>&1
-	TOP_CORNERS=slow TOP_ECO_STEP=route $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco_route.log 2>&1
-	grep 'Number of violations\|Total wire length' $(TOP_DIR)/logs/eco_route.log > $(TOP_DIR)/reports/eco_route.txt
+# $(call eco_round,base,output)
+define eco_round
+	TOP_CORNERS=slow TOP_ECO_STEP=setup TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/$(2)_setup.log 2>&1
+	TOP_CORNERS=fast TOP_ECO_STEP=hold TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/$(2)_hold.log 2>&1
+	TOP_CORNERS="slow fast" TOP_ECO_STEP=shift TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/$(2)_shift.log 2>&1
+	TOP_CORNERS=slow TOP_ECO_STEP=route TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/$(2)_route.log 2>&1
+	grep 'Number of violations\|Total wire length' $(TOP_DIR)/logs/$(2)_route.log > $(TOP_DIR)/reports/$(2)_route.txt
 	for corner in slow fast; do for mode in func shift; do \
-	  TOP_CORNERS=$$corner TOP_ECO_STEP=report TOP_ECO_MODE=$$mode $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
-	    > $(TOP_DIR)/logs/eco_$${corner}_$$mode.log 2>&1 || exit 1; \
+	  TOP_CORNERS=$$corner TOP_ECO_STEP=report TOP_ECO_MODE=$$mode TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/$(2)_$${corner}_$$mode.log 2>&1 || exit 1; \
 	done; done
+endef
+
+$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.def $(TOP_DIR)/eco1.v $(TOP_DIR)/eco1.spef &: $(TOP_DIR)/stamps/eco1
+	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	TOP_CORNERS=slow TOP_ECO_STEP=clock TOP_ECO_BASE=final TOP_ECO_OUT=eco1 $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco1_clock.log 2>&1
+	$(call eco_round,final,eco1)
+
+$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_DIR)/eco.spef &: $(TOP_DIR)/stamps/eco
+	$(call eco_round,eco1,eco)
 
 $(TOP_DIR)/eco.gds: $(TOP_DIR)/stamps/eco_gds $(TOP_KLAYOUT)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=txbf -rd in_def=$(TOP_DIR)/eco.def \
