@@ -81,10 +81,12 @@ alignment and disable rules added rows S1 to S5.
        to the clock muxes included: trunk nets stay on the clock layers but
        for 1 um stubs at their pins, and a leaf net may leave them for
        straight pieces of at most 15 um (specification, Clock trees). The
-       top types the scan clock's nets as clock nets before global route.
+       top types the scan clock's nets as clock nets before global route,
+       and leaves no register on a net that drives tree buffers, since
+       global route then takes the whole net for a leaf.
      - The layout review's R5 on the routed databases of both levels, as
-       the specification states the rule. Run top 8 and partition run 12
-       miss it by 530.4 and 72.8 um.
+       the specification states the rule. Run top 9 and partition run 12
+       miss it by 222.3 and 72.8 um (run top 8: 530.4 um).
    * - R6
      - The platform's model of ``fakeram_256x64`` ORs each write into the
        old word, so from an all-ones or unknown start every read is wrong
@@ -178,7 +180,7 @@ alignment and disable rules added rows S1 to S5.
      - Top-level ir check of a full sign-off run. Sign-off draws each copy's
        own-run power (13.8 mW in partition run 12) as the current of one
        instance, which its voltage table places at the copy's centre.
-       Run top 8 passes it, 0.51% on VDD and 1.27% on VSS.
+       Run top 9 passes it, 0.51% on VDD and 1.31% on VSS.
    * - S3
      - A core reset alone returns the active table to table 0, which may
        never have been written, while CTRL.enable stays 1 in the register

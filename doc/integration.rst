@@ -10,13 +10,11 @@ kept in step through ``div_sync``. The function of every port is given in
 the interface manual, section Top-level ports, and the clocking in the
 specification, section Clocks, resets and modes.
 
-Top-level timing, power, drop and skew figures come from run top 8, after
-its ECO, which was routed on the views of partition run 11 and signed off
-with the views and layout of partition run 12. Partition run 12 passes
-sign-off. Run top 8 does not yet, because sign-off leaves its clock slew
-and the partition's abstract open (section Open items). Pin positions,
+Top-level timing, power, drop and skew figures come from run top 9, after
+its ECO, which was built on the views of partition run 12 and signed off
+with the views and layout of that run. Both pass sign-off. Pin positions,
 the keep-out and the scan chains are read from run top 6 and are the same
-in run top 8, whose floorplan and pins did not change.
+in run top 9, whose floorplan and pins did not change.
 
 Outline
 -------
@@ -204,12 +202,12 @@ its own run's 13.8 mW as the current of one instance and each SRAM 1.2 mW.
 ==========  ======  ====================  ====================  =================
 Level       Limit   VDD                   VSS                   Run
 ==========  ======  ====================  ====================  =================
-txbf        2%      0.51% (3.56 mV)       1.27% (8.91 mV)       run top 8
+txbf        2%      0.51% (3.56 mV)       1.31% (9.19 mV)       run top 9
 txbf_beam   1%      0.16% (1.11 mV)       0.15% (1.07 mV)       partition run 12
 ==========  ======  ====================  ====================  =================
 
 Both levels meet their shares, and with both added the worst rail drops
-1.42% (VSS) against the block's 3%. The rows within 1.08 um of a
+1.46% (VSS) against the block's 3%. The rows within 1.08 um of a
 partition's north and south edges hold no cells, since the top's M5 straps
 stop 1 um short of the partitions.
 
@@ -235,20 +233,19 @@ the ingress and egress ports, which are timed against the block's own
 qtr_clk, kept in step with the neighbours' through ``div_sync``.
 
 Insertion from each clock pin over both levels, in the clock-budget report
-of run top 8 on partition run 12, is given below. The divided clocks count
+of run top 9 on partition run 12, is given below. The divided clocks count
 from the core_clk pin, and the two divider registers are left out.
 
 ==========  =========================  =========================  ==========  ===============
 Clock       SS min / mean / max (ps)   FF min / mean / max (ps)   Skew, SS    Insertion limit
 ==========  =========================  =========================  ==========  ===============
-core_clk    509.3 / 519.8 / 531.0      298.6 / 312.1 / 320.4      21.7 ps     600 ps
-half_clk    463.8 / 513.9 / 586.2      263.2 / 294.7 / 330.0      122.3 ps    715 ps
-qtr_clk     461.5 / 505.0 / 546.8      260.9 / 290.2 / 312.6      85.2 ps     715 ps
-reg_clk     154.6 / 167.1 / 180.7      90.5 / 103.8 / 116.8       26.1 ps     none
+core_clk    499.6 / 508.4 / 517.9      296.0 / 303.6 / 312.6      18.3 ps     600 ps
+half_clk    475.7 / 505.9 / 534.5      271.1 / 289.9 / 311.1      58.8 ps     715 ps
+qtr_clk     463.0 / 503.6 / 532.1      261.9 / 289.3 / 303.9      69.1 ps     715 ps
+reg_clk     163.5 / 171.8 / 197.7      97.9 / 103.5 / 117.4       34.3 ps     none
 ==========  =========================  =========================  ==========  ===============
 
-Skew is limited to 100 ps per clock, which half_clk misses at SS on one SRAM
-clock pin (section Open items).
+Skew is limited to 100 ps per clock, and every clock meets it at SS and FF.
 
 Alignment to div_sync
 ~~~~~~~~~~~~~~~~~~~~~
@@ -535,7 +532,7 @@ lists each file with its size and the source it was copied or written from.
    * - GDS
      - none
      - none
-     - the top's layout of run top 8 (ECO) with the partition's of run 12
+     - the top's layout of run top 9 (ECO) with the partition's of run 12
    * - LEF abstract
      - none
      - none
@@ -602,25 +599,26 @@ arrival at each pair's clock pins (the mean of early and late latency). It
 is made by ``make reports``. The two divider registers make the divided
 clocks and are left out by name, and sign-off times their paths.
 
-The report on run top 8 and partition run 12 covers 5,060 pairs at each
+The report on run top 9 and partition run 12 covers 5,060 pairs at each
 corner: 3,348 inside a partition, 676 inside the top and 1,036 from the top
 into a partition. Every pair is within the limit.
 
 ======  ====================  =====  ==========  =======
 Corner  Direction             Pairs  Worst       Result
 ======  ====================  =====  ==========  =======
-SS      core_clk to half_clk  3,389  +40.7 ps    pass
-SS      half_clk to core_clk  308    -24.4 ps    pass
-SS      core_clk to qtr_clk   810    -52.3 ps    pass
-SS      qtr_clk to core_clk   553    +44.9 ps    pass
-FF      core_clk to half_clk  3,389  +24.8 ps    pass
-FF      half_clk to core_clk  308    +17.4 ps    pass
-FF      core_clk to qtr_clk   810    -37.2 ps    pass
-FF      qtr_clk to core_clk   553    +32.4 ps    pass
+SS      core_clk to half_clk  3,389  +27.8 ps    pass
+SS      half_clk to core_clk  308    -23.8 ps    pass
+SS      core_clk to qtr_clk   810    -49.8 ps    pass
+SS      qtr_clk to core_clk   553    +43.0 ps    pass
+FF      core_clk to half_clk  3,389  -17.0 ps    pass
+FF      half_clk to core_clk  308    +14.8 ps    pass
+FF      core_clk to qtr_clk   810    -34.8 ps    pass
+FF      qtr_clk to core_clk   553    +31.1 ps    pass
 ======  ====================  =====  ==========  =======
 
-The worst pairs start at the domain-reset register ``u_clkrst.core_reset_n``
-or end at ``u_clkrst.sync_error``, both top registers on core_clk. The
+The worst pairs between the top's registers start or end at the
+domain-reset register ``u_clkrst.core_reset_n``, on core_clk; the worst
+pairs between half_clk and core_clk lie inside a partition. The
 report is committed with the other reports of the run (the crossing-skew
 report of the project's reports).
 
@@ -632,15 +630,15 @@ view and a LEF abstract, and no layout. These figures therefore are
 estimates:
 
 * Timing at SS and FF on every path that touches an SRAM, in the block's
-  Liberty views and in run top 8's slack. The constraints derate the
+  Liberty views and in run top 9's slack. The constraints derate the
   typical view by 10% at both corners.
-* The block's power at the workload, 87.5 mW in run top 8, of which 82.4 mW
+* The block's power at the workload, 87.5 mW in run top 9, of which 82.4 mW
   is in the macros (the four partition copies at 13.8 mW each and the ten
   SRAMs at their Liberty's figure and 1.2 mW each).
 * The top's IR drop (section IR drop), which is computed from that power.
 
 The GDS holds each of the ten SRAMs as an empty cell named
-``fakeram_256x64``, so DRC and LVS of run top 8 saw no SRAM layout.
+``fakeram_256x64``, so DRC and LVS of run top 9 saw no SRAM layout.
 
 Open items
 ----------
@@ -648,21 +646,13 @@ Open items
 ============================  ==========================================  =======  ============================
 Item                          Figure                                      Limit    Source
 ============================  ==========================================  =======  ============================
-clock slew, TT                93.3 ps on 7 of 3,105 clock pins            60 ps    run top 8
-partition abstract            top built on run 11's, signed off on 12's   same     run top 8, partition run 12
-LVS shorts                    8, through the south partitions' margin     none     run top 8, partition run 12
-flat hold, shift, FF          -5.7 ps on 22 endpoints                     0        run top 8, partition run 12
-half_clk skew, SS             122.3 ps (one SRAM clock pin)               100 ps   run top 8, partition run 12
-R5, clock wire off layers     530.4 um at the top, 72.8 um in partition   0        run top 8, partition run 12
+flat hold, shift, FF          -5.1 ps on 16 endpoints                     0        run top 9, partition run 12
+R5, clock wire off layers     222.3 um at the top, 72.8 um in partition   0        run top 9, partition run 12
 ============================  ==========================================  =======  ============================
 
-The clock slew misses sit on one net of the half_clk tree that drives 17
-combine registers over 36 by 68 um, and on two scatter and four egress
-pins. The top was placed and routed on partition run 11's abstract, and 14
-of its nets from the south pins run inside the south partitions' margin,
-where run 12's layout most likely makes the 8 shorts. The flat hold misses
-are scan hops from core_clk into qtr_clk registers inside the partitions,
-where the 5% derate on the clock paths that the core and qtr branches do
-not share adds about 25 ps to the 4 ps between the pins' mean arrivals.
-Each item, with its cause, stands in the block's list of open items, and
-none is waived.
+The flat hold misses are scan hops from core_clk into qtr_clk registers
+inside the partitions, where the 5% derate on the clock paths that the core
+and qtr branches do not share adds about 20 ps at FF to the pins' spread,
+which the partition's 30 ps budget between its clocks does not cover.
+Neither item is a sign-off check. Each, with its cause, stands in the
+block's list of open items, and none is waived.

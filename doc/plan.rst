@@ -481,7 +481,13 @@ group of registers within 15 um, gets a leaf buffer of its own on that net.
 A leaf whose registers span more than 60 um, half-perimeter, is split in
 two, the second half driven by a copy of its leaf buffer on the same input
 net. Every leaf buffer that stands more than 5 um from the median of its
-registers is then moved there before the tree is legalized. The two divider registers are taken off the core
+registers is then moved there before the tree is legalized. Repair can
+still leave a leaf with a register far from its buffer (six egress
+registers 46 um away reached 104 ps at TT, run top 9), so the first step
+of the ECO on the routed top cuts every leaf with a register more than
+35 um from its buffer at the widest gap between its registers, and drives
+the far group from a copy of the buffer. The ECO then repairs in two
+rounds, the second on the first round's extraction. The two divider registers are taken off the core
 tree and clocked from the core_clk mux's own net, and they, the gates after
 them and the three muxes are placed one size up and fixed before global
 placement, in one row at the mean of the partitions' twelve clock pins,

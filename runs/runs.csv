@@ -25,3 +25,4 @@ txbf,8,4,"rows cut beside the macros, leaf buffers at their registers, insertion
 txbf_beam,13,4,"hold budget of 50 ps between the three clocks, ECO alone from run 12 (stopped: setup)",ECO route (stopped at its setup check),21.0,0.0,-47.2,94.4,5.8,,0,38397,4776.8,60.87,,txbf_beam_9_budget50.rst
 txbf_beam,14,4,"hold budget of 50 ps between the clocks, rst_n shortest input delay 100 ps, ECO alone from run 12 (stopped: setup)",ECO route (stopped at its setup check),19.7,0.0,-7.0,103.0,6.0,,0,38395,4776.2,60.86,,txbf_beam_9_budget50.rst
 txbf_beam,15,4,"as run 14 with rst_n longest input delay 380 ps (sign-off sdc check refuses the window)",ECO route and fill,8.7,0.0,44.2,99.7,6.0,,0,38393,4775.6,60.86,,txbf_beam_9_budget50.rst
+txbf,9,4,"registers off branch nets, SRAM clocks on leaf copies, far leaves split in the ECO, ECO in two rounds, on partition run 12 abstract",ECO route and fill (two rounds),,,,26.0,5.7,0,0,21844,3118.2,,1.54,top_9.rst

@@ -17,50 +17,51 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The partition is signed off: partition run 12 gives SIGNOFF PASS with 27
-checks. The top is not yet signed off. Its run 8, after the scripted ECO on
-the routed database, passes 26 sign-off checks, setup, hold in both modes,
-IR drop, DRC and the router's checks among them, and three stay open in
-[signoff/pending](signoff/pending): the clock slew limit on 7 of 3,105
-clock pins, the partition's LEF, and 8 LVS shorts. The last two have one
-cause: the top was placed and routed on partition run 11's abstract, which
-left the partitions' margin open to the top's router, and is signed off
-with run 12's layout. Flat timing across the hierarchy meets setup and
-functional hold at SS and FF, and misses shift-mode hold at FF by 5.7 ps on
-22 scan hops inside the partitions. Crossing skew, the partitions' pin
-spread and insertion pass; half_clk skew misses at SS on one SRAM clock
-pin, and R5 misses at both levels. Figures come from the runs named in each
-row (records in [runs/](runs)), made by the flow of commit cea0a0d, with the
-sign-off configuration and reports of the commit that holds this README.
-The RTL differs from the frozen commit 3e05854 by the three-lane change
-listed in the specification, section RTL freeze.
+Both levels are signed off: partition run 12 gives SIGNOFF PASS with 27
+checks, and top run 9, after its two ECO rounds on the routed database,
+gives SIGNOFF PASS with 29 checks (setup, hold in both modes at SS, TT and
+FF, clock slew, IR drop, DRC, LVS and the partition's abstract among them).
+The sign-off was run on the build folder of the closure runs, not from a
+clean checkout, and no release has been made. Of the project's own reports
+across the hierarchy, crossing skew, skew and insertion from the top's pins,
+pin spread, SLVT share and utilization, the four-state run and the scan
+shift pass. Three stay open in [signoff/pending](signoff/pending): flat
+shift-mode hold at FF misses by 5.1 ps on 16 scan hops inside the
+partitions, R5 misses at both levels, and the top's hold buffer count is
+written down by class. Figures come from the runs named in each row
+(records in [runs/](runs)): partition run 12 was made by the flow of commit
+cea0a0d, and top run 9 by the flow of commit e20a5aa; the partition's flow
+has since typed its clock pin nets as clock nets, which run 12 predates.
+The sign-off configuration and the reports are those of the commit that
+holds this README. The RTL differs from the frozen commit 3e05854 by the
+three-lane change listed in the specification, section RTL freeze.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS, partition | 0.8889 ns | setup +1.7 ps, extracted, 5% OCV, 3% uncertainty | sign-off of txbf_beam run 12 |
 | Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | +11.7 ps | sign-off of txbf_beam run 12 |
-| Top level, setup at SS | 0.8889 ns | +8.3 ps, the domain reset into the egress, after the ECO sized 7 cells (-3.9 ps before it) | sign-off of txbf run 8 (ECO) |
-| Top level, hold | 0 ps | functional +12.0 ps at FF; shift mode +16.2 ps at SS and +6.1 ps at FF | sign-off of txbf run 8 (ECO) |
-| Top level, clock slew | 60 ps at TT | 93.3 ps on 7 of 3,105 clock pins (one u_combine net of the tree, two scatter and four egress pins) | sign-off of txbf run 8 |
-| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.27% VSS; run top 6 read 4.35% and 2.26% before the rows beside the partitions were cut (drop maps runs/top_6_drop_vdd.png and runs/top_drop_vdd.png) | sign-off of txbf run 8 (ECO) |
-| Partition pin spread | 20 ps at SS and FF, both modes | 2.1 to 14.1 ps functional, 3.9 to 16.3 ps shift | runs/pin_spread.txt |
-| Flat timing, top and partitions | no negative slack | setup +8.3 ps at SS; functional hold +5.4 ps at FF; shift-mode hold +4.9 ps at SS and -5.7 ps at FF on 22 endpoints inside the partitions | runs/flat_timing.txt |
-| Crossing skew across the hierarchy | 60 ps | 5,060 pairs, all within: worst -52.3 ps (core_clk to qtr_clk) at SS, -37.2 ps at FF | runs/crossing_skew.txt |
-| Skew and insertion from the top's pins | 100 ps, 600/715 ps | insertion passes (531.0 ps core_clk, 586.2 ps half_clk at most at SS); skew passes but for half_clk at SS, 122.3 ps, set by one SRAM clock pin | runs/clock_budget.txt |
-| Hold buffers at the top | none set | 4,903 of 22,723 cells: 1,474 for SRAM pins alone, 2,529 register to register alone, 831 shared by both, 42 ports, 4 partition pins, 23 shift-mode chain cells | runs/hold_classes.txt |
-| Router violations, DRC, LVS | none | router 0 and drc passes at both levels; lvs passes at the partition and finds 8 shorts at the top, through the south partitions' margin | sign-off of txbf run 8, txbf_beam run 12 |
-| Chip power at the workload | none set | 87.5 mW, 82.4 mW of it in the macros (the four partitions at 13.8 mW each and the ten SRAMs); an estimate, since the SRAM model is typical only | sign-off of txbf run 8 |
-| Top's own size | about 13,000 cells (ceiling 26,000) | 14,856 synthesized, 22,723 routed | sign-off of txbf run 8 |
+| Top level, setup at SS | 0.8889 ns | +26.0 ps, the domain reset into the egress | sign-off of txbf run 9 (ECO) |
+| Top level, hold | 0 ps | functional +10.2 ps at FF; shift mode +27.2 ps at SS and +5.7 ps at FF | sign-off of txbf run 9 (ECO) |
+| Top level, clock slew | 60 ps at TT | 55.8 ps at most over 3,105 clock pins (93.3 ps on 7 pins in run 8) | sign-off of txbf run 9 (ECO) |
+| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.31% VSS; run top 6 read 4.35% and 2.26% before the rows beside the partitions were cut (drop maps runs/top_6_drop_vdd.png and runs/top_drop_vdd.png) | sign-off of txbf run 9 (ECO) |
+| Partition pin spread | 20 ps at SS and FF, both modes | 5.7 to 12.8 ps functional, 3.1 to 13.5 ps shift | runs/pin_spread.txt, run top 9 |
+| Flat timing, top and partitions | no negative slack | setup +21.8 ps at SS; functional hold +10.1 ps at FF; shift-mode hold +7.3 ps at SS and -5.1 ps at FF on 16 endpoints inside the partitions | runs/flat_timing.txt, run top 9 |
+| Crossing skew across the hierarchy | 60 ps | 5,060 pairs, all within: worst -49.8 ps (core_clk to qtr_clk) at SS, -34.8 ps at FF | runs/crossing_skew.txt, run top 9 |
+| Skew and insertion from the top's pins | 100 ps, 600/715 ps | every clock passes at SS and FF: skew 69.1 ps at most (qtr_clk, SS), insertion 517.9 ps core_clk and 534.5 ps divided at most | runs/clock_budget.txt, run top 9 |
+| Hold buffers at the top | none set | 3,964 of 21,844 cells (4,903 in run 8): 778 for SRAM pins alone, 2,410 register to register alone, 631 shared by both, 110 ports, 0 partition pins, 24 shift-mode chain cells | runs/hold_classes.txt, run top 9 |
+| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | sign-off of txbf run 9, txbf_beam run 12 |
+| Chip power at the workload | none set | 87.5 mW, 82.4 mW of it in the macros (the four partitions at 13.8 mW each and the ten SRAMs); an estimate, since the SRAM model is typical only | sign-off of txbf run 9 |
+| Top's own size | about 13,000 cells (ceiling 26,000) | 14,856 synthesized, 21,844 routed | sign-off of txbf run 9 |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
 | Partition size | about 25,000 cells (ceiling 50,000) | 36,327 synthesized, 37,767 routed (specification, section Size, gives the cells by unit and why) | sign-off of txbf_beam run 12 |
 | Partition utilization | 58% of the core, placed | 56.72% placed, 60.28% routed | runs/slvt_util.txt |
 | Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um (8,678.0 um2), 304.344 x 231.12 um (70,340.0 um2) | goals of both sign-off runs |
-| SLVT share | at most 28% | partition 0.74%, top 1.37%, 0.82% over the whole chip | runs/slvt_util.txt |
+| SLVT share | at most 28% | partition 0.74%, top 1.54%, 0.84% over the whole chip | runs/slvt_util.txt, run top 9 |
 | Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload, drop 0.16% | sign-off of txbf_beam run 12 |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `make bench` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make bench` |
-| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks; txbf: SIGNOFF OPEN, 26 checks pass, and lvs (8 shorts), macros (the partition's abstract) and clocks (slew on 7 pins) are open | runs/signoff.csv |
+| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks (run 12); txbf: SIGNOFF PASS, 29 checks (run 9) | runs/signoff.csv |
 
 ## Closed and open
 
@@ -71,27 +72,35 @@ for both modes at both levels, the flows of both levels from RTL to GDS with
 an ECO stage each, the integration notes ([doc/integration.rst](doc/integration.rst))
 and `make handoff`, which builds and reads back the views of both levels.
 
-Closed in this round of closure: the partition carries the pin-skew budget
-as 30 ps of hold uncertainty between its clocks and still signs off; the
-top's IR drop (the rows beside the partitions' edges are cut), setup (one
-insertion target and an ECO by sizing), shift-mode hold at the ports, the
-reg_clk clock slew, crossing skew across the hierarchy, the pin spread of
-every copy, flat functional hold, the top ECO's router break (its cause was
-extraction in the session before routing), the partition's utilization
-(judged on the placed area, as the outline is derived), and the three-lane
-bench failure (a one-line RTL change that leaves the four-lane netlist
-identical).
+Closed in the rounds of closure: sign-off of both levels (the top was
+rebuilt on the partition's signed-off abstract, which ended the LEF
+difference and the 8 LVS shorts); the partition's pin-skew budget of 30 ps
+between its clocks; the top's IR drop (the rows beside the partitions'
+edges are cut), setup (one insertion target and an ECO by sizing),
+shift-mode hold at the ports, and clock slew (no register left on a net
+that drives tree buffers, and the ECO splits leaves with a register more
+than 35 um from its buffer); the SRAM clocks, now on copies of their leaf
+drivers, which brought half_clk skew from 122.3 to 58.8 ps; crossing skew
+across the hierarchy, the pin spread of every copy and flat functional
+hold; the top ECO, in two rounds, the second on the first round's
+extraction; the partition's utilization (judged on the placed area, as the
+outline is derived); and the three-lane bench failure (a one-line RTL
+change that leaves the four-lane netlist identical).
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
-the top's clock slew on 7 pins; the partition LEF that the top was built
-on and the 8 LVS shorts that follow from it; flat shift-mode hold at FF inside the partitions; half_clk skew at SS on one
-SRAM clock pin; R5 at both levels; and the hold buffer count at the top,
-4,903 against 4,120 in run top 6.
+flat shift-mode hold at FF, -5.1 ps on 16 scan hops between a partition's
+core_clk and qtr_clk trees, which the pin-skew budget does not cover once
+flat timing derates the top's unshared clock path (three partition runs
+with a 50 ps budget failed, runs/txbf_beam_9_budget50.rst); R5 at both
+levels (222.3 um of the top's clock wire and 72.8 um of the partition's
+below the clock layers); and the hold buffer count at the top, 3,964 by
+class against 4,903 in run top 8.
 
-No release has been made. `make handoff` ran on the databases of run top 8
-(ECO) and partition run 12 and read every view back at SS, TT and FF in both
-modes; the release run (`make signoff` from a clean checkout, then `make
-handoff`) waits for the top to sign off.
+No release has been made. The release run (`make signoff` from a clean
+checkout, then `make handoff`) takes about seven and a half hours on this machine
+(partition flow about three and a quarter, top flow about three, sign-off
+and reports about one and a quarter) and was not started. `make handoff` ran on
+the databases of run top 9 (ECO) and partition run 12.
 
 The outlines are those of the RTL freeze: 129.60 x 66.96 um (8,678.0 um2)
 for the partition and 304.344 x 231.12 um (70,340.0 um2) for the top, both
@@ -125,7 +134,13 @@ Known weaknesses, each listed until a test or a fix removes it:
 - The partition's shift constraints put one clock on its three pins and
   cannot state the pin-skew budget; its flow covers the scan hops between
   clocks through the functional constraints, and flat timing checks the
-  rest.
+  rest. The budget counts mean arrivals and leaves out the derate on the
+  top's unshared clock path, which flat timing shows at FF.
+- The partition's flow now types its clock pin nets as clock nets before
+  global route and in its ECO; partition run 12 predates that, so a clean
+  build of the partition will differ from run 12 in those nets' routes.
+- The top's tree stage splits leaves by their half-perimeter only; the
+  farther cases are left to the ECO's first step.
 - The flows' own reports with both corners loaded mix the corners' latency
   of the divided clocks, so the top's final report is not used; sign-off
   and flat timing read one corner a session.
@@ -157,7 +172,7 @@ result and may be a link to a cache folder.
 | `make beam-eco` | partition: setup (sizing only) and hold ECO on the routed database, which sign-off, the views and the top read |
 | `make top` | top: partition views, synthesis, floorplan, grid, scan, placement, check |
 | `make top-final TOP_BEAM_VIEWS=build/txbf_beam/views` | top on the routed partition's views: clock tree, routing, fill, GDS |
-| `make top-eco` | top: setup (sizing) and hold ECO in both modes on the routed database, which sign-off reads |
+| `make top-eco` | top: far-leaf split, then setup (sizing) and hold ECO in both modes in two rounds on the routed database, which sign-off reads |
 | `make handoff` | views of both levels for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode), each read back, with a manifest |
 | `make bench-lanes3` | six bench runs on a copy of the RTL with three lanes |
 | `make unit-size` | cells by unit in the synthesized netlists of both levels |
