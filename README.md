@@ -99,14 +99,16 @@ class against 4,903 in run top 8.
 No release has been made. The release run (`make signoff` from a clean
 checkout, then `make handoff`) takes about seven and a half hours on this machine
 (partition flow about three and a quarter, top flow about three, sign-off
-and reports about one and a quarter) and was not started. `make handoff`
-on run top 9 and partition run 12 stopped at the top's SS read-back, which
-found 26,145 drivers without parasitics: the hand-off folder still held run
-top 8's netlist, GDS and LEF, because the build's stage files had been
-marked old on make's command line to keep the partition flow from running
-again, so only the SPEF and Liberty were remade. The partition's views,
-the same as in run 12, read back at SS, TT and FF in both modes; the top's
-hand-off must be made again from an empty folder.
+and reports about one and a quarter), so it has not finished. `make handoff`
+ran on run top 9 (ECO) and partition run 12 from an empty hand-off folder
+and read every view back at SS, TT and FF in both modes (manifest in
+build/handoff). A first try on the folder of the earlier hand-off stopped
+at the top's SS read-back (26,145 drivers without parasitics), since the
+build's stage files had been marked old on make's command line, so the
+folder kept run top 8's netlist while the SPEF was remade; the read-back
+check caught it. A release run from a clean checkout of commit f7b7d09 has
+started in an empty build folder of its own; it is resumed from its stage
+files until it ends.
 
 The outlines are those of the RTL freeze: 129.60 x 66.96 um (8,678.0 um2)
 for the partition and 304.344 x 231.12 um (70,340.0 um2) for the top, both
