@@ -452,9 +452,9 @@ modes, the scan clock's nets from its port to the clock muxes and the
 partition's nets from its clock pins to its first tree buffers included.
 Global route keeps a net on the clock layers only if it is typed as a clock
 net and drives no register, so those nets are typed before global route and
-no register is left on a net that drives tree buffers. Partition run 12
-predates the typing, and its core_clk pin net runs 57 um on M2 along its
-pin edge. A
+no register is left on a net that drives tree buffers. In the partition
+the typing has not moved the core_clk pin net, which runs 57 um on M2
+along its pin edge in run 12 and in its rebuild from a clean checkout. A
 net that feeds another clock buffer, a gate or a mux is a trunk net and
 must lie on the clock layers except for stubs of up to 1 um at its pins. A
 leaf net, which drives registers, SRAM clock pins or partition clock pins

@@ -30,8 +30,8 @@ shift-mode hold at FF misses by 5.1 ps on 16 scan hops inside the
 partitions, R5 misses at both levels, and the top's hold buffer count is
 written down by class. Figures come from the runs named in each row
 (records in [runs/](runs)): partition run 12 was made by the flow of commit
-cea0a0d, and top run 9 by the flow of commit e20a5aa; the partition's flow
-has since typed its clock pin nets as clock nets, which run 12 predates.
+cea0a0d, and top run 9 by the flow of commit e20a5aa; the release run's
+rebuild of the partition from commit f7b7d09 came out identical to run 12.
 The sign-off configuration and the reports are those of the commit that
 holds this README. The RTL differs from the frozen commit 3e05854 by the
 three-lane change listed in the specification, section RTL freeze.
@@ -144,9 +144,11 @@ Known weaknesses, each listed until a test or a fix removes it:
   clocks through the functional constraints, and flat timing checks the
   rest. The budget counts mean arrivals and leaves out the derate on the
   top's unshared clock path, which flat timing shows at FF.
-- The partition's flow now types its clock pin nets as clock nets before
-  global route and in its ECO; partition run 12 predates that, so a clean
-  build of the partition will differ from run 12 in those nets' routes.
+- The partition's flow types its clock pin nets as clock nets before
+  global route and in its ECO, but the rebuild from a clean checkout of
+  commit f7b7d09 gave a partition identical to run 12 (same ECO slacks,
+  byte-identical views), so the core_clk pin net still runs 57 um on M2;
+  why the typing does not move it was not found.
 - The top's tree stage splits leaves by their half-perimeter only; the
   farther cases are left to the ECO's first step.
 - The flows' own reports with both corners loaded mix the corners' latency
