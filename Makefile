@@ -217,18 +217,21 @@ include flow/lanes.mk
 # if any of them failed.
 SIGNOFF_CORES ?= 12
 SIGNOFF_BEAM_CORES ?= 6
+# The sign-off runs of make signoff write their figures to runs/signoff.csv,
+# which the record check of later runs compares with.
+SIGNOFF_RECORD ?= --record
 SIGNOFF_REPORTS = flat-timing crossing-skew clock-budget slvt-util layout-review pin-spread hold-classes drop-map xstate scan-shift
 
 .PHONY: signoff
 signoff:
 	@failed=""; mkdir -p build/logs; \
 	$(MAKE) beam-final beam-eco beam-views || failed="$$failed partition-flow"; \
-	signoff run signoff/txbf_beam.toml -j $(SIGNOFF_BEAM_CORES) --out build/signoff/txbf_beam \
+	signoff run signoff/txbf_beam.toml -j $(SIGNOFF_BEAM_CORES) $(SIGNOFF_RECORD) --out build/signoff/txbf_beam \
 	  > build/logs/signoff_txbf_beam.log 2>&1 & beam=$$!; \
 	$(MAKE) top-final top-eco TOP_BEAM_VIEWS=$(BEAM_VIEWS) TOP_THREADS=$(BEAM_THREADS) || failed="$$failed top-flow"; \
 	wait $$beam || failed="$$failed txbf_beam"; \
 	cat build/logs/signoff_txbf_beam.log; \
-	signoff run signoff/txbf.toml -j $(SIGNOFF_CORES) --out build/signoff/txbf || failed="$$failed txbf"; \
+	signoff run signoff/txbf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/txbf || failed="$$failed txbf"; \
 	for report in $(SIGNOFF_REPORTS); do $(MAKE) $$report || failed="$$failed $$report"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
