@@ -9,3 +9,5 @@ if {[info exists ::env(TOP_CORNERS)]} {
 }
 
 set_thread_count $::env(TOP_THREADS)
+# The stages write their reports here; a clean build has no such folder yet.
+file mkdir $::env(TOP_DIR)/reports
