@@ -131,7 +131,7 @@ beam-final: $(BEAM_BUILD)/8_final.odb $(BEAM_BUILD)/final.gds runs/$(BEAM_NAME)_
 beam-views: $(foreach corner,$(BEAM_CORNERS),$(BEAM_VIEWS)/$(BEAM_NAME)_$(corner).lib) $(BEAM_VIEWS)/$(BEAM_NAME).lef
 
 $(eval $(call stamp,cts,$(BEAM_BUILD)/5_place.odb flow/scripts/cts.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
-$(eval $(call stamp,route,$(BEAM_BUILD)/6_cts.odb flow/scripts/route.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,route,$(BEAM_BUILD)/6_cts.odb flow/scripts/route.tcl flow/scripts/scan_hops.tcl flow/txbf_beam/hops.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
 $(eval $(call stamp,final,$(BEAM_BUILD)/7_route.odb flow/scripts/finish.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
 $(eval $(call stamp,gds,$(BEAM_BUILD)/final.def $(BEAM_LEFS) $(BEAM_GDS_CELLS)))
 $(eval $(call stamp,views,$(BEAM_BUILD)/9_eco.odb $(BEAM_BUILD)/eco.spef flow/scripts/views.tcl $(BEAM_SCRIPTS)))
@@ -183,7 +183,7 @@ $(BEAM_VIEWS)/$(BEAM_NAME).lef: $(BEAM_VIEWS)/$(BEAM_NAME)_slow.lib
 
 beam-eco: $(BEAM_BUILD)/9_eco.odb $(BEAM_BUILD)/eco.gds
 
-$(eval $(call stamp,eco,$(BEAM_BUILD)/8_final.odb $(BEAM_BUILD)/final.spef flow/scripts/eco.tcl flow/txbf_beam/eco.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
+$(eval $(call stamp,eco,$(BEAM_BUILD)/8_final.odb $(BEAM_BUILD)/final.spef flow/scripts/eco.tcl flow/scripts/scan_hops.tcl flow/txbf_beam/hops.tcl flow/txbf_beam/eco.tcl flow/scripts/report.tcl $(BEAM_SCRIPTS)))
 $(eval $(call stamp,eco_gds,$(BEAM_BUILD)/eco.def $(BEAM_LEFS) $(BEAM_GDS_CELLS)))
 
 $(BEAM_BUILD)/9_eco.odb $(BEAM_BUILD)/eco.def $(BEAM_BUILD)/eco.v $(BEAM_BUILD)/eco.spef &: $(BEAM_BUILD)/stamps/eco

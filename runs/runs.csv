@@ -26,3 +26,6 @@ txbf_beam,13,4,"hold budget of 50 ps between the three clocks, ECO alone from ru
 txbf_beam,14,4,"hold budget of 50 ps between the clocks, rst_n shortest input delay 100 ps, ECO alone from run 12 (stopped: setup)",ECO route (stopped at its setup check),19.7,0.0,-7.0,103.0,6.0,,0,38395,4776.2,60.86,,txbf_beam_9_budget50.rst
 txbf_beam,15,4,"as run 14 with rst_n longest input delay 380 ps (sign-off sdc check refuses the window)",ECO route and fill,8.7,0.0,44.2,99.7,6.0,,0,38393,4775.6,60.86,,txbf_beam_9_budget50.rst
 txbf,9,4,"registers off branch nets, SRAM clocks on leaf copies, far leaves split in the ECO, ECO in two rounds, on partition run 12 abstract",ECO route and fill (two rounds),,,,26.0,5.7,0,0,21844,3118.2,,1.54,top_9.rst
+txbf_beam,16,4,"scan hops between any two clocks padded to 30 ps of hold at FF in the ECO (238 hops, 331 cells)",ECO route (stopped at its setup check),21.5,0.0,-23.8,136.6,11.7,,0,38098,4754.5,60.59,,txbf_beam_10_hops.rst
+txbf_beam,17,4,"scan hops from core_clk into qtr_clk padded to 30 ps in the ECO (38 hops, 52 cells)",ECO route (stopped at its setup check),8.9,0.0,-3.1,136.0,11.7,,0,37819,4734.2,60.33,,txbf_beam_10_hops.rst
+txbf_beam,18,4,"scan hops from core_clk into qtr_clk padded to 40 ps in the route stage (39 hops, 87 cells), kept at 30 ps by the ECO",ECO route and fill,23.6,0.0,3.2,133.0,11.8,0,0,37854,4736.7,60.36,,txbf_beam_10_hops.rst

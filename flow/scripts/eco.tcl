@@ -1,6 +1,8 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname $::env(FLOW_SETTINGS)]/eco.tcl
+source [file dirname [info script]]/scan_hops.tcl
+source [file dirname $::env(FLOW_SETTINGS)]/hops.tcl
 
 proc net_pins {net} {
   set pins {}
@@ -83,6 +85,10 @@ dict for {name flag} $retyped {
 set sizing_only {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 repair_timing -setup -setup_margin $eco_setup_margin {*}$sizing_only -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set hops [pad_scan_hops $hop_pairs $eco_hop_margin $hop_cell $hop_cells]
+set hop_added 0
+foreach hop $hops { incr hop_added [lindex $hop 3] }
+puts [format "eco scan hops: %d padded with %d cells" [llength $hops] $hop_added]
 repair_timing -setup -setup_margin $eco_setup_margin {*}$sizing_only -verbose
 
 # legalize new and resized cells
@@ -193,6 +199,13 @@ write_spef $build/eco.spef
 read_spef -corner slow $build/eco.spef
 read_spef -corner fast $build/eco.spef
 
+# scan hops on the extracted parasitics, scan still free
+set hop_worst {}
+foreach hop [scan_hops] {
+  if {$hop_worst eq "" || [lindex $hop 3] < [lindex $hop_worst 3]} { set hop_worst $hop }
+}
+set hop_line [format "scan hops between the clock trees, extracted, scan free: worst %s (%s to %s) %.1f ps at FF" {*}$hop_worst]
+
 # constraints as at sign-off
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -200,11 +213,16 @@ set_propagated_clock [all_clocks]
 
 set out [open $report a]
 puts $out [format "eco cells: %d added, %d resized, %d moved; %d nets routed again" $added $resized $moved $rerouted]
+puts $out [format "scan hops between the clock trees: %d padded to %.1f ps at FF with %d cells" [llength $hops] $eco_hop_margin $hop_added]
+foreach hop $hops {
+  puts $out [format "  %s (%s to %s): %d cells, %.1f ps before extraction" {*}$hop]
+}
 lassign [count_cells] cells cell_area
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 puts $out [format "cells %d, cell area %.2f um2, utilization %.2f%%" \
   $cells $cell_area [expr {100 * $cell_area / $core_area}]]
+puts $out $hop_line
 puts $out "after, extracted, scan held"
 report_tree $out
 report_slack $out

@@ -1,5 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/scan_hops.tcl
+source [file dirname $::env(FLOW_SETTINGS)]/hops.tcl
 
 load_stage 6_cts.odb
 set block [ord::get_db_block]
@@ -34,6 +36,10 @@ report_worst_slack -min
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+set hops [pad_scan_hops $hop_pairs $route_hop_margin $hop_cell $hop_cells]
+set hop_cells_added 0
+foreach hop $hops { incr hop_cells_added [lindex $hop 3] }
+puts [format "route scan hops: %d padded to %.1f ps with %d cells" [llength $hops] $route_hop_margin $hop_cells_added]
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
