@@ -207,6 +207,15 @@ include flow/reports.mk
 # views for chip integration
 include flow/handoff.mk
 
+# The hand-off is of the routed levels, so the top stands on the routed
+# partition's views, as in make signoff. Left at its default, TOP_BEAM_VIEWS
+# names the early views from the placed partition, and a make handoff after
+# make signoff began to build the top again on those (release run of
+# release 1.0).
+.PHONY: handoff
+handoff:
+	$(MAKE) handoff-views TOP_BEAM_VIEWS=$(BEAM_VIEWS)
+
 # three-lane bench
 include flow/lanes.mk
 

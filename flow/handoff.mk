@@ -161,7 +161,7 @@ $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HAN
 	  done; } > $@
 	@grep 'note:' $@ || true
 
-.PHONY: handoff FORCE
-handoff: $(HANDOFF_DIR)/manifest.txt
+.PHONY: handoff-views FORCE
+handoff-views: $(HANDOFF_DIR)/manifest.txt
 
 FORCE:
