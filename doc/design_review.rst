@@ -85,8 +85,12 @@ alignment and disable rules added rows S1 to S5.
        and leaves no register on a net that drives tree buffers, since
        global route then takes the whole net for a leaf.
      - The layout review's R5 on the routed databases of both levels, as
-       the specification states the rule. Run top 9 and partition run 12
-       miss it by 222.3 and 72.8 um (run top 8: 530.4 um).
+       the specification states the rule. Run top 9 and partition run 12,
+       and the release run that rebuilt them, miss it by 222.3 and 72.8 um
+       (run top 8: 530.4 um). 57.1 um of the partition's figure is its
+       core_clk pin net, which the route stage's incremental global route
+       takes off the clock layers once detailed placement has turned the
+       root buffer.
    * - R6
      - The platform's model of ``fakeram_256x64`` ORs each write into the
        old word, so from an all-ones or unknown start every read is wrong
@@ -180,7 +184,8 @@ alignment and disable rules added rows S1 to S5.
      - Top-level ir check of a full sign-off run. Sign-off draws each copy's
        own-run power (13.8 mW in partition run 12) as the current of one
        instance, which its voltage table places at the copy's centre.
-       Run top 9 passes it, 0.51% on VDD and 1.31% on VSS.
+       Run top 9 and the release run pass it, 0.51% on VDD and 1.31% on
+       VSS.
    * - S3
      - A core reset alone returns the active table to table 0, which may
        never have been written, while CTRL.enable stays 1 in the register

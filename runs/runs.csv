@@ -29,3 +29,5 @@ txbf,9,4,"registers off branch nets, SRAM clocks on leaf copies, far leaves spli
 txbf_beam,16,4,"scan hops between any two clocks padded to 30 ps of hold at FF in the ECO (238 hops, 331 cells)",ECO route (stopped at its setup check),21.5,0.0,-23.8,136.6,11.7,,0,38098,4754.5,60.59,,txbf_beam_10_hops.rst
 txbf_beam,17,4,"scan hops from core_clk into qtr_clk padded to 30 ps in the ECO (38 hops, 52 cells)",ECO route (stopped at its setup check),8.9,0.0,-3.1,136.0,11.7,,0,37819,4734.2,60.33,,txbf_beam_10_hops.rst
 txbf_beam,18,4,"scan hops from core_clk into qtr_clk padded to 40 ps in the route stage (39 hops, 87 cells), kept at 30 ps by the ECO",ECO route and fill,23.6,0.0,3.2,133.0,11.8,0,0,37854,4736.7,60.36,,txbf_beam_10_hops.rst
+txbf_beam,release 1.0,4,"make signoff from a clean checkout of commit c59cdc4 (rebuilds run 12)",ECO route and fill; SIGNOFF PASS,8.6,0.0,1.7,136.6,11.7,,0,37767,4730.4,60.28,,release_1_0.rst
+txbf,release 1.0,4,"make signoff from a clean checkout of commit c59cdc4 (rebuilds run 9 on the release partition)",ECO route and fill (two rounds); SIGNOFF PASS,,,,26.0,5.7,0,0,21844,3118.2,,1.54,release_1_0.rst

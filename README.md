@@ -17,51 +17,61 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-Both levels are signed off: partition run 12 gives SIGNOFF PASS with 27
-checks, and top run 9, after its two ECO rounds on the routed database,
-gives SIGNOFF PASS with 29 checks (setup, hold in both modes at SS, TT and
-FF, clock slew, IR drop, DRC, LVS and the partition's abstract among them).
-The sign-off was run on the build folder of the closure runs, not from a
-clean checkout, and no release has been made. Of the project's own reports
-across the hierarchy, crossing skew, skew and insertion from the top's pins,
-pin spread, SLVT share and utilization, the four-state run and the scan
-shift pass. Three stay open in [signoff/pending](signoff/pending): flat
-shift-mode hold at FF misses by 5.1 ps on 16 scan hops inside the
-partitions, R5 misses at both levels, and the top's hold buffer count is
-written down by class. Figures come from the runs named in each row
-(records in [runs/](runs)): partition run 12 was made by the flow of commit
-cea0a0d, and top run 9 by the flow of commit e20a5aa; the release run's
-rebuild of the partition from commit f7b7d09 came out identical to run 12.
-The sign-off configuration and the reports are those of the commit that
-holds this README. The RTL differs from the frozen commit 3e05854 by the
-three-lane change listed in the specification, section RTL freeze.
+Release 1.0 is commit c59cdc4, signed off at both levels. One `make
+signoff` from a clean checkout, with an empty build folder, gave SIGNOFF
+PASS at txbf_beam (27 checks) and at txbf (29 checks); of its own reports
+only the two open items below failed, so the command ended with status 2.
+`make handoff`, with the routed partition's views named on its command
+line (section Release 1.0), then built the views of both levels and read
+each one back (record
+[runs/release_1_0.rst](runs/release_1_0.rst); runs/signoff.csv is the table
+that run wrote). The release run rebuilt partition run 12 and top run 9
+step for step, with the same ECO steps and the same sign-off figures, so
+every figure below is the release run's and equals those runs'. Of the
+project's own reports on the release run, crossing skew, skew and insertion
+from the top's pins, pin spread, SLVT share and utilization, the four-state
+run and the scan shift pass. Three items stay open in
+[signoff/pending](signoff/pending): flat shift-mode hold at FF misses by
+5.1 ps on 16 scan hops inside the partitions, R5 misses at both levels, and
+the top's hold buffer count is written down by class. `signoff run
+--release` was not run. The RTL differs from the frozen commit 3e05854 by
+the three-lane change listed in the specification, section RTL freeze.
+The commit that holds this README differs from the release commit in
+documents and runs/, and in one flow change that is not in release 1.0:
+the partition's route stage pads the scan hops from core_clk into qtr_clk
+(partition run 18, [runs/txbf_beam_10_hops.rst](runs/txbf_beam_10_hops.rst)),
+which passes the partition's sign-off and, with the release's top, brings
+flat shift-mode hold at FF from -5.1 to +4.4 ps. At this commit `make
+signoff` builds run 18's partition and a top on its views; no top on
+those views has been signed off yet, and no run from a clean checkout of
+this commit has been made.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, partition | 0.8889 ns | setup +1.7 ps, extracted, 5% OCV, 3% uncertainty | sign-off of txbf_beam run 12 |
-| Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | +11.7 ps | sign-off of txbf_beam run 12 |
-| Top level, setup at SS | 0.8889 ns | +26.0 ps, the domain reset into the egress | sign-off of txbf run 9 (ECO) |
-| Top level, hold | 0 ps | functional +10.2 ps at FF; shift mode +27.2 ps at SS and +5.7 ps at FF | sign-off of txbf run 9 (ECO) |
-| Top level, clock slew | 60 ps at TT | 55.8 ps at most over 3,105 clock pins (93.3 ps on 7 pins in run 8) | sign-off of txbf run 9 (ECO) |
-| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.31% VSS; run top 6 read 4.35% and 2.26% before the rows beside the partitions were cut (drop maps runs/top_6_drop_vdd.png and runs/top_drop_vdd.png) | sign-off of txbf run 9 (ECO) |
-| Partition pin spread | 20 ps at SS and FF, both modes | 5.7 to 12.8 ps functional, 3.1 to 13.5 ps shift | runs/pin_spread.txt, run top 9 |
-| Flat timing, top and partitions | no negative slack | setup +21.8 ps at SS; functional hold +10.1 ps at FF; shift-mode hold +7.3 ps at SS and -5.1 ps at FF on 16 endpoints inside the partitions | runs/flat_timing.txt, run top 9 |
-| Crossing skew across the hierarchy | 60 ps | 5,060 pairs, all within: worst -49.8 ps (core_clk to qtr_clk) at SS, -34.8 ps at FF | runs/crossing_skew.txt, run top 9 |
-| Skew and insertion from the top's pins | 100 ps, 600/715 ps | every clock passes at SS and FF: skew 69.1 ps at most (qtr_clk, SS), insertion 517.9 ps core_clk and 534.5 ps divided at most | runs/clock_budget.txt, run top 9 |
-| Hold buffers at the top | none set | 3,964 of 21,844 cells (4,903 in run 8): 778 for SRAM pins alone, 2,410 register to register alone, 631 shared by both, 110 ports, 0 partition pins, 24 shift-mode chain cells | runs/hold_classes.txt, run top 9 |
-| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | sign-off of txbf run 9, txbf_beam run 12 |
-| Chip power at the workload | none set | 87.5 mW, 82.4 mW of it in the macros (the four partitions at 13.8 mW each and the ten SRAMs); an estimate, since the SRAM model is typical only | sign-off of txbf run 9 |
-| Top's own size | about 13,000 cells (ceiling 26,000) | 14,856 synthesized, 21,844 routed | sign-off of txbf run 9 |
+| Core clock at SS, partition | 0.8889 ns | setup +1.7 ps, extracted, 5% OCV, 3% uncertainty | release run, sign-off of txbf_beam (as run 12) |
+| Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | +11.7 ps | release run, sign-off of txbf_beam (as run 12) |
+| Top level, setup at SS | 0.8889 ns | +26.0 ps, the domain reset into the egress | release run, sign-off of txbf (as run 9) |
+| Top level, hold | 0 ps | functional +10.2 ps at FF; shift mode +27.2 ps at SS and +5.7 ps at FF | release run, sign-off of txbf (as run 9) |
+| Top level, clock slew | 60 ps at TT | 55.8 ps at most over 3,105 clock pins (93.3 ps on 7 pins in run top 8) | release run, sign-off of txbf (as run 9) |
+| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.31% VSS; run top 6 read 4.35% and 2.26% before the rows beside the partitions were cut (drop maps runs/top_6_drop_vdd.png and runs/top_drop_vdd.png) | release run, sign-off of txbf (as run 9) |
+| Partition pin spread | 20 ps at SS and FF, both modes | 5.7 to 12.8 ps functional, 3.1 to 13.5 ps shift | runs/pin_spread.txt, release run (as run top 9) |
+| Flat timing, top and partitions | no negative slack | setup +21.8 ps at SS; functional hold +10.1 ps at FF; shift-mode hold +7.3 ps at SS and -5.1 ps at FF on 16 endpoints inside the partitions | runs/flat_timing.txt, release run (as run top 9) |
+| Crossing skew across the hierarchy | 60 ps | 5,060 pairs, all within: worst -49.8 ps (core_clk to qtr_clk) at SS, -34.8 ps at FF | runs/crossing_skew.txt, release run (as run top 9) |
+| Skew and insertion from the top's pins | 100 ps, 600/715 ps | every clock passes at SS and FF: skew 69.1 ps at most (qtr_clk, SS), insertion 517.9 ps core_clk and 534.5 ps divided at most | runs/clock_budget.txt, release run (as run top 9) |
+| Hold buffers at the top | none set | 3,964 of 21,844 cells (4,903 in run top 8): 778 for SRAM pins alone, 2,410 register to register alone, 631 shared by both, 110 ports, 0 partition pins, 24 shift-mode chain cells | runs/hold_classes.txt, release run (as run top 9) |
+| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | release run, sign-off of both levels (as runs top 9 and 12) |
+| Chip power at the workload | none set | 87.5 mW, 82.4 mW of it in the macros (the four partitions at 13.8 mW each and the ten SRAMs); an estimate, since the SRAM model is typical only | release run, sign-off of txbf (as run 9) |
+| Top's own size | about 13,000 cells (ceiling 26,000) | 14,856 synthesized, 21,844 routed | release run, sign-off of txbf (as run 9) |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
-| Partition size | about 25,000 cells (ceiling 50,000) | 36,327 synthesized, 37,767 routed (specification, section Size, gives the cells by unit and why) | sign-off of txbf_beam run 12 |
-| Partition utilization | 58% of the core, placed | 56.72% placed, 60.28% routed | runs/slvt_util.txt |
-| Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um (8,678.0 um2), 304.344 x 231.12 um (70,340.0 um2) | goals of both sign-off runs |
-| SLVT share | at most 28% | partition 0.74%, top 1.54%, 0.84% over the whole chip | runs/slvt_util.txt, run top 9 |
-| Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload, drop 0.16% | sign-off of txbf_beam run 12 |
+| Partition size | about 25,000 cells (ceiling 50,000) | 36,327 synthesized, 37,767 routed (specification, section Size, gives the cells by unit and why) | release run, sign-off of txbf_beam (as run 12) |
+| Partition utilization | 58% of the core, placed | 56.72% placed, 60.28% routed | runs/slvt_util.txt, release run |
+| Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um (8,678.0 um2), 304.344 x 231.12 um (70,340.0 um2) | goals of both sign-off runs, release run |
+| SLVT share | at most 28% | partition 0.74%, top 1.54%, 0.84% over the whole chip | runs/slvt_util.txt, release run (as run top 9) |
+| Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload, drop 0.16% | release run, sign-off of txbf_beam (as run 12) |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `make bench` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make bench` |
-| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks (run 12); txbf: SIGNOFF PASS, 29 checks (run 9) | runs/signoff.csv |
+| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks; txbf: SIGNOFF PASS, 29 checks | release run (as runs 12 and top 9), runs/signoff.csv |
 
 ## Closed and open
 
@@ -71,6 +81,11 @@ bench (ten runs, all passing on the RTL, and six at three lanes), constraints
 for both modes at both levels, the flows of both levels from RTL to GDS with
 an ECO stage each, the integration notes ([doc/integration.rst](doc/integration.rst))
 and `make handoff`, which builds and reads back the views of both levels.
+
+Closed in the release run: sign-off of both levels from a clean checkout
+(`make signoff`, commit c59cdc4) and the hand-off views built from it; the
+run found that the top's stages did not create their reports folder in a
+clean build, fixed in that commit.
 
 Closed in the rounds of closure: sign-off of both levels (the top was
 rebuilt on the partition's signed-off abstract, which ended the LEF
@@ -91,24 +106,14 @@ Open, each with its figure and cause in [signoff/pending](signoff/pending):
 flat shift-mode hold at FF, -5.1 ps on 16 scan hops between a partition's
 core_clk and qtr_clk trees, which the pin-skew budget does not cover once
 flat timing derates the top's unshared clock path (three partition runs
-with a 50 ps budget failed, runs/txbf_beam_9_budget50.rst); R5 at both
+with a 50 ps budget failed, runs/txbf_beam_9_budget50.rst; partition run
+18 pads those hops in its route stage and closes it with the release's top,
+but is not in the release); R5 at both
 levels (222.3 um of the top's clock wire and 72.8 um of the partition's
-below the clock layers); and the hold buffer count at the top, 3,964 by
+below the clock layers; the partition's core_clk pin net, 57.1 um of its
+share, leaves the clock layers in the route stage's incremental global
+route, see below); and the hold buffer count at the top, 3,964 by
 class against 4,903 in run top 8.
-
-No release has been made. The release run (`make signoff` from a clean
-checkout, then `make handoff`) takes about seven and a half hours on this machine
-(partition flow about three and a quarter, top flow about three, sign-off
-and reports about one and a quarter), so it has not finished. `make handoff`
-ran on run top 9 (ECO) and partition run 12 from an empty hand-off folder
-and read every view back at SS, TT and FF in both modes (manifest in
-build/handoff). A first try on the folder of the earlier hand-off stopped
-at the top's SS read-back (26,145 drivers without parasitics), since the
-build's stage files had been marked old on make's command line, so the
-folder kept run top 8's netlist while the SPEF was remade; the read-back
-check caught it. A release run from a clean checkout of commit f7b7d09 has
-started in an empty build folder of its own; it is resumed from its stage
-files until it ends.
 
 The outlines are those of the RTL freeze: 129.60 x 66.96 um (8,678.0 um2)
 for the partition and 304.344 x 231.12 um (70,340.0 um2) for the top, both
@@ -144,11 +149,17 @@ Known weaknesses, each listed until a test or a fix removes it:
   clocks through the functional constraints, and flat timing checks the
   rest. The budget counts mean arrivals and leaves out the derate on the
   top's unshared clock path, which flat timing shows at FF.
-- The partition's flow types its clock pin nets as clock nets before
-  global route and in its ECO, but the rebuild from a clean checkout of
-  commit f7b7d09 gave a partition identical to run 12 (same ECO slacks,
-  byte-identical views), so the core_clk pin net still runs 57 um on M2;
-  why the typing does not move it was not found.
+- The core_clk pin net of the partition runs 57 um on M2 along its south
+  edge. The route stage's first global route puts it on M4 and M5; the
+  detailed placement after the stage's repair then turns the root buffer
+  from MY to R0, its input pin moves by 0.77 um, and the incremental global
+  route takes the net again on M2, outside the clock layers, although the
+  net is typed as a clock net (guides written after each step of a
+  replay of the route stage on the release run's clock tree database).
+  With the buffers on the clock pin nets held in place through that
+  detailed placement, the same replay kept the net on M4 and M5 (global
+  route only, not taken through detailed routing). The change needs a
+  partition rebuild from route and is not in this release.
 - The top's tree stage splits leaves by their half-perimeter only; the
   farther cases are left to the ECO's first step.
 - The flows' own reports with both corners loaded mix the corners' latency
@@ -163,6 +174,31 @@ Known weaknesses, each listed until a test or a fix removes it:
   size tried, about 12 minutes a copy after the tree.
 - The SRAM model is typical only, so every figure on a path through an
   SRAM, and the chip's power and IR drop, are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit c59cdc4. It holds the RTL of both levels, the bench,
+reference model and cases, the constraints of both modes, the flows of
+both levels from RTL to GDS with their ECO stages, the sign-off
+configurations, the reports across the hierarchy, and `make handoff`, which
+builds for chip integration, from the databases that sign-off reads, the
+GDS, LEF, Liberty at SS, TT and FF, sign-off netlist, SPEF at each corner
+and SDC of each mode of txbf_beam and of txbf, reads each one back in the
+tool that consumes it, and writes a manifest (build/handoff/manifest.txt).
+None of the built views is committed. The integration notes are
+[doc/integration.rst](doc/integration.rst), and the crossing-skew report of
+the release run, a hand-off item, is
+[runs/crossing_skew.txt](runs/crossing_skew.txt).
+
+To rebuild the release, check out c59cdc4 with `build/` empty (or a link to
+an empty folder) and run `make signoff`, then `make handoff`. In the release run (record runs/release_1_0.rst) `make
+signoff` took 2 hours 48 minutes on this machine of 15 cores, beside other
+runs: the partition flow about an hour, the top flow 1 hour 23 minutes, the
+top's sign-off 16 minutes and the reports 7 minutes. At commit c59cdc4 the
+hand-off needs the routed partition's views named, `make handoff
+TOP_BEAM_VIEWS=build/txbf_beam/views`; a plain `make handoff` there takes
+the early views and begins to build the top again, which the next commit
+fixed.
 
 ## Building
 
@@ -191,7 +227,10 @@ result and may be a link to a cache folder.
 | `make early` | `signoff run --early` on both placed levels |
 | `make ci` | what continuous integration runs |
 
-The test command is `bash .ci/run`, which calls `make ci`.
+The test command is `bash .ci/run`, which calls `make ci`. On this machine
+of 15 cores it took 10 to 11 minutes (commits d561a31 and 82a8cea, with
+other runs beside it), against 25 minutes on the earlier machine (commit
+95176e5).
 
 ## Layout
 
