@@ -10,9 +10,13 @@ kept in step through ``div_sync``. The function of every port is given in
 the interface manual, section Top-level ports, and the clocking in the
 specification, section Clocks, resets and modes.
 
-Top-level timing, power, drop and skew figures come from run top 9, after
-its ECO, which was built on the views of partition run 12 and signed off
-with the views and layout of that run. Both pass sign-off. Pin positions,
+This manual describes release 1.0 (commit c59cdc4). Its release run, one
+``make signoff`` from a clean checkout, rebuilt top run 9 on partition run
+12 with the same databases and sign-off figures, so the figures here, given
+as those of run top 9 and partition run 12, are also the release's. Top-level
+timing, power, drop and skew figures come from run top 9, after its ECO,
+which was built on the views of partition run 12 and signed off with the
+views and layout of that run. Both pass sign-off. Pin positions,
 the keep-out and the scan chains are read from run top 6 and are the same
 in run top 9, whose floorplan and pins did not change.
 
@@ -516,7 +520,9 @@ partitions' chains through the top.
 Views
 -----
 
-``make handoff`` builds the views of both levels into ``build/handoff``,
+``make handoff`` builds the views of both levels into ``build/handoff``
+(at commit c59cdc4, ``make handoff TOP_BEAM_VIEWS=build/txbf_beam/views``,
+which later commits pass by themselves),
 ``txbf`` and ``txbf_beam`` each in a folder of its own, and reads every one
 back at each corner and mode before it writes the manifest. The manifest
 lists each file with its size and the source it was copied or written from.
@@ -599,7 +605,9 @@ arrival at each pair's clock pins (the mean of early and late latency). It
 is made by ``make reports``. The two divider registers make the divided
 clocks and are left out by name, and sign-off times their paths.
 
-The report on run top 9 and partition run 12 covers 5,060 pairs at each
+The report of the release run (runs/crossing_skew.txt, on the sign-off
+netlists and SPEF of both levels; the same as on run top 9 and partition
+run 12) covers 5,060 pairs at each
 corner: 3,348 inside a partition, 676 inside the top and 1,036 from the top
 into a partition. Every pair is within the limit.
 
