@@ -168,8 +168,12 @@ Known weaknesses, each listed until a test or a fix removes it:
 - The partition's ECO no longer repairs slew, since repair_design there
   buffered nets whose extracted slew was far inside the limit, for a reason
   not found. Slew is judged on the ECO's extracted report and at sign-off.
-- The partition's setup margin at SS is 1.7 ps, on the rst_n fanout into
-  its output stage.
+- The partition's setup margin at SS is 1.7 ps in release 1.0 (3.4 ps in
+  run 18), on the rst_n fanout into its output stage. Its NOR gates see
+  input slews up to 345 ps in the ECO's own report (the flow's limit there
+  is 320 ps with its margin; sign-off's electrical check passes), and any
+  ECO that routes nets again near that fanout costs setup on it (runs 16
+  and 17 lost 25 and 5 ps).
 - The pin trim by sizing costs a timing update of the whole top for each
   size tried, about 12 minutes a copy after the tree.
 - The SRAM model is typical only, so every figure on a path through an
