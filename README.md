@@ -195,14 +195,14 @@ the release run, a hand-off item, is
 [runs/crossing_skew.txt](runs/crossing_skew.txt).
 
 To rebuild the release, check out c59cdc4 with `build/` empty (or a link to
-an empty folder) and run `make signoff`, then `make handoff`. In the release run (record runs/release_1_0.rst) `make
-signoff` took 2 hours 48 minutes on this machine of 15 cores, beside other
-runs: the partition flow about an hour, the top flow 1 hour 23 minutes, the
-top's sign-off 16 minutes and the reports 7 minutes. At commit c59cdc4 the
-hand-off needs the routed partition's views named, `make handoff
-TOP_BEAM_VIEWS=build/txbf_beam/views`; a plain `make handoff` there takes
-the early views and begins to build the top again, which the next commit
-fixed.
+an empty folder) and run `make signoff`, then `make handoff
+TOP_BEAM_VIEWS=build/txbf_beam/views`. At that commit a plain `make
+handoff` takes the early partition views and begins to build the top
+again; commit 6b9d363 makes `make handoff` name the routed views itself.
+In the release run (record runs/release_1_0.rst) `make signoff` took 2
+hours 48 minutes on this machine of 15 cores, beside other runs: the
+partition flow about an hour, the top flow 1 hour 23 minutes, the top's
+sign-off 16 minutes and the reports 7 minutes. The hand-off took 7 minutes.
 
 ## Building
 
