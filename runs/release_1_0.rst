@@ -223,6 +223,18 @@ with 163 cells under it, and ``txbf_beam``, 129.600 x 66.960 um with 129.
 The commit after c59cdc4 makes a plain ``make handoff`` pass the routed
 partition's views itself.
 
+The release bars
+----------------
+
+After the hand-off, ``signoff run --release`` ran on the release build at
+both levels, each into a folder of its own (``-j 6`` and ``-j 8``)::
+
+    SIGNOFF PASS txbf_beam: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With ``--release`` the record check compares the figures with
+runs/signoff.csv and passes at both levels (19 and 22 items).
+
 Against the closure runs
 ------------------------
 

@@ -31,3 +31,4 @@ txbf_beam,17,4,"scan hops from core_clk into qtr_clk padded to 30 ps in the ECO 
 txbf_beam,18,4,"scan hops from core_clk into qtr_clk padded to 40 ps in the route stage (39 hops, 87 cells), kept at 30 ps by the ECO",ECO route and fill,23.6,0.0,3.2,133.0,11.8,0,0,37854,4736.7,60.36,,txbf_beam_10_hops.rst
 txbf_beam,release 1.0,4,"make signoff from a clean checkout of commit c59cdc4 (rebuilds run 12)",ECO route and fill; SIGNOFF PASS,8.6,0.0,1.7,136.6,11.7,,0,37767,4730.4,60.28,,release_1_0.rst
 txbf,release 1.0,4,"make signoff from a clean checkout of commit c59cdc4 (rebuilds run 9 on the release partition)",ECO route and fill (two rounds); SIGNOFF PASS,,,,26.0,5.7,0,0,21844,3118.2,,1.54,release_1_0.rst
+txbf,10,4,"flow of run 9 on partition run 18's views (scan hops padded), in run 18's folder",ECO route and fill (two rounds); SIGNOFF PASS,,,,33.5,10.0,,0,,3109.9,,,top_10.rst

@@ -90,12 +90,12 @@ hop is now one from half_clk into qtr_clk, which the partition held at
 13.4 ps (about 9 ps worse flat). Functional hold at FF reads +9.8 ps
 (+10.1 ps before).
 
-Not yet shown
--------------
+The top on run 18's views
+-------------------------
 
-Run 18 changes the partition's views, so the top must be built again on
-them; the flat figures above come from a top built on run 12's views. The
-flow at this commit builds run 18's partition; neither a top on its views
-nor a release from a clean checkout of it has been signed off, and release
-1.0 (commit c59cdc4, runs/release_1_0.rst) keeps run 12's partition and the
-flat shift-mode miss.
+Run top 10 (runs/top_10.rst) is the top's flow on run 18's views, in run
+18's folder: SIGNOFF PASS with setup +33.5 ps and hold +10.0 ps, and flat
+timing passes in both modes (shift-mode hold at FF +3.1 ps). Neither run is
+from a clean checkout, and release 1.0 (commit c59cdc4,
+runs/release_1_0.rst) keeps run 12's partition and the flat shift-mode
+miss.
