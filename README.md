@@ -34,11 +34,12 @@ run and the scan shift pass. Three items stay open in
 [signoff/pending](signoff/pending): flat shift-mode hold at FF misses by
 5.1 ps on 16 scan hops inside the partitions, R5 misses at both levels, and
 the top's hold buffer count is written down by class. `signoff run
---release` on the release build passes at both levels (28 and 30 checks). The RTL differs from the frozen commit 3e05854 by
-the three-lane change listed in the specification, section RTL freeze.
+--release` on the release build passes at both levels (28 and 30 checks).
+The RTL differs from the frozen commit 3e05854 by the three-lane change listed in the specification, section RTL freeze.
 The commit that holds this README differs from the release commit in
-documents and runs/, and in one flow change that is not in release 1.0:
-the partition's route stage pads the scan hops from core_clk into qtr_clk
+documents and runs/, in `make handoff`, which now names the routed
+partition's views itself, and in one flow change that is not in release
+1.0: the partition's route stage pads the scan hops from core_clk into qtr_clk
 (partition run 18, [runs/txbf_beam_10_hops.rst](runs/txbf_beam_10_hops.rst)),
 which passes the partition's sign-off and, with the release's top, brings
 flat shift-mode hold at FF from -5.1 to +4.4 ps. At this commit `make
