@@ -40,11 +40,33 @@ set hops [pad_scan_hops $hop_pairs $route_hop_margin $hop_cell $hop_cells]
 set hop_cells_added 0
 foreach hop $hops { incr hop_cells_added [lindex $hop 3] }
 puts [format "route scan hops: %d padded to %.1f ps with %d cells" [llength $hops] $route_hop_margin $hop_cells_added]
+
+# The tree buffers on the clock pin nets are held through the legalization.
+# Free, the root buffer of core_clk was flipped, its input pin moved 0.77 um,
+# and the incremental route took the pin net onto M2 (run 12).
+set held {}
+foreach port {core_clk half_clk qtr_clk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
+foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -end_incremental -verbose
 estimate_parasitics -global_routing
+
+# clock pin net layers
+foreach port {core_clk half_clk qtr_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set layers [lsort -unique [lmap guide [$net getGuides] { [$guide getLayer] getName }]]
+  puts "route clock pin net [$net getName]: [llength $held] held buffers, guides on [join $layers { }]"
+}
 
 set out [open $build/reports/7_global_route.rpt w]
 report_slack $out

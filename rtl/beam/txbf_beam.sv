@@ -37,10 +37,22 @@ module txbf_beam (
   logic [LANES-1:0][15:0]          lane_yq;
   logic [LANES-1:0][16:0]          lane_ysum;
   logic [LANES-1:0][31:0]          lane_sample;
+  logic                            boundary_rst_n;
+  logic                            unit_rst_n;
+
+  // reset stages
+  // rst_n is registered at the boundary and once more ahead of the units, so
+  // that the pin drives one register and the fanout to the units' synchronous
+  // resets has a whole core cycle. Two stages keep the release on the edge
+  // that starts phase 3, which is neither a half_clk nor a qtr_clk edge.
+  always_ff @(posedge core_clk) begin
+    boundary_rst_n <= rst_n;
+    unit_rst_n <= boundary_rst_n;
+  end
 
   txbf_beam_input u_input (
     .qtr_clk  (qtr_clk),
-    .rst_n    (rst_n),
+    .rst_n    (unit_rst_n),
     .in_valid (in_valid),
     .in_sob   (in_sob),
     .in_data  (in_data),
@@ -60,7 +72,7 @@ module txbf_beam (
     .DEPTH (txbf_pkg::BEAM_LATENCY / 4)
   ) u_step (
     .core_clk   (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n),
     .div_phase  (div_phase),
     .valid      (arrival_valid),
     .sob        (arrival_sob),
@@ -97,7 +109,7 @@ module txbf_beam (
     txbf_beam_collect u_collect (
       .core_clk    (core_clk),
       .half_clk    (half_clk),
-      .rst_n       (rst_n),
+      .rst_n       (unit_rst_n),
       .div_phase   (div_phase),
       .beat_valid  (beat_valid),
       .beat_first  (beat_first),
@@ -113,7 +125,7 @@ module txbf_beam (
 
     txbf_beam_stream u_stream (
       .core_clk     (core_clk),
-      .rst_n        (rst_n),
+      .rst_n        (unit_rst_n),
       .div_phase    (div_phase),
       .pending      (pending),
       .phi          (phi),
@@ -132,7 +144,7 @@ module txbf_beam (
     txbf_beam_reorder u_reorder (
       .core_clk     (core_clk),
       .half_clk     (half_clk),
-      .rst_n        (rst_n),
+      .rst_n        (unit_rst_n),
       .second_half  (div_phase[1]),
       .beat_valid   (beat_valid),
       .beat_first   (beat_first),
