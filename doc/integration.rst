@@ -525,7 +525,9 @@ Views
 which later commits pass by themselves),
 ``txbf`` and ``txbf_beam`` each in a folder of its own, and reads every one
 back at each corner and mode before it writes the manifest. The manifest
-lists each file with its size and the source it was copied or written from.
+lists each file with its size and the source it was copied or written from,
+and the worst setup and hold slack of each read-back beside the sign-off
+run's own.
 
 .. list-table::
    :header-rows: 1
@@ -565,13 +567,14 @@ lists each file with its size and the source it was copied or written from.
      - both
      - the sign-off extraction of each corner
    * - SDC, func
-     - all
+     - one file each for SS, TT and FF
      - func
-     - the block's functional constraints
+     - the block's functional constraints, with the port delays resolved
+       on the routed layout at that corner
    * - SDC, shift
-     - all
+     - one file each for SS, TT and FF
      - shift
-     - the block's shift constraints
+     - the block's shift constraints, resolved in the same way
    * - crossing-skew report
      - SS and FF
      - func
@@ -587,10 +590,102 @@ views cover functional mode only, with ``scan_mode``, ``scan_en`` and
 ``scan_in`` at 0 and scan_clk stopped. Shift mode is timed from the
 netlists, the SPEF and the shift constraints.
 
-The constraints count the port budgets from the layout's clock arrival
-through the SDC helper of the sign-off tool, which they source, so that
-helper must be present wherever they are read. ASAP7 has one set of RC
-rules, so the three SPEF files of a sign-off run are identical.
+ASAP7 has one set of RC rules, so the three SPEF files of a sign-off run
+are identical.
+
+Constraints
+~~~~~~~~~~~
+
+Each level has six SDC views, one for each corner and mode, named after
+the level, the corner and the mode (``txbf_slow.func.sdc``,
+``txbf_beam_fast.shift.sdc``). Each is plain SDC in ps and fF, as its
+``set_units`` line states. It sources no file and calls no procedure of the
+sign-off tool, so it can be read by any timer together with the routed
+netlist and the SPEF of its corner. The SDC views of release 1.0 itself
+were copies of the project's SDC, which sources that tool's SDC helper. The
+views and figures in this section come from the later hand-off flow, run on
+the signed-off build of release 1.0.
+
+A view holds every constraint of the level's SDC for its mode: the clocks,
+the clock uncertainties, the derates, the driving cell and the loads, the
+case analysis, the input and output delays and, in the top's functional
+mode, the maximum delays and hold false paths of the resets and of the
+reg_clk crossings. Every clock is propagated. At the top, half_clk and
+qtr_clk are generated on the outputs of their clock muxes, which are named
+by their pins in the routed netlist. The comments of the project's SDC are
+not carried over.
+
+The project's SDC counts each port budget from the clock's arrival at one
+port register, the one nearest the mean, which the SDC helper of the
+sign-off tool finds on the layout. That register and its arrival differ
+from corner to corner, so the views give the budgets as numbers, one set
+for each corner. Each delay is the budget of section Port budgets plus
+(input) or minus (output) the clock latency below, early for ``-min`` and
+late for ``-max``. OpenSTA counts a generated clock's latency at its mux
+output into every port delay on that clock as source latency, so for the
+top's qtr_clk that part is left out of the figure. A view reproduces sign-off only at its own
+corner, and each corner must be timed with its own view.
+
+==========  =====  ========  ==================  ==================  ==================
+Level       Mode   Clock     SS early/late (ps)  TT early/late (ps)  FF early/late (ps)
+==========  =====  ========  ==================  ==================  ==================
+txbf_beam   func   core_clk  199.019 / 228.097   148.013 / 169.371   119.943 / 137.026
+txbf_beam   func   half_clk  200.482 / 228.319   146.714 / 166.700   115.850 / 131.571
+txbf_beam   func   qtr_clk   205.649 / 234.620   150.653 / 171.546   118.924 / 135.173
+txbf_beam   shift  scan_clk  199.948 / 228.859   148.169 / 169.379   119.290 / 136.396
+txbf        func   core_clk  482.149 / 546.907   355.460 / 402.124   281.387 / 317.379
+txbf        func   qtr_clk   278.463 / 320.812   210.056 / 241.322   171.135 / 194.413
+txbf        func   reg_clk   157.206 / 186.722   116.139 / 137.720   95.017 / 111.919
+txbf        shift  scan_clk  507.814 / 579.056   378.070 / 430.831   303.619 / 343.768
+==========  =====  ========  ==================  ==================  ==================
+
+``make handoff`` writes each view in an OpenSTA session that reads the
+level's routed netlist, the sign-off SPEF of the corner and the project's
+SDC with the helper, as sign-off does, and writes the constraints with
+``write_sdc``. A scripted step then makes these changes to the written file:
+
+* Each delay that ``write_sdc`` gives with a reference pin becomes a number
+  on the clock alone, as above.
+* ``write_sdc`` names the clock of ``set_clock_uncertainty`` bare, which
+  another timer can take for the port of the same name, so the name is
+  wrapped in ``get_clocks``.
+* ``write_sdc`` merges the equal cell and net derates into one line without
+  a type, which is split again into the two lines of the project's SDC.
+* ``set_units`` is added.
+
+The output of ``write_sdc`` is kept in the hand-off folder under ``work``.
+Inter-clock hold uncertainty comes out as one line for each pair of edges,
+and the driving cell with an input transition of 0, which is the default.
+
+The read-back refuses a view that has a ``source`` line or names the
+procedures of the SDC helper. It runs without the helper, checks that none
+of its procedures is defined before or after the view is read, and fails if
+the view sources a file while it is read or leaves a clock ideal. Its worst
+slacks with each view, on the signed-off build of release 1.0, agree with
+the sign-off runs within 0.003 ps, which is the rounding of the written
+delays. A gap over 1 ps fails ``make handoff``.
+
+=========  =======  =====  ==========  ================  ==========  ===============
+Level      Corner   Mode   Setup (ps)  Sign-off (ps)     Hold (ps)   Sign-off (ps)
+=========  =======  =====  ==========  ================  ==========  ===============
+txbf_beam  SS       func   1.740       1.740             30.437      30.437
+txbf_beam  SS       shift  5117.123    5117.123          30.437      30.437
+txbf_beam  TT       func   76.687      76.686            18.047      18.047
+txbf_beam  TT       shift  5296.898    5296.898          18.047      18.047
+txbf_beam  FF       func   105.933     105.933           11.676      11.676
+txbf_beam  FF       shift  5387.936    5387.936          11.676      11.676
+txbf       SS       func   25.997      25.997            29.361      29.361
+txbf       SS       shift  4122.404    4122.404          27.238      27.238
+txbf       TT       func   195.404     195.404           19.462      19.462
+txbf       TT       shift  4558.530    4558.530          16.293      16.293
+txbf       FF       func   271.696     271.696           10.191      10.191
+txbf       FF       shift  4803.459    4803.456          5.727       5.727
+=========  =======  =====  ==========  ================  ==========  ===============
+
+Beyond the worst slacks, the worst path into every endpoint reached from
+an input and into every output was timed with the project's SDC and the
+helper and again with the view, at each level, corner and mode (2,258 to
+2,350 paths each). Every slack agreed within 0.001 ps.
 
 Crossing skew
 -------------

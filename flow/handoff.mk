@@ -72,14 +72,6 @@ $(eval $(call handoff_copy,$(HANDOFF_TOP)/txbf.gds,$(HANDOFF_TOP_GDS)))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/txbf.v,$(HANDOFF_TOP_NETLIST)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_BEAM)/txbf_beam_$(corner).lib,$(HANDOFF_BEAM_VIEWS)/txbf_beam_$(corner).lib)))
 
-# The constraints measure port budgets against the layout's clock arrival, so
-# they need the sign-off SDC helper wherever they are read.
-HANDOFF_SDC_NOTE = ; it sources /opt/signoff/sdc.tcl
-$(eval $(call handoff_copy,$(HANDOFF_BEAM)/txbf_beam.func.sdc,$(HANDOFF_BEAM_FUNC_SDC),$(HANDOFF_SDC_NOTE)))
-$(eval $(call handoff_copy,$(HANDOFF_BEAM)/txbf_beam.shift.sdc,$(HANDOFF_BEAM_SHIFT_SDC),$(HANDOFF_SDC_NOTE)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/txbf.func.sdc,$(HANDOFF_TOP_FUNC_SDC),$(HANDOFF_SDC_NOTE)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/txbf.shift.sdc,$(HANDOFF_TOP_SHIFT_SDC),$(HANDOFF_SDC_NOTE)))
-
 # parasitics
 # Sign-off extracts each corner from its own copy of the layout, and that SPEF
 # is handed off. A corner that sign-off did not write takes the flow's SPEF,
@@ -93,11 +85,36 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_BEAM)/t
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP)/txbf_$(corner).spef,\
   $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(corner),$(HANDOFF_TOP_SPEF)),$(call handoff_spef_note,$(HANDOFF_TOP_SIGNOFF),$(corner)))))
 
+# constraints
+# The project's SDC counts the port budgets from the clock arrival at a
+# register that the sign-off helper picks on the layout. The register and its
+# arrival change with the corner, so each corner and mode is written in a
+# session of its own on that corner's SPEF, with the delays as plain numbers.
+handoff_mode_sdc = $(HANDOFF_$(1)_$(if $(filter func,$(2)),FUNC,SHIFT)_SDC)
+
+define handoff_constraints
+$(eval $(call handoff_origin,$(1)_$(2).$(3).sdc,write_sdc on $(1).v and $(1)_$(2).spef from $(abspath $(strip $(5))) with the port delays resolved at $(2)))
+$(4)/$(1)_$(2).$(3).sdc: $(4)/$(1).v $(4)/$(1)_$(2).spef $(5) $(6) $(7) $(HANDOFF_ORIGIN)/$(1)_$(2).$(3).sdc flow/handoff/constraints.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS) $(HANDOFF_DIR)/work
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_NETLIST=$(4)/$(1).v HANDOFF_SPEF=$(4)/$(1)_$(2).spef HANDOFF_SDC=$(strip $(5)) \
+	  HANDOFF_RAW=$(HANDOFF_DIR)/work/$(1)_$(2).$(3).written.sdc HANDOFF_OUT=$$@ \
+	  HANDOFF_LEFS="$(HANDOFF_KIT_LEFS) $(6)" HANDOFF_LIBS="$(call handoff_kit_libs,$(call handoff_sign,$(2))) $(7)" \
+	  $(OPENROAD) -no_init -exit flow/handoff/constraints.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log 2>&1 \
+	  || { tail -3 $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log; exit 1; }
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,txbf_beam,$(corner),$(mode),$(HANDOFF_BEAM),\
+  $(call handoff_mode_sdc,BEAM,$(mode))))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,txbf,$(corner),$(mode),$(HANDOFF_TOP),\
+  $(call handoff_mode_sdc,TOP,$(mode)),$(HANDOFF_SRAM_LEF) $(HANDOFF_BEAM)/txbf_beam.lef,\
+  $(HANDOFF_BEAM)/txbf_beam_$(corner).lib $(HANDOFF_SRAM_LIB)))))
+
 # top abstract and timing model
 # The model is written one corner a session, from the func constraints without
 # set_driving_cell, which write_timing_model would count into every arc. The
 # partitions take their own model of the same corner.
-$(HANDOFF_DIR)/work/txbf.model.sdc: $(HANDOFF_TOP)/txbf.func.sdc
+$(HANDOFF_DIR)/work/txbf.model.sdc: $(HANDOFF_TOP_FUNC_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -124,7 +141,7 @@ $(HANDOFF_TOP)/txbf_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP)/txbf_%.spef $(HANDO
 # kit's and the macros' LEF and Liberty, its SPEF, the mode's SDC, a timing
 # report, and the level's own abstract and model against its ports.
 define handoff_readback
-$(HANDOFF_CHECKS)/$(1)_$(2)_$(3).rpt: $(4)/$(1).v $(4)/$(1).lef $(4)/$(1)_$(2).lib $(4)/$(1)_$(2).spef $(4)/$(1).$(3).sdc \
+$(HANDOFF_CHECKS)/$(1)_$(2)_$(3).rpt: $(4)/$(1).v $(4)/$(1).lef $(4)/$(1)_$(2).lib $(4)/$(1)_$(2).spef $(4)/$(1)_$(2).$(3).sdc \
   $(5) $(6) flow/handoff/readback.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) \
@@ -148,17 +165,24 @@ $(HANDOFF_CHECKS)/txbf_gds.rpt: $(HANDOFF_TOP)/txbf.gds flow/handoff/gds.py
 
 # manifest
 # It is written once every view has been read back.
-handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
+handoff_views = $(1).gds $(1).lef $(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(corner).$(mode).sdc))
 HANDOFF_FILES = $(addprefix txbf_beam/,$(call handoff_views,txbf_beam)) $(addprefix txbf/,$(call handoff_views,txbf))
 HANDOFF_READBACK = $(foreach design,txbf_beam txbf,$(HANDOFF_CHECKS)/$(design)_gds.rpt \
   $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(design)_$(corner)_$(mode).rpt)))
 
-$(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_READBACK)
+# The read-back's worst slacks with the hand-off SDC stand beside the sign-off
+# run's own, and a gap over HANDOFF_SLACK_TOLERANCE (ps) fails the manifest.
+HANDOFF_SLACK_TOLERANCE ?= 1.0
+
+$(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_READBACK) flow/handoff/slacks.py \
+  $(wildcard $(HANDOFF_BEAM_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json)
 	{ echo 'txbf_beam and txbf hand-off, every corner (slow SS, typical TT, fast FF) read back in func and shift mode'; \
 	  for file in $(HANDOFF_FILES); do \
-	    printf '%-30s %10s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) "$$(cat $(HANDOFF_ORIGIN)/$$(basename $$file))"; \
+	    printf '%-38s %10s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) "$$(cat $(HANDOFF_ORIGIN)/$$(basename $$file))"; \
 	  done; } > $@
+	$(PYTHON_EXE) flow/handoff/slacks.py $(HANDOFF_CHECKS) $(HANDOFF_SLACK_TOLERANCE) \
+	  txbf_beam=$(HANDOFF_BEAM_SIGNOFF) txbf=$(HANDOFF_TOP_SIGNOFF) >> $@
 	@grep 'note:' $@ || true
 
 .PHONY: handoff-views FORCE

@@ -9,7 +9,7 @@ set netlist $level/$design.v
 set abstract $level/$design.lef
 set model $level/${design}_$corner.lib
 set spef $level/${design}_$corner.spef
-set sdc $level/$design.$mode.sdc
+set sdc $level/${design}_$corner.$mode.sdc
 
 foreach file [list $netlist $abstract $model $spef $sdc] {
   if {![file isfile $file] || [file size $file] == 0} { error "$file is missing or empty" }
@@ -48,11 +48,34 @@ if {$partial > 0 || [llength $bare]} {
   error "[llength $bare] loaded drivers lack parasitics ($partial partly), such as [lrange $bare 0 4]"
 }
 
-# constraints and timing
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+# constraints on their own
+# The hand-off SDC must read where the sign-off tool is absent, so it may
+# neither source a file nor call the sign-off SDC procs, and the session has
+# neither. source is refused while the SDC is read.
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+if {[regexp -line {^\s*source\M} $text]} { error "$sdc sources a file" }
+foreach word {/opt/signoff at_mean_arrival mean_clock_arrival clock_arrival clock_tree_built} {
+  if {[string first $word $text] >= 0} { error "$sdc names $word of the sign-off tool" }
+}
+proc signoff_procs {} {
+  concat [info commands ::at_mean_arrival] [info commands ::mean_clock_arrival] [namespace exists ::clock_arrival]
+}
+if {[signoff_procs] ne "0"} { error "the sign-off SDC procs are defined before $sdc is read" }
+rename ::source ::readback_source
+proc ::source {args} { error "$::sdc sources [lindex $args end]" }
+set failed [catch { read_sdc $sdc } message]
+rename ::source {}
+rename ::readback_source ::source
+if {$failed} { error $message }
+if {[signoff_procs] ne "0"} { error "the sign-off SDC procs are defined after $sdc is read" }
+
+# timing
 if {![llength [all_clocks]]} { error "$sdc creates no clock" }
+foreach clock [all_clocks] {
+  if {![$clock is_propagated]} { error "$sdc leaves [get_name $clock] ideal" }
+}
 
 # The report takes its name only once every check has passed.
 set report $::env(HANDOFF_REPORT).part
@@ -65,6 +88,9 @@ foreach clock [all_clocks] {
     if {![llength $paths]} { error "no $side path is timed on $name" }
     puts $out [format "%-10s %s slack %.1f" $name $side [get_property [lindex $paths 0] slack]]
   }
+}
+foreach {side check} {max setup min hold} {
+  puts $out [format "worst %s slack %.3f ps" $check [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
 }
 close $out
 report_checks -path_delay max -digits 1 >> $report
