@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -76,7 +76,9 @@
       "+test=divsync",
       "+test=regs",
       "+test=gaps",
-      "+test=arming"
+      "+test=arming",
+      "+test=scan",
+      "+test=phasor +reg_stop_beats=150"
     ]
   },
   "spec": "doc/plan.rst",

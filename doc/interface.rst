@@ -17,8 +17,9 @@ addresses of 32-bit registers. Reset values are given in hexadecimal.
 
 Clock periods are those of the plan, section Clocks: core_clk 0.8889 ns,
 half_clk and qtr_clk divided from it by 2 and by 4 inside the block,
-reg_clk 10 ns and asynchronous to the others, scan_clk 10 ns in shift mode
-only.
+reg_clk 10 ns and asynchronous to the others, scan_clk 10 ns in scan mode
+only. reg_clk may be stopped between register accesses (section Stopping
+reg_clk).
 
 Top-level ports
 ---------------
@@ -28,7 +29,7 @@ Port                 Dir    Width  Clock      Function
 ===================  =====  =====  =========  =========================================
 core_clk             in     1                 core clock, 1.125 GHz
 reg_clk              in     1                 register port clock, 100 MHz
-scan_clk             in     1                 shift clock, shift mode only
+scan_clk             in     1                 scan clock, scan mode only
 core_rst_n           in     1      async      core reset, active low
 reg_rst_n            in     1      async      register block reset, active low
 div_sync             in     1      core_clk   neighbours' qtr_clk phase marker
@@ -45,7 +46,7 @@ csr_addr             in     16     reg_clk    byte address
 csr_wdata            in     32     reg_clk    write data
 csr_ack              out    1      reg_clk    register acknowledge
 csr_rdata            out    32     reg_clk    read data, valid while csr_ack is 1
-scan_mode            in     1      static     1 in shift mode
+scan_mode            in     1      static     1 in scan mode
 scan_en              in     1      static     1 while shifting
 scan_in              in     38     scan_clk   chain inputs
 scan_out             out    38     scan_clk   chain outputs
@@ -140,6 +141,27 @@ block is in reset, and a request seen during reset is served after it.
 
 Addresses that are not in the map below, and addresses whose two low
 bits are not 0, read as 0 and ignore writes. Bits not named read as 0.
+
+Stopping reg_clk
+~~~~~~~~~~~~~~~~
+
+reg_clk may be stopped and restarted at any time while no access is in
+progress, that is, after the master has seen ``csr_ack`` at 0 in step 4
+and before it raises ``csr_req`` again. It stops after a whole high pulse
+and restarts with whole pulses. Stopping it during an access is not
+allowed.
+
+While reg_clk is stopped, the register block keeps CTRL, GUARD, the
+holding register and access_error, and ``csr_ack`` and ``csr_rdata`` stay
+at 0. The datapath does not depend on reg_clk. It goes on in the state it
+was in, with the CTRL.enable and GUARD last written and with the tables
+as they are, so traffic is taken and blocks are sent as before. A swap
+that was requested before the stop is taken at its prefetch start.
+
+The first request after the restart is served as usual, with the same
+acknowledge times. STATUS may show the values from before the stop for up
+to 4 reg_clk cycles after the restart. A core reset or a register reset
+while reg_clk is stopped is covered in section Resets.
 
 Register map
 ~~~~~~~~~~~~
@@ -348,6 +370,14 @@ access_error. CTRL.enable falls, so a running datapath drains and goes
 idle as after a disable. The datapath, the tables and their contents are
 otherwise unchanged. ``csr_ack`` is 0 during the reset.
 
+A core reset that starts and ends while reg_clk is stopped is not seen by
+the register block, so CTRL.enable stays 1. The datapath is still left
+idle and not armed (section Datapath states), and software restarts
+traffic by writing CTRL.enable to 0 and then to 1. A register reset
+asserted while reg_clk is stopped is captured at once, and the register
+block takes it at the first reg_clk edges after the restart, so CTRL,
+GUARD and the datapath keep their state until then.
+
 Neither port accepts a transfer while the logic behind it is in reset:
 ``ing_ready`` is 0 while the core domain is in reset, and ``csr_ack`` is 0
 while the register block is. The first qtr_clk cycle after the core domain
@@ -385,8 +415,52 @@ the top level's own, and chain 6 + 8p + k is chain k of beam partition p.
 Every chain shifts on the rising edge of scan_clk from ``scan_in[c]`` to
 ``scan_out[c]``, and ASAP7's scan flip-flops invert, so a chain's output
 is its input inverted when it holds an odd number of flip-flops. Chain
-lengths are given in the integration notes. In functional mode both inputs
-are 0.
+lengths are given in the integration notes.
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0, every scan_clk cycle is a
+capture cycle. scan_clk then drives the core, half, qtr and reg clocks at
+once, the dividers bypassed, and every register of both levels takes its
+functional input at the rising edge of scan_clk. A scan flip-flop loads
+the value that its register would load in functional mode. core_clk and
+reg_clk are not used and are held at 0.
+
+Seen at the ports, the block then runs its functional logic on scan_clk
+alone. Every output changes only at a rising edge of scan_clk, except
+where a reset closes a port at once, and an input is taken at the first
+rising edge after it changes, wherever in the cycle the change falls. The
+resets, the register port and the datapath states behave as in functional
+mode with all clocks equal to scan_clk. A register of the register block
+is acknowledged in the second scan_clk cycle after the request is seen.
+With ``div_sync`` at 1 in every fourth cycle, the datapath starts on
+CTRL.enable and ``ing_ready`` rises.
+
+The datapath also carries traffic in capture cycles, though not as in
+functional mode. The partitions take their input in one cycle of four and
+hold it for four cycles, and the half_clk stages write half a subcarrier
+in every cycle, so 256 ingress beats in consecutive cycles fill one egress
+block. The partitions do not compute the functional results when all
+clocks are equal, so the values on ``egr_data`` are not specified.
+
+Traffic in capture cycles is defined for the following stimulus only:
+``div_sync`` as above, ``ing_valid`` at 1 from the first cycle in which
+``ing_ready`` is 1 until 256 beats have been taken, and ``ing_sob`` and
+``ing_eob`` marking two blocks of 128 beats. Every domain then runs at the
+scan_clk rate and ``div_sync`` sets the cycle in which the partitions
+sample, so the port events fall in fixed cycles. They are counted in
+rising edges of scan_clk from the edge that takes the first beat.
+
+===========================================  ===========
+Event                                        Edge
+===========================================  ===========
+first beat, with ``ing_sob``, taken          0
+last beat taken, ``ing_ready`` 1 throughout  255
+``egr_valid`` rises                          281
+``egr_valid`` falls                          409
+===========================================  ===========
+
+No further egress block follows, and BLOCK then reads 2.
+
+In functional mode both inputs are 0.
 
 Beam partition txbf_beam
 ------------------------
@@ -422,6 +496,11 @@ scan_out         out  8      scan_clk   chain outputs
 ``div_phase`` as sampled at a core_clk rising edge is 0 at an edge where
 qtr_clk also rises, and 1, 2 and 3 at the following three edges.
 ``rst_n`` is released at an edge where the sampled ``div_phase`` is 1.
+The partition registers ``rst_n`` twice on core_clk, so its registers
+enter and leave reset two core_clk cycles after the pin, at the edge
+where the sampled ``div_phase`` is 3. The first qtr_clk edge at which it
+takes a subcarrier is the one that follows, as it would be with the pin
+alone. ``rst_n`` must be held for at least two core_clk cycles.
 
 ``in_step``, ``in_slope`` and ``in_gain`` are read only with a subcarrier
 that has ``in_sob`` at 1, and apply to it and to every later subcarrier

@@ -203,6 +203,17 @@ the partitions as ``rst_n`` and the top's own registers as core_clk data,
 and every register outside the synchronizers resets synchronously, because
 ASAP7's scan flip-flops have no asynchronous reset.
 
+Each partition registers ``rst_n`` twice on core_clk, once beside the pin
+and once ahead of its units, so that the pin drives a single register and
+the fanout to the 270 synchronous resets of the output, step and input
+units has a whole core cycle. The partition's registers therefore enter
+and leave reset two core cycles after the top's. The release reaches them
+at the edge that starts phase 3, which is neither a half_clk nor a qtr_clk
+edge, and their first qtr_clk edge out of reset is the same as with the
+pin alone, so the latency from a release to the first accepted transfer
+does not change. Before the park they still take the reset at one qtr_clk
+edge at least, and at every divided edge after the restart.
+
 ``reg_rst_n`` is captured by a ``txbf_rst_sync`` on reg_clk and resets the
 register block synchronously.
 
@@ -529,15 +540,27 @@ clocks, and its flow repairs hold against it with scan_en left free, so
 the scan hops between clocks are covered as well. Its shift constraints
 put all three pins on one clock and cannot state the budget, which flat
 timing across the hierarchy checks instead. The budget is counted on the
-mean of early and late arrival. Flat timing also derates the top's clock
-path that the core, half and qtr branches do not share, by 5% early and
+mean of early and late arrival.
+
+The budget leaves out the derate. Flat timing derates the top's clock
+path that the core, half and qtr branches do not share by 5% early and
 late, which moved the early core pin and the late qtr pin of one copy about
-20 ps further apart at FF (run top 8). Raising the partition's uncertainty
-to 50 ps to cover it padded the crossings into the output registers ahead
-of their synchronous reset, and the reset's path from rst_n then missed
-setup by 7 to 47 ps; moving rst_n's input window inwards met setup, but
-the window is locked at the whole half period (partition runs 13 to 15,
-not kept). The derate is therefore not covered. At the top, a delay chain
+20 ps further apart at FF (run top 8), and shift-mode hold then failed by
+5.1 ps at FF on 16 scan hops from core_clk into qtr_clk registers (run
+top 9). Raising the partition's uncertainty to 50 ps to cover it padded
+the crossings into the output registers ahead of their synchronous reset,
+and the reset's path from rst_n then missed setup by 7 to 47 ps (partition
+runs 13 to 15, not kept). The scan hops are covered instead in the
+partition's route stage. Every scan input whose worst hold path starts at
+a core_clk register and ends at a qtr_clk register is padded with BUFx2
+cells until its hold slack at FF, in the functional constraints with the
+30 ps budget, reaches 40 ps, and the ECO keeps it at 30 ps after
+extraction. Flat timing read such hops about 18 ps worse than the
+partition's own view, so 30 ps leaves about 12 ps. Functional hold met
+flat timing in every run (+10.1 ps at release 1.0), and scan hops between
+other pairs of clocks met shift-mode hold there, so neither is padded.
+
+At the top, a delay chain
 ends within about 12 ps of its due time, which alone could spread a copy
 by 20 ps. The buffer beside each pin and the one ahead of it are therefore
 sized, from BUFx2 to BUFx24, to bring the pin to the median of its copy,
@@ -566,10 +589,12 @@ RTL freeze
 The RTL of both levels is frozen at commit 3e05854. Until the block is
 signed off, a change needs a reason from a report, a review or a failing
 test, is committed to ``rtl/`` as usual, and is listed below with its
-reason and the report it came from. Once the design is released, a
-change asked for on it is made as an ECO: a patch in ``eco/`` that the
-build applies to a copy, with its own sign-off configuration, so that the
-released RTL and scripts still rebuild their database.
+reason and the report it came from. Release 1.0 was not a signed-off
+design, so release 1.1 is rebuilt from ``rtl/`` in the same way. Once a
+release is signed off, a change asked for on it is made as an ECO: a
+patch in ``eco/`` that the build applies to a copy, with its own sign-off
+configuration, so that the released RTL and scripts still rebuild their
+database.
 
 Changes since the freeze:
 
@@ -582,6 +607,17 @@ departure control changes at   order wrong from block 0, bin 1). At ``div_phase`
 counts                         output register samples it, so each subcarrier's two beats
                                left one half_clk cycle early. The four-lane netlist from
                                synthesis is identical before and after (same SHA-256).
+``txbf_beam``: ``rst_n`` is    Release 1.0's partition met setup at SS by 1.7 ps on the
+registered at the boundary     path from ``rst_n`` into the output registers' synchronous
+and once more ahead of the     reset: the pin's input delay leaves half a core cycle for a
+units                          buffer tree to 270 registers, through NOR gates
+                               behind input slews up to 345 ps, and ECOs that routed nets
+                               near it again lost 5 to 25 ps there (partition runs 16 and
+                               17). Two core_clk registers give the fanout a whole cycle
+                               and keep the release off the divided clocks' edges. The
+                               bench's reset runs and latency are unchanged. Synthesis
+                               merges copies per unit into one register, so there is one
+                               second stage.
 =============================  ===========================================================
 
 

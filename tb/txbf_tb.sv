@@ -36,9 +36,11 @@ module txbf_tb;
   localparam logic [7:0] OP_BEGIN = 8'h7E;
 
   localparam logic [15:0] MAGIC = 16'h7B1F;
+  localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_LANES = 16'h0004;
   localparam logic [15:0] ADDR_CTRL = 16'h0008;
   localparam logic [15:0] ADDR_STATUS = 16'h000C;
+  localparam logic [15:0] ADDR_BLOCK = 16'h0014;
 
   localparam int END_FIXED = 0;
   localparam int END_RUNTIME = 1;
@@ -46,6 +48,12 @@ module txbf_tb;
 
   localparam int CLOSE_DELAY_QTR = 16;
   localparam int WAIT_LIMIT_QTR = 20000;
+  localparam int REG_STOP_QTR = 400;
+
+  localparam real SCAN_HALF_NS = 5.0;
+  localparam int SCAN_WAIT_LIMIT = 400;
+  localparam int SCAN_BEATS = 256;
+  localparam int SCAN_EGRESS_EDGES = 281;
 
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -118,6 +126,9 @@ module txbf_tb;
 
   // clocks
 
+  // core_clk and reg_clk are held at 0 in the scan run
+  bit scan_capture = 1'b0;
+
   real period_ns = 0.8889;
   real core_high_ns = 0.444;
   real core_low_ns = 0.445;
@@ -130,7 +141,7 @@ module txbf_tb;
     core_low_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - core_high_ns;
     drive_delay_ns = period_ns / 8.0;
     forever begin
-      #(core_low_ns) core_clk = 1'b1;
+      #(core_low_ns) core_clk = !scan_capture;
       #(core_high_ns) core_clk = 1'b0;
     end
   end
@@ -142,7 +153,7 @@ module txbf_tb;
   initial begin
     #(3.1416);
     forever begin
-      reg_clk = 1'b1;
+      reg_clk = !scan_capture;
       #(5.0);
       reg_clk = 1'b0;
       #(5.0);
@@ -458,6 +469,7 @@ module txbf_tb;
   int slow_ack_most = 0;
   bit master_lowering = 1'b0;
   bit master_waiting = 1'b0;
+  bit hold_requests = 1'b0;
 
   // the block must ignore the bus while csr_req is 0, so it carries writes then
   task automatic scramble_bus();
@@ -484,7 +496,7 @@ module txbf_tb;
     bit relaxed;
     logic [31:0] data;
     forever begin
-      while (requests_taken == requests_issued) begin
+      while (requests_taken == requests_issued || hold_requests) begin
         @(reg_tick);
         #(0.1);
         if (requests_taken == requests_issued && reg_checks_on)
@@ -811,6 +823,40 @@ module txbf_tb;
     reg_clock_stopped = 1'b0;
   endtask
 
+  // reg_clk stops between two register accesses while the datapath runs on, and the port must
+  // serve again as soon as it restarts
+  bit reg_stop_done = 1'b0;
+
+  task automatic reg_stop_in_traffic(input int beats);
+    int blocks_before;
+    int beats_before;
+    wait (segment_active && segment_accepted >= beats);
+    hold_requests = 1'b1;
+    wait (requests_done == requests_taken && !master_waiting && !master_lowering);
+    reg_clock(1'b0);
+    if (csr_ack !== 1'b0)
+      fail("csr_ack is 1 with reg_clk stopped between accesses");
+    blocks_before = blocks_compared;
+    beats_before = beats_accepted;
+    wait_qtr(REG_STOP_QTR);
+    if (blocks_compared - blocks_before < 2 || beats_accepted - beats_before < 256)
+      fail($sformatf("with reg_clk stopped the datapath took %0d beats and sent %0d blocks",
+                     beats_accepted - beats_before, blocks_compared - blocks_before));
+    $display("check: reg_clk stopped for %0d qtr cycles in traffic: %0d beats taken, %0d blocks compared",
+             REG_STOP_QTR, beats_accepted - beats_before, blocks_compared - blocks_before);
+    if (csr_ack !== 1'b0)
+      fail("csr_ack is 1 with reg_clk stopped between accesses");
+    reg_clock(1'b1);
+    hold_requests = 1'b0;
+
+    // register port after the restart
+    request_access(1'b0, ADDR_ID, txbf_pkg::BLOCK_ID, 32'hFFFF_FFFF, 3, 1'b1);
+    request_access(1'b0, ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, 3, 1'b1);
+    request_access(1'b0, ADDR_BLOCK, 32'h0, 32'h0, 16, 1'b1);
+    $display("check: register port serves after reg_clk restarts, CTRL.enable still 1");
+    reg_stop_done = 1'b1;
+  endtask
+
   task automatic wait_status(input logic [31:0] value, input logic [63:0] extent);
     int reads;
     logic [31:0] mask;
@@ -858,6 +904,238 @@ module txbf_tb;
                      384 * 16 / lanes));
     if (latency > (lanes == 4 ? 144 : 190))
       fail($sformatf("latency %0d qtr_clk cycles over the limit", latency));
+  endtask
+
+  // scan capture
+  // scan_mode is 1 and scan_en 0 throughout, so every scan_clk cycle is a capture cycle and the
+  // netlist's scan flip-flops take their functional inputs. The two passes drive every input 1 ns
+  // after a rising edge and 1 ns after a falling edge, and must see the same cycles.
+
+  longint scan_cycle = 0;
+  event scan_tick;
+  real scan_drive_ns = 1.0;
+  bit scan_checks_on = 1'b0;
+  bit scan_sync_on = 1'b0;
+  longint scan_sync_base = 0;
+  logic scan_ready_at_edge = 1'b0;
+  logic scan_valid_at_edge = 1'b0;
+
+  function automatic logic [546:0] scan_ports();
+    return {ing_ready, egr_valid, csr_ack, csr_rdata, egr_data};
+  endfunction
+
+  initial begin
+    logic [546:0] high_ports;
+    wait (scan_capture);
+    #(2.0);
+    forever begin
+      scan_ready_at_edge = ing_ready;
+      scan_valid_at_edge = egr_valid;
+      scan_clk = 1'b1;
+      scan_cycle++;
+      -> scan_tick;
+      #(SCAN_HALF_NS - 0.1);
+      high_ports = scan_ports();
+      #(0.1);
+      scan_clk = 1'b0;
+      #(SCAN_HALF_NS - 0.1);
+      if (scan_checks_on && scan_ports() !== high_ports)
+        fail("a port changed in the low phase of scan_clk");
+      #(0.1);
+    end
+  end
+
+  // egress beats, each counted at the edge after the one that presented it
+  longint scan_egress_first = -1;
+  longint scan_egress_last = -1;
+  int scan_egress_beats = 0;
+
+  initial begin
+    wait (scan_capture);
+    forever begin
+      @(scan_tick);
+      if (scan_checks_on && scan_valid_at_edge === 1'b1) begin
+        if (scan_egress_beats == 0)
+          scan_egress_first = scan_cycle - 1;
+        else if (scan_egress_last != scan_cycle - 2)
+          fail($sformatf("scan: egress beat %0d came %0d cycles after the one before",
+                         scan_egress_beats, scan_cycle - 1 - scan_egress_last));
+        scan_egress_last = scan_cycle - 1;
+        scan_egress_beats++;
+      end
+    end
+  end
+
+  // div_sync marks every fourth scan_clk cycle, counted from the reset release of the pass
+  initial begin
+    wait (scan_capture);
+    forever begin
+      @(scan_tick);
+      #(scan_drive_ns);
+      div_sync = scan_sync_on && ((scan_cycle - scan_sync_base) % 4 == 0);
+    end
+  end
+
+  task automatic scan_edges(input int count);
+    repeat (count) @(scan_tick);
+    #(scan_drive_ns);
+  endtask
+
+  // one register access, starting at the drive time; edges counts the rising edges up to the
+  // one after which csr_ack is 1
+  task automatic scan_access(input logic write, input logic [15:0] address,
+                             input logic [31:0] data, output logic [31:0] read_data,
+                             output int edges);
+    csr_addr = address;
+    csr_we = write;
+    csr_wdata = write ? data : 32'h0;
+    csr_req = 1'b1;
+    edges = 0;
+    do begin
+      @(scan_tick);
+      #(0.5);
+      edges++;
+    end while (csr_ack !== 1'b1 && edges < SCAN_WAIT_LIMIT);
+    read_data = csr_rdata;
+    if (edges >= SCAN_WAIT_LIMIT)
+      fail($sformatf("scan: no csr_ack for the %s", access_name(write, address)));
+    #(scan_drive_ns - 0.5);
+    csr_req = 1'b0;
+    scan_edges(2);
+    if (csr_ack !== 1'b0)
+      fail($sformatf("scan: csr_ack stayed 1 after the %s", access_name(write, address)));
+  endtask
+
+  task automatic scan_pass(input int pass, output int ready_edges, output int block_edges,
+                           output int egress_edges);
+    logic [31:0] data;
+    int edges;
+    int reads;
+    int taken;
+    longint release_cycle;
+    longint first_edge;
+    scan_drive_ns = (pass == 0) ? 1.0 : SCAN_HALF_NS + 1.0;
+
+    // resets assert in the high phase, where the port check does not look
+    @(scan_tick);
+    #(1.0);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_sync_on = 1'b0;
+    scan_edges(4);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    release_cycle = scan_cycle;
+    scan_sync_base = release_cycle;
+    scan_checks_on = 1'b1;
+
+    // register block
+    scan_edges(4);
+    scan_access(1'b0, ADDR_ID, 32'h0, data, edges);
+    if (data !== txbf_pkg::BLOCK_ID || edges != 2)
+      fail($sformatf("scan: ID read 0x%08x after %0d edges, expected 0x%08x after 2", data, edges,
+                     txbf_pkg::BLOCK_ID));
+    reads = 0;
+    do begin
+      scan_access(1'b0, ADDR_STATUS, 32'h0, data, edges);
+      reads++;
+    end while (data[5] !== 1'b0 && reads < 40);
+    if (data[5] !== 1'b0)
+      fail($sformatf("scan: STATUS.core_reset still 1 after %0d reads", reads));
+
+    // enable and alignment
+    scan_access(1'b1, ADDR_CTRL, 32'h1, data, edges);
+    scan_sync_on = 1'b1;
+    edges = 0;
+    do begin
+      @(scan_tick);
+      #(0.5);
+      edges++;
+    end while (ing_ready !== 1'b1 && edges < SCAN_WAIT_LIMIT);
+    ready_edges = int'(scan_cycle - release_cycle);
+    if (ing_ready !== 1'b1) begin
+      fail("scan: ing_ready did not rise after the enable");
+      return;
+    end
+
+    // two blocks back to back from the first cycle with ing_ready at 1
+    scan_egress_beats = 0;
+    scan_egress_first = -1;
+    taken = 0;
+    first_edge = -1;
+    #(scan_drive_ns - 0.5);
+    ing_valid = 1'b1;
+    while (taken < SCAN_BEATS) begin
+      ing_sob = (taken % 128 == 0);
+      ing_eob = (taken % 128 == 127);
+      ing_data = {8{16'(taken)}};
+      @(scan_tick);
+      if (scan_ready_at_edge !== 1'b1) begin
+        fail($sformatf("scan: ing_ready fell after %0d of %0d beats", taken, SCAN_BEATS));
+        break;
+      end
+      if (taken == 0)
+        first_edge = scan_cycle;
+      taken++;
+      #(scan_drive_ns);
+    end
+    ing_valid = 1'b0;
+    ing_sob = 1'b0;
+    ing_eob = 1'b0;
+    ing_data = '0;
+
+    // one egress block at a fixed distance from the first beat
+    do
+      scan_edges(1);
+    while (!(scan_egress_beats > 0 && scan_egress_last < scan_cycle - 2) &&
+           scan_cycle - first_edge < SCAN_EGRESS_EDGES + 200);
+    egress_edges = (scan_egress_beats > 0 && first_edge >= 0) ? int'(scan_egress_first - first_edge) : -1;
+    if (scan_egress_beats == 0)
+      fail("scan: no egress beat after the two blocks");
+    else if (scan_egress_beats != 128 || egress_edges != SCAN_EGRESS_EDGES)
+      fail($sformatf("scan: %0d egress beats from %0d edges after the first beat, expected 128 from %0d",
+                     scan_egress_beats, egress_edges, SCAN_EGRESS_EDGES));
+
+    // BLOCK crosses to the datapath and back
+    scan_access(1'b0, ADDR_BLOCK, 32'h0, data, block_edges);
+    if (data !== 32'd2 || block_edges > 16)
+      fail($sformatf("scan: BLOCK read %0d after %0d edges, expected 2 within 16", data,
+                     block_edges));
+    scan_access(1'b0, ADDR_STATUS, 32'h0, data, edges);
+    if ((data & 32'hE0) !== 32'hC0)
+      fail($sformatf("scan: STATUS 0x%08x with the datapath running", data));
+    scan_access(1'b1, ADDR_CTRL, 32'h0, data, edges);
+    scan_edges(32);
+    if (scan_egress_beats != 128)
+      fail($sformatf("scan: %0d egress beats by the end of the pass, expected 128", scan_egress_beats));
+  endtask
+
+  task automatic scan_run();
+    int ready_edges [2];
+    int block_edges [2];
+    int egress_edges [2];
+    scan_capture = 1'b1;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+
+    // the first reset settles the power-up state, so that both passes start alike
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_edges(16);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    scan_edges(100);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      scan_pass(pass, ready_edges[pass], block_edges[pass], egress_edges[pass]);
+      $display("check: scan capture, inputs %0.1f ns after the edge: ing_ready after %0d edges, egress %0d edges after the first beat, BLOCK acked after %0d",
+               scan_drive_ns, ready_edges[pass], egress_edges[pass], block_edges[pass]);
+    end
+    if (ready_edges[0] != ready_edges[1] || block_edges[0] != block_edges[1] ||
+        egress_edges[0] != egress_edges[1])
+      fail("scan: inputs driven in the low phase of scan_clk were taken at another edge");
+    scan_checks_on = 1'b0;
+    scan_sync_on = 1'b0;
   endtask
 
   task automatic run_script();
@@ -927,6 +1205,7 @@ module txbf_tb;
   initial begin
     string folder;
     longint watchdog_ns;
+    int reg_stop_beats;
     if ($value$plusargs("test=%s", test_name))
       ;
     keep_going = $test$plusargs("keep_going");
@@ -938,15 +1217,6 @@ module txbf_tb;
       ingress[i] = '0;
     for (int i = 0; i < EGRESS_ROWS; i++)
       egress[i] = '0;
-    folder = {"tests/cases/", test_name, "/"};
-    $readmemh({folder, "script.hex"}, script);
-    $readmemh({folder, "ingress.hex"}, ingress);
-    $readmemh({folder, "egress.hex"}, egress);
-    if (script[0][63:56] !== OP_BEGIN || script[0][47:32] !== MAGIC) begin
-      fail($sformatf("cannot read %sscript.hex", folder));
-      $finish;
-    end
-    pc = 1;
     fork
       begin
         #(watchdog_ns * 1.0);
@@ -954,17 +1224,36 @@ module txbf_tb;
         $finish;
       end
     join_none
-    run_script();
-    if (requests_done != requests_issued)
-      fail("register requests still open at the end");
-    if (segment_active)
-      fail("case file: a segment is still open at the end");
-    $display("check: %0d blocks compared, %0d abandoned, %0d beats accepted, %0d register accesses",
-             blocks_compared, blocks_abandoned, beats_accepted, requests_done);
-    $display("check: %0d core resets, %0d register resets, %0d core cycles", core_resets,
-             reg_resets, core_cycle);
-    $display("check: csr_ack after %0d to %0d reg_clk edges in the register block, %0d to %0d across",
-             fast_ack_least, fast_ack_most, slow_ack_least, slow_ack_most);
+    if (test_name == "scan") begin
+      scan_run();
+    end else begin
+      folder = {"tests/cases/", test_name, "/"};
+      $readmemh({folder, "script.hex"}, script);
+      $readmemh({folder, "ingress.hex"}, ingress);
+      $readmemh({folder, "egress.hex"}, egress);
+      if (script[0][63:56] !== OP_BEGIN || script[0][47:32] !== MAGIC) begin
+        fail($sformatf("cannot read %sscript.hex", folder));
+        $finish;
+      end
+      pc = 1;
+      if ($value$plusargs("reg_stop_beats=%d", reg_stop_beats))
+        fork
+          reg_stop_in_traffic(reg_stop_beats);
+        join_none
+      run_script();
+      if (requests_done != requests_issued)
+        fail("register requests still open at the end");
+      if (segment_active)
+        fail("case file: a segment is still open at the end");
+      if (reg_stop_beats > 0 && !reg_stop_done)
+        fail("the run ended before reg_clk was stopped and restarted in traffic");
+      $display("check: %0d blocks compared, %0d abandoned, %0d beats accepted, %0d register accesses",
+               blocks_compared, blocks_abandoned, beats_accepted, requests_done);
+      $display("check: %0d core resets, %0d register resets, %0d core cycles", core_resets,
+               reg_resets, core_cycle);
+      $display("check: csr_ack after %0d to %0d reg_clk edges in the register block, %0d to %0d across",
+               fast_ack_least, fast_ack_most, slow_ack_least, slow_ack_most);
+    end
     if (errors != 0) begin
       $display("BENCH FAIL %0d errors", errors);
       $fatal(1, "%0d errors", errors);
