@@ -500,7 +500,7 @@ The partition registers ``rst_n`` twice on core_clk, so its registers
 enter and leave reset two core_clk cycles after the pin, at the edge
 where the sampled ``div_phase`` is 3. The first qtr_clk edge at which it
 takes a subcarrier is the one that follows, as it would be with the pin
-alone. ``rst_n`` must be held for at least two core_clk cycles.
+alone.
 
 ``in_step``, ``in_slope`` and ``in_gain`` are read only with a subcarrier
 that has ``in_sob`` at 1, and apply to it and to every later subcarrier

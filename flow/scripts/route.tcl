@@ -59,13 +59,23 @@ detailed_placement
 check_placement -verbose
 foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -end_incremental -verbose
+
+# The incremental route takes a clock net whose buffers moved onto the signal
+# layers (clknet_4_7_0_core_clk ran 17 um on M2 and M3, run 19), so the whole
+# block is routed again with each net class on its own layers.
+global_route -verbose
 estimate_parasitics -global_routing
 
 # clock pin net layers
 foreach port {core_clk half_clk qtr_clk} {
   set net [[$block findBTerm $port] getNet]
-  set layers [lsort -unique [lmap guide [$net getGuides] { [$guide getLayer] getName }]]
-  puts "route clock pin net [$net getName]: [llength $held] held buffers, guides on [join $layers { }]"
+  set lengths {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+  }
+  set layers [lmap {layer length} [lsort -stride 2 $lengths] { format "%s %.1f um" $layer [ord::dbu_to_microns $length] }]
+  puts "route clock pin net [$net getName]: [llength $held] held buffers, guides [join $layers {, }]"
 }
 
 set out [open $build/reports/7_global_route.rpt w]
