@@ -490,9 +490,13 @@ clocks every register of both levels through the clock muxes. Eight
 registers of the top are on no chain: the two divider registers, which are
 clocked at the root of the tree, and the six flip-flops of the reset
 synchronizers, which have an asynchronous reset that no scan flip-flop of
-the kit offers. Only shift is constrained and timed. No capture mode is
-defined. In functional mode ``scan_mode``, ``scan_en`` and ``scan_in`` are
-0 and scan_clk is held at 0.
+the kit offers. Only shift is constrained and timed. With ``scan_mode`` at
+1 and ``scan_en`` at 0, each scan_clk cycle is a capture cycle, in which
+every register takes its functional input at the rising edge of scan_clk.
+The interface manual, section Scan, gives what the ports then do, and the
+bench checks it at 10 ns (run ``test=scan``). Capture is not constrained
+or timed at speed. In functional mode ``scan_mode``, ``scan_en`` and
+``scan_in`` are 0 and scan_clk is held at 0.
 
 There are 38 chains, each from ``scan_in[c]`` to ``scan_out[c]``. Chains 0
 to 5 are the top's own, and chain 6 + 8p + k is chain k of partition
