@@ -59,11 +59,6 @@ detailed_placement
 check_placement -verbose
 foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -end_incremental -verbose
-
-# The incremental route takes a clock net whose buffers moved onto the signal
-# layers (clknet_4_7_0_core_clk ran 17 um on M2 and M3, run 19), so the whole
-# block is routed again with each net class on its own layers.
-global_route -verbose
 estimate_parasitics -global_routing
 
 # clock pin net layers

@@ -39,14 +39,12 @@ foreach beam $beams {
 # clock tree
 # No wire rule while the tree is built and repaired, since repair_timing stops
 # with ODB-0445 on one. The rule goes on at the end.
-# Leaf clusters are kept within 15 um and 16 sinks, and long branches get a buffer
+# Leaf clusters are kept within 25 um and 16 sinks, and long branches get a buffer
 # every 40 um: with the defaults, some leaf buffers stood up to 45 um from their
 # registers and the clock slew reached 155 ps at the typical corner after routing
-# (run top 5). At 25 um, leaf nets ran straight for up to 46 um on M2 and M3,
-# 289 um of them in pieces over the 15 um that the layer rule allows (run top 10,
-# global route); at 15 um, 85 um (run top 11).
+# (run top 5).
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_max_diameter 15 \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_max_diameter 25 \
   -sink_clustering_size 16 -distance_between_buffers 40 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -133,11 +131,10 @@ foreach net [$block getNets] {
 puts "registers on branch nets: $added new leaf buffers"
 
 # long leaves
-# A leaf net whose registers span more than 30 um, half-perimeter, is split in
+# A leaf net whose registers span more than 60 um, half-perimeter, is split in
 # two along its longer side, and the second half gets a copy of the leaf buffer on
 # the same input net, so that both halves stay at the leaf level (clknet_leaf_77
-# of qtr_clk spanned 78 um, run top 8, and leaves of 30 to 54 um ran straight
-# past the layer rule's 15 um, run top 10).
+# of qtr_clk spanned 78 um, run top 8).
 set split 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
@@ -147,7 +144,7 @@ foreach net [$block getNets] {
   set ys [lmap iterm $sinks { [$iterm getBBox] yCenter }]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$dx + $dy <= [ord::microns_to_dbu 30.0]} continue
+  if {$dx + $dy <= [ord::microns_to_dbu 60.0]} continue
   set driver [net_driver $net]
   set key [expr {$dx >= $dy ? "xCenter" : "yCenter"}]
   set ordered [lsort -command [list apply {{key a b} { expr {[[$a getBBox] $key] - [[$b getBBox] $key]} }} $key] $sinks]

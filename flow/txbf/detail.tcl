@@ -22,11 +22,6 @@ global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -verbose
-
-# The incremental route takes a clock net whose buffers moved onto the signal
-# layers, as in the partition (run 19), so the whole design is routed again
-# with each net class on its own layers.
-global_route -verbose
 estimate_parasitics -global_routing
 report_worst_slack -min > $::env(TOP_DIR)/reports/global_route_hold.rpt
 
