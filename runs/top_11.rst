@@ -34,8 +34,11 @@ trunk wire off M5 to M7, routed            82.7 um         116.8 um
 The routed figures are the layout review's measure on ``route.odb``, before
 the ECO. The trunk wire comes from incremental global routes after the
 stages' legalizations, which route a trunk net whose buffer moved on the
-signal layers (partition run 19); the detail stage now routes globally
-once more after its last incremental route, which this trial did not
-have. Both settings go into the flow. Four leaf nets keep pieces of 18 to
-23 um, among them two split halves of reg_clk registers, so R5 is not
-expected to close at the top with these settings.
+signal layers (partition run 19). Four leaf nets keep pieces of 18 to
+23 um, among them two split halves of reg_clk registers, so R5 would not
+close at the top with these settings either. They were committed with a
+global route after the detail stage's last incremental route (commit
+b86c2ab) and taken out again before release 1.1 (commit 16fb02f), since
+neither has been through the top's ECO or sign-off, and the partition's
+ECO failed in the first try of that release after the same extra global
+route (partition run 19's record).

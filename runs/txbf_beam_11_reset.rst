@@ -58,9 +58,18 @@ run 19's tree database showed why: the first global route puts every
 trunk net on M4 and M5, but the incremental global route after the
 stage's legalization routes that net again, on the signal layers, because
 its buffers had moved. Holding every clock buffer in place through the
-legalization still left another trunk net with M2 and M3 guides. A full global route
-after the incremental one put every trunk net back on M4 and M5 in the
-replay, and the route stage now ends with one. The rest is 14.5 um of
+legalization still left another trunk net with M2 and M3 guides. A full
+global route after the incremental one put every trunk net back on M4 and
+M5 in the replay. Built so from a clean checkout (commit b86c2ab, the
+first try of release 1.1), the route stage completed, but the ECO's
+detailed route stopped on a pin that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_step.arrived_step\[14\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 171 DRT-1231
+
+The extra global route was taken out again (commit 16fb02f), so release
+1.1's partition flow is that of run 19, and this net stays below the clock
+layers. The rest is 14.5 um of
 pieces from 0.1 to 2.6 um on trunk nets, where the detailed router drops
 from M4 to a buffer's pin beside it rather than above it, and one leaf
 piece of 15.6 um on M2 (``clknet_leaf_35_core_clk``), just over the 15 um
