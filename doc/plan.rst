@@ -463,9 +463,12 @@ modes, the scan clock's nets from its port to the clock muxes and the
 partition's nets from its clock pins to its first tree buffers included.
 Global route keeps a net on the clock layers only if it is typed as a clock
 net and drives no register, so those nets are typed before global route and
-no register is left on a net that drives tree buffers. In the partition
-the typing has not moved the core_clk pin net, which runs 57 um on M2
-along its pin edge in run 12 and in its rebuild from a clean checkout. A
+no register is left on a net that drives tree buffers. The partition's
+route stage also holds the tree buffers on its clock pin nets in place
+through the legalization after its repair, since the incremental global
+route that follows routes a net whose buffer moved again on the signal
+layers (the core_clk pin net ran 57 um on M2 in run 12, and stays on M4
+and M5 in run 19). A
 net that feeds another clock buffer, a gate or a mux is a trunk net and
 must lie on the clock layers except for stubs of up to 1 um at its pins. A
 leaf net, which drives registers, SRAM clock pins or partition clock pins
