@@ -42,3 +42,14 @@ b86c2ab) and taken out again before release 1.1 (commit 16fb02f), since
 neither has been through the top's ECO or sign-off, and the partition's
 ECO failed in the first try of that release after the same extra global
 route (partition run 19's record).
+
+Run top 12, a second trial, keeps the 15 um clusters and splits each leaf
+again and again at the median of its longer side until its registers
+(the tree builder's dummy loads left out) span at most 25 um,
+half-perimeter. 22 leaves were split. Through the route and detail stages
+(four threads, no ECO) it left 62.7 um of leaf wire in pieces over 15 um,
+on three reg_clk nets of the tree builder's fourth level that drive
+registers in rows of about 22 um (``clknet_4_4_0_clk_reg``, 22.3 um on M2),
+and 67.0 um of trunk wire off the clock layers. reg_clk skew at SS rose
+from 31.3 to 46.4 ps, and hold at FF after the detail stage's repair fell
+to 2.05 ps (15.00 in run top 11). It is not in the flow either.
