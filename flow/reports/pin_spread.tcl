@@ -29,7 +29,24 @@ sta::worst_slack_cmd max
 
 # arrivals at the partition clock pins
 # Early and late latency of the edge that clocks the partition's registers, by
-# the clock's own edge at its source, in ps.
+# the clock's own edge at its source, in ps. A pin whose view launches no
+# output has no clock-to-output arc to give that edge, and its setup and hold
+# checks give it instead (qtr_clk, once no scan chain ended on a qtr_clk
+# register, in the release 1.1 run).
+proc check_edge {vertex} {
+  set found {}
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ni {setup hold}} continue
+    foreach arc [$edge timing_arcs] { lappend found [$arc from_edge_name] }
+  }
+  $edges finish
+  set found [lsort -unique $found]
+  if {[llength $found] != 1} { return "" }
+  return $found
+}
+
 set out [open $work/arrivals.txt w]
 foreach instance [get_cells -filter "ref_name == txbf_beam" *] {
   foreach name {core_clk half_clk qtr_clk} {
@@ -41,6 +58,7 @@ foreach instance [get_cells -filter "ref_name == txbf_beam" *] {
     }
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} { set edge [check_edge $vertex] }
     if {$edge eq ""} {
       puts $out [join [list [get_full_name $instance] $name none none none none none] \t]
       continue
