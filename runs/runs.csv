@@ -35,3 +35,5 @@ txbf,10,4,"flow of run 9 on partition run 18's views (scan hops padded), in run 
 txbf_beam,19,4,"rst_n registered at the boundary and once more ahead of the units; the clock pin nets' tree buffers held through the route stage's legalization",ECO route and fill; sign-off passes all but record (compared with release 1.0),28.7,0.0,197.9,137.1,6.6,0,0,37632,4716.2,60.10,,txbf_beam_11_reset.rst
 txbf,11,4,"leaf clusters within 15 um and long leaves split at 30 um, on run top 10's placement (trial, four threads)",detailed route (no ECO or sign-off),,,,0.0,15.0,0,0,,,,,top_11.rst
 txbf,12,4,"as run top 11, and every leaf split at its median until its registers span at most 25 um (trial, four threads)",detailed route (no ECO or sign-off),,,,0.0,2.1,0,0,,,,,top_11.rst
+txbf_beam,release 1.1,4,"make signoff from a clean checkout of commit 16fb02f (rebuilds run 19)",ECO route and fill; SIGNOFF PASS,28.7,0.0,197.9,137.1,6.6,0,0,37632,4716.2,60.10,0.49,release_1_1.rst
+txbf,release 1.1,4,"make signoff from a clean checkout of commit 16fb02f (top on the release partition)",ECO route and fill (two rounds); SIGNOFF PASS,,,,12.6,9.8,0,0,21860,3123.5,,1.40,release_1_1.rst

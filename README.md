@@ -17,106 +17,98 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-Release 1.0 is commit c59cdc4, signed off at both levels. One `make
-signoff` from a clean checkout, with an empty build folder, gave SIGNOFF
-PASS at txbf_beam (27 checks) and at txbf (29 checks); of its own reports
-only the two open items below failed, so the command ended with status 2.
-`make handoff`, with the routed partition's views named on its command
-line (section Release 1.0), then built the views of both levels and read
-each one back (record
-[runs/release_1_0.rst](runs/release_1_0.rst); runs/signoff.csv is the table
-that run wrote). The release run rebuilt partition run 12 and top run 9
-step for step, with the same ECO steps and the same sign-off figures, so
-every figure below is the release run's and equals those runs'. Of the
-project's own reports on the release run, crossing skew, skew and insertion
-from the top's pins, pin spread, SLVT share and utilization, the four-state
-run and the scan shift pass. Three items stay open in
-[signoff/pending](signoff/pending): flat shift-mode hold at FF misses by
-5.1 ps on 16 scan hops inside the partitions, R5 misses at both levels, and
-the top's hold buffer count is written down by class. `signoff run
---release` on the release build passes at both levels (28 and 30 checks).
-The RTL differs from the frozen commit 3e05854 by the three-lane change listed in the specification, section RTL freeze.
+Release 1.1 is commit 16fb02f. One `make signoff` from a clean checkout,
+with an empty build folder, gave SIGNOFF PASS at txbf_beam (27 checks) and
+at txbf (29 checks), and `signoff run --release` on that build passes at
+both levels (record [runs/release_1_1.rst](runs/release_1_1.rst);
+runs/signoff.csv is the table that run wrote). Flat timing across the
+hierarchy, which kept release 1.0 open, passes in both modes, and so do the
+skew and insertion, SLVT share and utilization reports, the four-state run
+and the scan shift simulation. The command still ended with status 2,
+because three of the project's own reports failed: R5 at both levels, the
+crossing skew, which misses its 60 ps limit by 0.7 ps on one pair at SS,
+and the pin spread, which found no qtr_clk arrival at any partition copy.
+The last is a fault of the report, which took a pin's active edge from its
+clock-to-output arcs alone, and the partition's new view has none from
+qtr_clk; commit 49b9abe fixes it, and on the release build it reads a
+spread of 1.9 to 12.5 ps against 20. Release 1.1, like release 1.0, is
+therefore signed off by the command at both levels but is not yet a
+signed-off design: R5 and the crossing skew stay open in
+[signoff/pending](signoff/pending), with the top's hold buffer count by
+class. `make handoff` on the release build built every view of both levels
+and read each one back.
+
 The commit that holds this README differs from the release commit in
-documents and runs/, in `make handoff`, which now names the routed
-partition's views itself, and in one flow change that is not in release
-1.0: the partition's route stage pads the scan hops from core_clk into qtr_clk
-(partition run 18, [runs/txbf_beam_10_hops.rst](runs/txbf_beam_10_hops.rst)),
-which passes the partition's sign-off and, with the release's top, brings
-flat shift-mode hold at FF from -5.1 to +4.4 ps. At this commit `make
-signoff` builds run 18's partition and a top on its views. Built so in
-run 18's folder, the top (run top 10, [runs/top_10.rst](runs/top_10.rst))
-passes sign-off (setup +33.5 ps, hold +10.0 ps) and flat timing in both
-modes (shift-mode hold at FF +3.1 ps); no run from a clean checkout of this
-commit has been made, so the release's figures stand in the table.
+documents, runs/ and the pin spread report. Every figure below is the
+release 1.1 run's unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, partition | 0.8889 ns | setup +1.7 ps, extracted, 5% OCV, 3% uncertainty | release run, sign-off of txbf_beam (as run 12) |
-| Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | +11.7 ps | release run, sign-off of txbf_beam (as run 12) |
-| Top level, setup at SS | 0.8889 ns | +26.0 ps, the domain reset into the egress | release run, sign-off of txbf (as run 9) |
-| Top level, hold | 0 ps | functional +10.2 ps at FF; shift mode +27.2 ps at SS and +5.7 ps at FF | release run, sign-off of txbf (as run 9) |
-| Top level, clock slew | 60 ps at TT | 55.8 ps at most over 3,105 clock pins (93.3 ps on 7 pins in run top 8) | release run, sign-off of txbf (as run 9) |
-| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.31% VSS; run top 6 read 4.35% and 2.26% before the rows beside the partitions were cut (drop maps runs/top_6_drop_vdd.png and runs/top_drop_vdd.png) | release run, sign-off of txbf (as run 9) |
-| Partition pin spread | 20 ps at SS and FF, both modes | 5.7 to 12.8 ps functional, 3.1 to 13.5 ps shift | runs/pin_spread.txt, release run (as run top 9) |
-| Flat timing, top and partitions | no negative slack | setup +21.8 ps at SS; functional hold +10.1 ps at FF; shift-mode hold +7.3 ps at SS and -5.1 ps at FF on 16 endpoints inside the partitions | runs/flat_timing.txt, release run (as run top 9) |
-| Crossing skew across the hierarchy | 60 ps | 5,060 pairs, all within: worst -49.8 ps (core_clk to qtr_clk) at SS, -34.8 ps at FF | runs/crossing_skew.txt, release run (as run top 9) |
-| Skew and insertion from the top's pins | 100 ps, 600/715 ps | every clock passes at SS and FF: skew 69.1 ps at most (qtr_clk, SS), insertion 517.9 ps core_clk and 534.5 ps divided at most | runs/clock_budget.txt, release run (as run top 9) |
-| Hold buffers at the top | none set | 3,964 of 21,844 cells (4,903 in run top 8): 778 for SRAM pins alone, 2,410 register to register alone, 631 shared by both, 110 ports, 0 partition pins, 24 shift-mode chain cells | runs/hold_classes.txt, release run (as run top 9) |
-| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | release run, sign-off of both levels (as runs top 9 and 12) |
-| Chip power at the workload | none set | 87.5 mW, 82.4 mW of it in the macros (the four partitions at 13.8 mW each and the ten SRAMs); an estimate, since the SRAM model is typical only | release run, sign-off of txbf (as run 9) |
-| Top's own size | about 13,000 cells (ceiling 26,000) | 14,856 synthesized, 21,844 routed | release run, sign-off of txbf (as run 9) |
+| Core clock at SS, partition | 0.8889 ns | setup +28.7 ps, extracted, 5% OCV, 3% uncertainty (release 1.0: +1.7 ps on the rst_n fanout, now +307.5 ps) | release 1.1 run, sign-off of txbf_beam (as partition run 19) |
+| Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | functional +10.1 ps, shift mode +6.6 ps | release 1.1 run, sign-off of txbf_beam |
+| Top level, setup at SS | 0.8889 ns | +12.6 ps, the domain reset into the egress | release 1.1 run, sign-off of txbf |
+| Top level, hold | 0 ps | functional +10.5 ps at FF; shift mode +16.0 ps at SS and +9.8 ps at FF | release 1.1 run, sign-off of txbf |
+| Top level, clock slew | 60 ps at TT | 54.8 ps at most over 3,105 clock pins | release 1.1 run, sign-off of txbf |
+| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.21% VSS (drop map runs/top_drop_vdd.png) | release 1.1 run, sign-off of txbf |
+| Partition pin spread | 20 ps at SS and FF, both modes | 3.8 to 12.5 ps functional, 1.9 to 10.4 ps shift | runs/pin_spread.txt, report of commit 49b9abe on the release 1.1 build |
+| Flat timing, top and partitions | no negative slack | setup +12.6 ps at SS; functional hold +10.5 ps at FF; shift-mode hold +18.3 ps at SS and +4.7 ps at FF (release 1.0: -5.1 ps at FF) | runs/flat_timing.txt, release 1.1 run |
+| Crossing skew across the hierarchy | 60 ps | 5,184 pairs; all within but one direction: -60.7 ps at SS from u_clkrst.core_reset_n to u_egress.egr_data[319] (core_clk to qtr_clk, release 1.0 -49.8 ps); -40.9 ps at FF | runs/crossing_skew.txt, release 1.1 run |
+| Skew and insertion from the top's pins | 100 ps, 600/715 ps | every clock passes at SS and FF: skew 70.5 ps at most (qtr_clk, SS), insertion 515.8 ps core_clk and 528.2 ps divided at most | runs/clock_budget.txt, release 1.1 run |
+| Hold buffers at the top | none set | 3,978 of 21,874 cells: 712 for SRAM pins alone, 2,539 register to register alone, 566 shared by both, 121 top ports, 0 partition pins, 24 shift-mode chain cells | runs/hold_classes.txt, release 1.1 run |
+| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | release 1.1 run, sign-off of both levels |
+| Clock wire below the clock layers (R5) | none beyond 1 um stubs and 15 um leaf pieces | partition 47.6 um (release 1.0: 72.8), top 188.5 um (222.3) | runs/layout_review.txt, release 1.1 run |
+| Chip power at the workload | none set | 87.3 mW, 82.1 mW of it in the macros (the four partitions at 13.8 mW each and the ten SRAMs); an estimate, since the SRAM model is typical only | release 1.1 run, sign-off of txbf |
+| Top's own size | about 13,000 cells (ceiling 26,000) | 14,856 synthesized, 21,860 routed | release 1.1 run, sign-off of txbf |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
-| Partition size | about 25,000 cells (ceiling 50,000) | 36,327 synthesized, 37,767 routed (specification, section Size, gives the cells by unit and why) | release run, sign-off of txbf_beam (as run 12) |
-| Partition utilization | 58% of the core, placed | 56.72% placed, 60.28% routed | runs/slvt_util.txt, release run |
-| Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um (8,678.0 um2), 304.344 x 231.12 um (70,340.0 um2) | goals of both sign-off runs, release run |
-| SLVT share | at most 28% | partition 0.74%, top 1.54%, 0.84% over the whole chip | runs/slvt_util.txt, release run (as run top 9) |
-| Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload, drop 0.16% | release run, sign-off of txbf_beam (as run 12) |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make bench` |
-| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks; txbf: SIGNOFF PASS, 29 checks | release run (as runs 12 and top 9), runs/signoff.csv |
+| Partition size | about 25,000 cells (ceiling 50,000) | 36,219 synthesized, 37,632 routed (specification, section Size, gives the cells by unit and why) | release 1.1 run, sign-off of txbf_beam |
+| Partition utilization | 58% of the core, placed | 56.44% placed, 60.10% routed | runs/slvt_util.txt, release 1.1 run |
+| Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um (8,678.0 um2), 304.344 x 231.12 um (70,340.0 um2) | goals of both sign-off runs, release 1.1 run |
+| SLVT share | at most 28% | partition 0.49%, top 1.40%, 0.61% over the whole chip | runs/slvt_util.txt, release 1.1 run |
+| Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload, drop 0.15% | release 1.1 run, sign-off of txbf_beam |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | release 1.1 run, sign-off of txbf |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | release 1.1 run, sign-off of txbf |
+| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks; txbf: SIGNOFF PASS, 29 checks | release 1.1 run, runs/signoff.csv |
 
 ## Closed and open
 
 Closed: the specification, the review table, the reference model and
 generated cases, the RTL of both levels at full size, the self-checking
-bench (ten runs, all passing on the RTL, and six at three lanes), constraints
-for both modes at both levels, the flows of both levels from RTL to GDS with
-an ECO stage each, the integration notes ([doc/integration.rst](doc/integration.rst))
-and `make handoff`, which builds and reads back the views of both levels.
+bench (twelve runs, all passing on the RTL and on the netlists, and six at
+three lanes), constraints for both modes at both levels, the flows of both
+levels from RTL to GDS with an ECO stage each, the integration notes
+([doc/integration.rst](doc/integration.rst)) and `make handoff`, which
+builds and reads back the views of both levels, with SDC views that stand
+alone.
 
-Closed in the release run: sign-off of both levels from a clean checkout
-(`make signoff`, commit c59cdc4) and the hand-off views built from it; the
-run found that the top's stages did not create their reports folder in a
-clean build, fixed in that commit.
+Closed in release 1.1: flat shift-mode hold at FF (+4.7 ps, was -5.1 ps),
+by padding the scan hops from core_clk into qtr_clk in the partition's
+route stage, since the pin-skew budget leaves out the derate on the top's
+unshared clock path (specification, section Clock trees); the partition's
+reset fanout, which now starts at a register (+307.5 ps at SS, was +1.7
+ps); the partition's core_clk pin net, which stays on M4 and M5; hand-off
+constraints without the sign-off tool's SDC helper; a scan-mode capture
+run that fails for a fault in any clock mux; and reg_clk stopping, now
+specified and tested.
 
-Closed in the rounds of closure: sign-off of both levels (the top was
-rebuilt on the partition's signed-off abstract, which ended the LEF
-difference and the 8 LVS shorts); the partition's pin-skew budget of 30 ps
+Closed in earlier rounds: sign-off of both levels (the top is built on the
+partition's signed-off abstract); the partition's pin-skew budget of 30 ps
 between its clocks; the top's IR drop (the rows beside the partitions'
 edges are cut), setup (one insertion target and an ECO by sizing),
 shift-mode hold at the ports, and clock slew (no register left on a net
 that drives tree buffers, and the ECO splits leaves with a register more
 than 35 um from its buffer); the SRAM clocks, now on copies of their leaf
-drivers, which brought half_clk skew from 122.3 to 58.8 ps; crossing skew
-across the hierarchy, the pin spread of every copy and flat functional
-hold; the top ECO, in two rounds, the second on the first round's
-extraction; the partition's utilization (judged on the placed area, as the
-outline is derived); and the three-lane bench failure (a one-line RTL
-change that leaves the four-lane netlist identical).
+drivers; the top ECO, in two rounds; the partition's utilization (judged
+on the placed area, as the outline is derived); and the three-lane bench
+failure (a one-line RTL change that leaves the four-lane netlist
+identical).
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
-flat shift-mode hold at FF, -5.1 ps on 16 scan hops between a partition's
-core_clk and qtr_clk trees, which the pin-skew budget does not cover once
-flat timing derates the top's unshared clock path (three partition runs
-with a 50 ps budget failed, runs/txbf_beam_9_budget50.rst; partition run
-18 pads those hops in its route stage and closes it with the release's top,
-but is not in the release); R5 at both
-levels (222.3 um of the top's clock wire and 72.8 um of the partition's
-below the clock layers; the partition's core_clk pin net, 57.1 um of its
-share, leaves the clock layers in the route stage's incremental global
-route, see below); and the hold buffer count at the top, 3,964 by
-class against 4,903 in run top 8.
+R5 at both levels (47.6 um of the partition's clock wire and 188.5 um of
+the top's below the clock layers, after the attempts that the row lists);
+the crossing skew at SS, -60.7 ps against 60 on one pair of the top's own
+registers, found by the release 1.1 run and not yet worked on; and the hold
+buffer count at the top, 3,978 by class.
 
 The outlines are those of the RTL freeze: 129.60 x 66.96 um (8,678.0 um2)
 for the partition and 304.344 x 231.12 um (70,340.0 um2) for the top, both
@@ -128,13 +120,21 @@ Known weaknesses, each listed until a test or a fix removes it:
   block differs only if csr_addr, csr_we or csr_wdata change while csr_req
   is 1, which the interface manual forbids. The read capture of a
   second-beat scatter SRAM, with its output inverted, flips once between
-  capture and the egress's sample and so reads correctly. The inverted
-  scan clock in the qtr clock mux acts only in scan mode, and the RTL has
-  no scan chains. Bit 1 of the reset release counter is equivalent, since
-  only bit 5 is read and it rises in the same cycle.
-- Bench run arming stops reg_clk across a core reset. The interface manual
-  states that the datapath then stays idle, but it does not otherwise say
-  whether reg_clk may stop.
+  capture and the egress's sample and so reads correctly. The second reset
+  register of partition u_beam1 stuck at 1 cannot be seen at the top's
+  ports: only u_beam0's valid and first flags leave the partitions, and the
+  top's reset sequence holds the partitions' inputs idle for 8 qtr_clk
+  cycles or more before the release, so their valid chains are empty by
+  then. Bit 1 of the reset release counter is equivalent, since only bit 5
+  is read and it rises in the same cycle.
+- The scan-mode capture run assumes four lanes and is not among the
+  three-lane runs. Its egress timing is a simulated figure that the
+  interface manual states for one stimulus only.
+- The hand-off SDC views depend on the text that OpenSTA's `write_sdc`
+  gives and on its path tags; a change in either stops the hand-off with
+  an error. The top's generated clocks are named by auto-named mux pins,
+  so the views fit only the routed netlist they came with, and no timer
+  other than OpenSTA has read them.
 - The three-lane build passes the bench but is not taken through the flow.
 - The clock nets keep the minimum width with double spacing, because the
   kit forbids the planned double width on M4 and M5.
@@ -148,43 +148,75 @@ Known weaknesses, each listed until a test or a fix removes it:
   chain neighbour. The crossing-skew and clock-budget reports leave them
   out by name and say so.
 - The partition's shift constraints put one clock on its three pins and
-  cannot state the pin-skew budget; its flow covers the scan hops between
-  clocks through the functional constraints, and flat timing checks the
-  rest. The budget counts mean arrivals and leaves out the derate on the
-  top's unshared clock path, which flat timing shows at FF.
-- The core_clk pin net of the partition runs 57 um on M2 along its south
-  edge. The route stage's first global route puts it on M4 and M5; the
-  detailed placement after the stage's repair then turns the root buffer
-  from MY to R0, its input pin moves by 0.77 um, and the incremental global
-  route takes the net again on M2, outside the clock layers, although the
-  net is typed as a clock net (guides written after each step of a
-  replay of the route stage on the release run's clock tree database).
-  With the buffers on the clock pin nets held in place through that
-  detailed placement, the same replay kept the net on M4 and M5 (global
-  route only, not taken through detailed routing). The change needs a
-  partition rebuild from route and is not in this release.
-- The top's tree stage splits leaves by their half-perimeter only; the
-  farther cases are left to the ECO's first step.
+  cannot state the pin-skew budget. Its scan hops from core_clk into
+  qtr_clk are padded for the derate that the budget leaves out, and flat
+  timing checks the rest; shift-mode hold at FF is +4.7 ps flat and +6.6 ps
+  at the partition's own ports.
+- An incremental global route after a legalization routes a clock net
+  whose buffers moved on the signal layers. A full global route after it
+  keeps every trunk net on the clock layers, but the partition's ECO then
+  met a pin without access point (DRT-1231), which its detailed route does
+  not yet recover from.
 - The flows' own reports with both corners loaded mix the corners' latency
   of the divided clocks, so the top's final report is not used; sign-off
   and flat timing read one corner a session.
 - The partition's ECO no longer repairs slew, since repair_design there
   buffered nets whose extracted slew was far inside the limit, for a reason
   not found. Slew is judged on the ECO's extracted report and at sign-off.
-- The partition's setup margin at SS is 1.7 ps in release 1.0 (3.4 ps in
-  run 18), on the rst_n fanout into its output stage. Its NOR gates see
-  input slews up to 345 ps in the ECO's own report (the flow's limit there
-  is 320 ps with its margin; sign-off's electrical check passes), and any
-  ECO that routes nets again near that fanout costs setup on it (runs 16
-  and 17 lost 25 and 5 ps).
+- The top's setup margin at SS is 12.6 ps in release 1.1 (26.0 ps in
+  release 1.0), on the domain reset into the egress registers.
 - The pin trim by sizing costs a timing update of the whole top for each
   size tried, about 12 minutes a copy after the tree.
 - The SRAM model is typical only, so every figure on a path through an
   SRAM, and the chip's power and IR drop, are estimates.
 
+## Release 1.1
+
+Release 1.1 is commit 16fb02f. It changes release 1.0 as follows, each for
+the reason given:
+
+- The partition registers `rst_n` at its boundary and once more ahead of
+  its units (specification, sections Clocks, resets and modes and RTL
+  freeze). Release 1.0's worst setup path at SS was the pin's fanout into
+  the output registers' synchronous reset, at +1.7 ps, and ECOs near it
+  lost up to 25 ps. That fanout now starts at a register and has +307.5
+  ps (partition run 19); the latency from a reset's release to the first
+  accepted transfer is unchanged, as the bench's reset runs show.
+- The partition's route stage pads the scan hops from core_clk into
+  qtr_clk registers to 40 ps of hold at FF (run 18), which the pin-skew
+  budget does not cover once flat timing derates the top's unshared clock
+  path (specification, section Clock trees).
+- The partition's route stage holds the tree buffers on its clock pin
+  nets through its legalization, so the core_clk pin net stays on M4 and
+  M5 (layout review R5; it ran 57 um on M2 before).
+- The hand-off's SDC views stand alone: one per level, corner and mode,
+  written by `write_sdc` on the sign-off netlist and SPEF with the port
+  delays resolved to numbers, read back without the sign-off tool's SDC
+  helper, and compared in the manifest with the sign-off run's worst setup
+  and hold (integration notes, section Constraints).
+- The bench has a capture run in scan mode that fails for an inverted or
+  unselected scan clock in any of the four clock muxes, and stops reg_clk
+  for 400 qtr_clk cycles during traffic. The interface manual now states
+  when reg_clk may stop and what capture cycles do.
+- `make handoff` names the routed partition's views itself.
+
+To rebuild release 1.1, check out 16fb02f with `build/` empty (or a link to
+an empty folder) and run `make signoff`, then `make handoff`. In the
+release run `make signoff` took 1 hour 56 minutes on this machine of 15
+cores (23:33:42 to 01:29:59): the partition flow 41 minutes, the top flow
+58 minutes, the top's sign-off 13 minutes and the reports 5.
+A first try from commit b86c2ab, which also routed globally once more at
+the end of the partition's route stage and of the top's detail stage and
+built the top's tree with smaller leaf clusters, stopped in the partition's
+ECO (DRT-1231, runs/txbf_beam_11_reset.rst); commit 16fb02f takes those
+changes out again, and the release run started from an empty folder on it.
+
 ## Release 1.0
 
-Release 1.0 is commit c59cdc4. It holds the RTL of both levels, the bench,
+Release 1.0 is commit c59cdc4. Its `make signoff` from a clean checkout gave
+SIGNOFF PASS at both levels and ended with status 2, because flat
+shift-mode hold at FF (-5.1 ps) and R5 failed, so it was signed off by the
+command at both levels but was not a signed-off design. It holds the RTL of both levels, the bench,
 reference model and cases, the constraints of both modes, the flows of
 both levels from RTL to GDS with their ECO stages, the sign-off
 configurations, the reports across the hierarchy, and `make handoff`, which
@@ -226,7 +258,7 @@ result and may be a link to a cache folder.
 | `make top` | top: partition views, synthesis, floorplan, grid, scan, placement, check |
 | `make top-final TOP_BEAM_VIEWS=build/txbf_beam/views` | top on the routed partition's views: clock tree, routing, fill, GDS |
 | `make top-eco` | top: far-leaf split, then setup (sizing) and hold ECO in both modes in two rounds on the routed database, which sign-off reads |
-| `make handoff` | views of both levels for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode), each read back, with a manifest |
+| `make handoff` | views of both levels for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and SDC per corner and mode with the port delays as numbers), each read back, with a manifest that sets each read-back's worst slacks beside sign-off's |
 | `make bench-lanes3` | six bench runs on a copy of the RTL with three lanes |
 | `make unit-size` | cells by unit in the synthesized netlists of both levels |
 | `make reports` | flat timing, crossing skew, skew and insertion across the hierarchy, SLVT share and utilization, layout review, and at the top the partitions' pin spread, the hold buffers by class and the drop map |
