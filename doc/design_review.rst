@@ -85,12 +85,15 @@ alignment and disable rules added rows S1 to S5.
        and leaves no register on a net that drives tree buffers, since
        global route then takes the whole net for a leaf.
      - The layout review's R5 on the routed databases of both levels, as
-       the specification states the rule. Run top 9 and partition run 12,
-       and the release run that rebuilt them, miss it by 222.3 and 72.8 um
-       (run top 8: 530.4 um). 57.1 um of the partition's figure is its
-       core_clk pin net, which the route stage's incremental global route
-       takes off the clock layers once detailed placement has turned the
-       root buffer.
+       the specification states the rule. The release 1.1 run misses it
+       by 188.5 um at the top and 47.6 um in the partition (release 1.0:
+       222.3 and 72.8 um, run top 8: 530.4 um). The partition's core_clk
+       pin net, 57.1 um of release 1.0's figure, stays on M4 and M5 now
+       that the route stage holds its buffers through the legalization.
+       The rest comes from incremental global routes that take a trunk
+       net whose buffers moved onto the signal layers, from short pieces
+       where the router drops beside a buffer's pin, and, at the top, from
+       leaf nets of 30 to 54 um.
    * - R6
      - The platform's model of ``fakeram_256x64`` ORs each write into the
        old word, so from an all-ones or unknown start every read is wrong
