@@ -187,5 +187,34 @@ reports failed:
   12.5 ps functional and 1.9 to 10.4 ps in shift mode, against 20, and its
   own fault test still fails at a limit of 1 ps and on an unconnected pin.
 
+Release bars and hand-off
+-------------------------
+
+``signoff run --release`` on the release build, both levels side by side,
+from 01:30 to 01:47:04, the
+last lines of each::
+
+    SIGNOFF PASS txbf_beam: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` from 01:47:04 to 01:56:45, exit status 0, with no
+``TOP_BEAM_VIEWS`` on the command line. It read every view back, and the
+manifest sets each read-back's worst slacks with the stand-alone SDC views
+beside sign-off's (ps)::
+
+    level      corner   mode        setup   sign-off       hold   sign-off
+    txbf_beam  slow     func       28.688     28.688     30.081     30.081
+    txbf_beam  slow     shift    5215.734   5215.734     31.306     31.306
+    txbf_beam  typical  func      129.999    130.000     18.568     18.568
+    txbf_beam  typical  shift    5365.353   5365.353     17.136     17.135
+    txbf_beam  fast     func      175.005    175.005     10.105     10.105
+    txbf_beam  fast     shift    5444.647   5444.647      6.615      6.615
+    txbf       slow     func       12.581     12.581     34.587     34.587
+    txbf       slow     shift    4116.537   4116.537     16.009     16.008
+    txbf       typical  func      169.345    169.345     18.589     18.589
+    txbf       typical  shift    4553.275   4553.276     15.474     15.474
+    txbf       fast     func      250.263    250.263     10.479     10.479
+    txbf       fast     shift    4799.367   4799.366      9.844      9.843
+
 Release 1.1 is therefore signed off by the command at both levels, with
 flat timing passing, but is not a signed-off design.

@@ -204,7 +204,8 @@ To rebuild release 1.1, check out 16fb02f with `build/` empty (or a link to
 an empty folder) and run `make signoff`, then `make handoff`. In the
 release run `make signoff` took 1 hour 56 minutes on this machine of 15
 cores (23:33:42 to 01:29:59): the partition flow 41 minutes, the top flow
-58 minutes, the top's sign-off 13 minutes and the reports 5.
+58 minutes, the top's sign-off 13 minutes and the reports 5. The release
+bars took 17 minutes and `make handoff` 10.
 A first try from commit b86c2ab, which also routed globally once more at
 the end of the partition's route stage and of the top's detail stage and
 built the top's tree with smaller leaf clusters, stopped in the partition's
