@@ -20,7 +20,7 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 Release 1.1 is commit 16fb02f. One `make signoff` from a clean checkout,
 with an empty build folder, gave SIGNOFF PASS at txbf_beam (27 checks) and
 at txbf (29 checks), and `signoff run --release` on that build passes at
-both levels (record [runs/release_1_1.rst](runs/release_1_1.rst);
+both levels, with 28 and 30 checks (record [runs/release_1_1.rst](runs/release_1_1.rst);
 runs/signoff.csv is the table that run wrote). Flat timing across the
 hierarchy, which kept release 1.0 open, passes in both modes, and so do the
 skew and insertion, SLVT share and utilization reports, the four-state run
@@ -44,7 +44,7 @@ release 1.1 run's unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, partition | 0.8889 ns | setup +28.7 ps, extracted, 5% OCV, 3% uncertainty (release 1.0: +1.7 ps on the rst_n fanout, now +307.5 ps) | release 1.1 run, sign-off of txbf_beam (as partition run 19) |
+| Core clock at SS, partition | 0.8889 ns | setup +28.7 ps, extracted, 5% OCV, 3% uncertainty (release 1.0: +1.7 ps on the rst_n fanout, which reads +307.5 ps on partition run 19, whose views the release run rebuilt byte for byte) | release 1.1 run, sign-off of txbf_beam (as partition run 19) |
 | Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | functional +10.1 ps, shift mode +6.6 ps | release 1.1 run, sign-off of txbf_beam |
 | Top level, setup at SS | 0.8889 ns | +12.6 ps, the domain reset into the egress | release 1.1 run, sign-off of txbf |
 | Top level, hold | 0 ps | functional +10.5 ps at FF; shift mode +16.0 ps at SS and +9.8 ps at FF | release 1.1 run, sign-off of txbf |
