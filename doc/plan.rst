@@ -560,8 +560,9 @@ cells until its hold slack at FF, in the functional constraints with the
 30 ps budget, reaches 40 ps, and the ECO keeps it at 30 ps after
 extraction. Flat timing read such hops about 18 ps worse than the
 partition's own view, so 30 ps leaves about 12 ps. Functional hold met
-flat timing in every run (+10.1 ps at release 1.0), and scan hops between
-other pairs of clocks met shift-mode hold there, so neither is padded.
+flat timing in every run (+10.5 ps at FF in release 1.1), and scan hops
+between other pairs of clocks met shift-mode hold there (+4.7 ps at FF in
+release 1.1, from core_clk into half_clk), so neither is padded.
 
 At the top, a delay chain
 ends within about 12 ps of its due time, which alone could spread a copy
