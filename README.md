@@ -150,8 +150,9 @@ Known weaknesses, each listed until a test or a fix removes it:
 - The partition's shift constraints put one clock on its three pins and
   cannot state the pin-skew budget. Its scan hops from core_clk into
   qtr_clk are padded for the derate that the budget leaves out, and flat
-  timing checks the rest; shift-mode hold at FF is +4.7 ps flat and +6.6 ps
-  at the partition's own ports.
+  timing checks the rest. The thinnest flat hold, +4.7 ps at FF in shift
+  mode, is a scan hop from core_clk into half_clk, which is not padded;
+  the partition's own shift-mode hold at its ports is +6.6 ps.
 - An incremental global route after a legalization routes a clock net
   whose buffers moved on the signal layers. A full global route after it
   keeps every trunk net on the clock layers, but the partition's ECO then
