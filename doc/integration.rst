@@ -10,15 +10,13 @@ kept in step through ``div_sync``. The function of every port is given in
 the interface manual, section Top-level ports, and the clocking in the
 specification, section Clocks, resets and modes.
 
-This manual describes release 1.0 (commit c59cdc4). Its release run, one
-``make signoff`` from a clean checkout, rebuilt top run 9 on partition run
-12 with the same databases and sign-off figures, so the figures here, given
-as those of run top 9 and partition run 12, are also the release's. Top-level
-timing, power, drop and skew figures come from run top 9, after its ECO,
-which was built on the views of partition run 12 and signed off with the
-views and layout of that run. Both pass sign-off. Pin positions,
-the keep-out and the scan chains are read from run top 6 and are the same
-in run top 9, whose floorplan and pins did not change.
+This manual describes release 1.1 (commit 16fb02f). Its release run, one
+``make signoff`` from a clean checkout, rebuilt partition run 19 and built
+the top on it. The timing, power, drop, skew and scan figures of both
+levels are those of that run, called the release 1.1 run below, and the
+top's come after its ECO. Both levels pass sign-off. The outline, the pin
+positions and the keep-out are read from run top 6 and partition run 11,
+and the release did not change them.
 
 Outline
 -------
@@ -201,17 +199,18 @@ the partition, because the two drops add (the specification, section
 Floorplan, Top level). The block thus leaves none of the 3% to the chip, and
 the drop in the chip's grid down to the M7 pins comes on top of it. Drop was
 computed at TT at the workload's power, with each partition copy drawing
-its own run's 13.8 mW as the current of one instance and each SRAM 1.2 mW.
+the partition's 13.8 mW as the current of one instance and each SRAM its
+Liberty's figure and 1.2 mW.
 
 ==========  ======  ====================  ====================  =================
 Level       Limit   VDD                   VSS                   Run
 ==========  ======  ====================  ====================  =================
-txbf        2%      0.51% (3.56 mV)       1.31% (9.19 mV)       run top 9
-txbf_beam   1%      0.16% (1.11 mV)       0.15% (1.07 mV)       partition run 12
+txbf        2%      0.51% (3.55 mV)       1.21% (8.44 mV)       release 1.1 run
+txbf_beam   1%      0.13% (0.91 mV)       0.15% (1.02 mV)       release 1.1 run
 ==========  ======  ====================  ====================  =================
 
 Both levels meet their shares, and with both added the worst rail drops
-1.46% (VSS) against the block's 3%. The rows within 1.08 um of a
+1.35% (VSS, 9.46 mV) against the block's 3%. The rows within 1.08 um of a
 partition's north and south edges hold no cells, since the top's M5 straps
 stop 1 um short of the partitions.
 
@@ -237,16 +236,16 @@ the ingress and egress ports, which are timed against the block's own
 qtr_clk, kept in step with the neighbours' through ``div_sync``.
 
 Insertion from each clock pin over both levels, in the clock-budget report
-of run top 9 on partition run 12, is given below. The divided clocks count
+of the release 1.1 run, is given below. The divided clocks count
 from the core_clk pin, and the two divider registers are left out.
 
 ==========  =========================  =========================  ==========  ===============
 Clock       SS min / mean / max (ps)   FF min / mean / max (ps)   Skew, SS    Insertion limit
 ==========  =========================  =========================  ==========  ===============
-core_clk    499.6 / 508.4 / 517.9      296.0 / 303.6 / 312.6      18.3 ps     600 ps
-half_clk    475.7 / 505.9 / 534.5      271.1 / 289.9 / 311.1      58.8 ps     715 ps
-qtr_clk     463.0 / 503.6 / 532.1      261.9 / 289.3 / 303.9      69.1 ps     715 ps
-reg_clk     163.5 / 171.8 / 197.7      97.9 / 103.5 / 117.4       34.3 ps     none
+core_clk    469.3 / 482.1 / 515.8      279.4 / 286.7 / 300.3      46.6 ps     600 ps
+half_clk    465.3 / 495.1 / 528.2      263.7 / 283.2 / 313.0      62.9 ps     715 ps
+qtr_clk     454.5 / 496.0 / 525.0      258.7 / 283.8 / 299.8      70.5 ps     715 ps
+reg_clk     163.9 / 171.9 / 197.2      98.9 / 104.0 / 117.4       33.3 ps     none
 ==========  =========================  =========================  ==========  ===============
 
 Skew is limited to 100 ps per clock, and every clock meets it at SS and FF.
@@ -280,8 +279,8 @@ two-stage synchronizer and released on its own clock, so core_clk must run
 for the core domains to leave reset, and reg_clk for the register block.
 The chip needs no timing relation between a reset and any clock at the pins.
 Inside, the path from each reset pin to its synchronizer is bounded at one
-period of the capturing clock, and core_rst_n had +388.0 ps of recovery
-margin at SS in run top 6.
+period of the capturing clock, and core_rst_n had +290.4 ps of recovery
+margin at SS in the release 1.1 run.
 
 A core reset runs this sequence:
 
@@ -292,8 +291,14 @@ A core reset runs this sequence:
    register takes the reset and every SRAM enable is off, and then stop with
    half_clk and qtr_clk low.
 3. Once ``core_rst_n`` has been 1 for 2 core_clk cycles the dividers
-   restart, and at least 32 core_clk cycles later the domains leave reset
-   together, one core_clk cycle after a qtr_clk rising edge.
+   restart, and at least 32 core_clk cycles later the top's domains leave
+   reset together, one core_clk cycle after a qtr_clk rising edge.
+
+Each partition copy registers the domain reset twice on core_clk, so its
+registers enter and leave reset two core_clk cycles after the top's own.
+They leave it three core_clk cycles after the qtr_clk rising edge, and
+their first qtr_clk edge out of reset is the same as the top's (the
+interface manual, section Beam partition txbf_beam).
 
 Any pulse gives the whole sequence, and the core domains stay in reset for
 at least 48 core_clk cycles, so the register block always sees it. At
@@ -459,27 +464,33 @@ Shift mode:
      -
      - held at 0
 
-The mean arrivals that the budgets count from, in run top 6, are listed
-below. At SS the port registers lie within 32.0 ps of their clock's mean
-in functional mode and within 41.7 ps in shift mode.
+The mean clock arrivals at the port registers in the release 1.1 run are
+listed below. The budgets count from those of qtr_clk, core_clk, reg_clk
+and scan_clk, and three half_clk registers are also on port paths. At SS
+the port registers lie within 28.2 ps of their clock's mean in functional
+mode and within 37.5 ps in shift mode.
 
 ==========  ==============  =========  =========  =========
 Clock       Port registers  SS (ps)    TT (ps)    FF (ps)
 ==========  ==============  =========  =========  =========
-qtr_clk     933             402.9      292.3      231.0
-core_clk    4               403.7      296.8      234.7
-reg_clk     131             156.3      115.2      93.6
-scan_clk    1,074           474.4      355.4      285.9
+qtr_clk     933             477.8      347.6      274.6
+core_clk    4               492.5      362.4      286.3
+half_clk    3               483.0      351.6      277.7
+reg_clk     131             171.9      127.3      104.0
+scan_clk    1,075           537.3      399.3      319.0
 ==========  ==============  =========  =========  =========
 
-In run top 6 the functional ports meet their budgets at SS, TT and FF, with
-hold at ``div_sync`` +25.9 ps at SS. In shift mode, with a minimum input
-delay of 0, hold misses by 9.3 ps at SS on 3 endpoints (from ``scan_in[0]``,
-``div_sync`` and ``scan_in[4]``), by 2.1 ps at TT on 5 and by 4.4 ps at FF
-on 11. The misses at TT and the five worst at FF start at register-port
-inputs (``csr_addr[8]`` the worst) and ``scan_in[0]``. Until these are
-closed, the chip should hold its inputs more than 9.3 ps past the scan_clk
-edge in shift mode.
+In the release 1.1 run every port meets its budget in both modes at SS, TT
+and FF, with a minimum input delay of 0. The worst hold from an input is
+given below.
+
+======  ==============================  ==============================
+Corner  Functional mode                 Shift mode
+======  ==============================  ==============================
+SS      +51.2 ps (``ing_data[84]``)     +16.0 ps (``scan_in[4]``)
+TT      +37.1 ps (``ing_data[84]``)     +15.5 ps (``div_sync``)
+FF      +28.6 ps (``ing_data[17]``)     +9.8 ps (``csr_wdata[1]``)
+======  ==============================  ==============================
 
 Scan
 ----
@@ -510,23 +521,22 @@ Chains                                 Level        Flip-flops   scan_out
 =====================================  ===========  ===========  =============
 0 to 4                                 top          516 each     true
 5                                      top          517          inverted
-6 + 8p + k, for k = 0, 1, 3, 4, 6      partition    325 each     inverted
-6 + 8p + k, for k = 2, 5, 7            partition    326 each     true
+6 + 8p + k, for k = 0, 2, 5            partition    325 each     inverted
+6 + 8p + k, for k = 1, 3, 4, 6, 7      partition    326 each     true
 =====================================  ===========  ===========  =============
 
-The chains hold 13,509 flip-flops, 3,097 in the top and 2,603 in each
-partition copy. The lengths were traced through the routed databases of run
-top 6 and partition run 11. The scan shift simulation (``make scan-shift``)
-flushed the top's six chains and the partition's eight on earlier placed
-databases. It has not been run on the routed databases, nor on the
-partitions' chains through the top.
+The chains hold 13,517 flip-flops, 3,097 in the top and 2,605 in each
+partition copy, every register of the partition among them. The lengths
+were traced through the routed databases of the release 1.1 run. In that
+run the scan shift simulation (``make scan-shift``) flushed the top's six
+chains on its placed database and the partition's eight on its
+scan-inserted and placed databases. It has not been run on the routed
+databases, nor on the partitions' chains through the top.
 
 Views
 -----
 
-``make handoff`` builds the views of both levels into ``build/handoff``
-(at commit c59cdc4, ``make handoff TOP_BEAM_VIEWS=build/txbf_beam/views``,
-which later commits pass by themselves),
+``make handoff`` builds the views of both levels into ``build/handoff``,
 ``txbf`` and ``txbf_beam`` each in a folder of its own, and reads every one
 back at each corner and mode before it writes the manifest. The manifest
 lists each file with its size and the source it was copied or written from,
@@ -544,7 +554,8 @@ run's own.
    * - GDS
      - none
      - none
-     - the top's layout of run top 9 (ECO) with the partition's of run 12
+     - the top's layout of the release 1.1 run (ECO) with the partition's
+       of the same run
    * - LEF abstract
      - none
      - none
@@ -605,10 +616,9 @@ the level, the corner and the mode (``txbf_slow.func.sdc``,
 ``txbf_beam_fast.shift.sdc``). Each is plain SDC in ps and fF, as its
 ``set_units`` line states. It sources no file and calls no procedure of the
 sign-off tool, so it can be read by any timer together with the routed
-netlist and the SPEF of its corner. The SDC views of release 1.0 itself
-were copies of the project's SDC, which sources that tool's SDC helper. The
-views and figures in this section come from the later hand-off flow, run on
-the signed-off build of release 1.0.
+netlist and the SPEF of its corner. The views and figures in this section
+are those that ``make handoff`` wrote and read back on the build of the
+release 1.1 run.
 
 A view holds every constraint of the level's SDC for its mode: the clocks,
 the clock uncertainties, the derates, the driving cell and the loads, the
@@ -633,14 +643,14 @@ corner, and each corner must be timed with its own view.
 ==========  =====  ========  ==================  ==================  ==================
 Level       Mode   Clock     SS early/late (ps)  TT early/late (ps)  FF early/late (ps)
 ==========  =====  ========  ==================  ==================  ==================
-txbf_beam   func   core_clk  199.019 / 228.097   148.013 / 169.371   119.943 / 137.026
-txbf_beam   func   half_clk  200.482 / 228.319   146.714 / 166.700   115.850 / 131.571
-txbf_beam   func   qtr_clk   205.649 / 234.620   150.653 / 171.546   118.924 / 135.173
-txbf_beam   shift  scan_clk  199.948 / 228.859   148.169 / 169.379   119.290 / 136.396
-txbf        func   core_clk  482.149 / 546.907   355.460 / 402.124   281.387 / 317.379
-txbf        func   qtr_clk   278.463 / 320.812   210.056 / 241.322   171.135 / 194.413
-txbf        func   reg_clk   157.206 / 186.722   116.139 / 137.720   95.017 / 111.919
-txbf        shift  scan_clk  507.814 / 579.056   378.070 / 430.831   303.619 / 343.768
+txbf_beam   func   core_clk  186.868 / 214.548   137.408 / 157.339   109.877 / 125.740
+txbf_beam   func   half_clk  202.320 / 230.066   148.260 / 168.449   117.326 / 132.949
+txbf_beam   func   qtr_clk   207.864 / 237.296   152.434 / 173.531   120.512 / 137.007
+txbf_beam   shift  scan_clk  190.501 / 219.038   139.923 / 160.598   111.625 / 127.964
+txbf        func   core_clk  481.587 / 546.386   354.941 / 401.548   280.872 / 316.794
+txbf        func   qtr_clk   271.793 / 314.805   204.490 / 235.794   166.432 / 189.021
+txbf        func   reg_clk   156.794 / 186.986   116.455 / 138.220   95.493 / 112.581
+txbf        shift  scan_clk  501.429 / 573.251   372.921 / 425.612   298.249 / 339.741
 ==========  =====  ========  ==================  ==================  ==================
 
 ``make handoff`` writes each view in an OpenSTA session that reads the
@@ -665,31 +675,33 @@ The read-back refuses a view that has a ``source`` line or names the
 procedures of the SDC helper. It runs without the helper, checks that none
 of its procedures is defined before or after the view is read, and fails if
 the view sources a file while it is read or leaves a clock ideal. Its worst
-slacks with each view, on the signed-off build of release 1.0, agree with
-the sign-off runs within 0.003 ps, which is the rounding of the written
+slacks with each view, on the build of the release 1.1 run, agree with
+the sign-off runs within 0.001 ps, which is the rounding of the written
 delays. A gap over 1 ps fails ``make handoff``.
 
 =========  =======  =====  ==========  ================  ==========  ===============
 Level      Corner   Mode   Setup (ps)  Sign-off (ps)     Hold (ps)   Sign-off (ps)
 =========  =======  =====  ==========  ================  ==========  ===============
-txbf_beam  SS       func   1.740       1.740             30.437      30.437
-txbf_beam  SS       shift  5117.123    5117.123          30.437      30.437
-txbf_beam  TT       func   76.687      76.686            18.047      18.047
-txbf_beam  TT       shift  5296.898    5296.898          18.047      18.047
-txbf_beam  FF       func   105.933     105.933           11.676      11.676
-txbf_beam  FF       shift  5387.936    5387.936          11.676      11.676
-txbf       SS       func   25.997      25.997            29.361      29.361
-txbf       SS       shift  4122.404    4122.404          27.238      27.238
-txbf       TT       func   195.404     195.404           19.462      19.462
-txbf       TT       shift  4558.530    4558.530          16.293      16.293
-txbf       FF       func   271.696     271.696           10.191      10.191
-txbf       FF       shift  4803.459    4803.456          5.727       5.727
+txbf_beam  SS       func   28.688      28.688            30.081      30.081
+txbf_beam  SS       shift  5215.734    5215.734          31.306      31.306
+txbf_beam  TT       func   129.999     130.000           18.568      18.568
+txbf_beam  TT       shift  5365.353    5365.353          17.136      17.135
+txbf_beam  FF       func   175.005     175.005           10.105      10.105
+txbf_beam  FF       shift  5444.647    5444.647          6.615       6.615
+txbf       SS       func   12.581      12.581            34.587      34.587
+txbf       SS       shift  4116.537    4116.537          16.009      16.008
+txbf       TT       func   169.345     169.345           18.589      18.589
+txbf       TT       shift  4553.275    4553.276          15.474      15.474
+txbf       FF       func   250.263     250.263           10.479      10.479
+txbf       FF       shift  4799.367    4799.366          9.844       9.843
 =========  =======  =====  ==========  ================  ==========  ===============
 
-Beyond the worst slacks, the worst path into every endpoint reached from
-an input and into every output was timed with the project's SDC and the
-helper and again with the view, at each level, corner and mode (2,258 to
-2,350 paths each). Every slack agreed within 0.001 ps.
+Beyond the worst slacks, on the signed-off build of release 1.0, the worst
+path into every endpoint reached from an input and into every output was
+timed with the project's SDC and the helper and again with the view, at
+each level, corner and mode (2,258 to 2,350 paths each). Every slack agreed
+within 0.001 ps. This comparison has not been repeated on the release 1.1
+run.
 
 Crossing skew
 -------------
@@ -704,30 +716,30 @@ arrival at each pair's clock pins (the mean of early and late latency). It
 is made by ``make reports``. The two divider registers make the divided
 clocks and are left out by name, and sign-off times their paths.
 
-The report of the release run (runs/crossing_skew.txt, on the sign-off
-netlists and SPEF of both levels; the same as on run top 9 and partition
-run 12) covers 5,060 pairs at each
-corner: 3,348 inside a partition, 676 inside the top and 1,036 from the top
-into a partition. Every pair is within the limit.
+The crossing-skew report of the release 1.1 run, on the sign-off netlists
+and SPEF of both levels, covers 5,184 pairs at each corner, 4,508 of them
+inside a partition and 676 inside the top. Every pair is within the limit
+but the worst from core_clk to qtr_clk at SS, which misses it by 0.7 ps.
 
 ======  ====================  =====  ==========  =======
 Corner  Direction             Pairs  Worst       Result
 ======  ====================  =====  ==========  =======
-SS      core_clk to half_clk  3,389  +27.8 ps    pass
-SS      half_clk to core_clk  308    -23.8 ps    pass
-SS      core_clk to qtr_clk   810    -49.8 ps    pass
-SS      qtr_clk to core_clk   553    +43.0 ps    pass
-FF      core_clk to half_clk  3,389  -17.0 ps    pass
-FF      half_clk to core_clk  308    +14.8 ps    pass
-FF      core_clk to qtr_clk   810    -34.8 ps    pass
-FF      qtr_clk to core_clk   553    +31.1 ps    pass
+SS      core_clk to half_clk  3,453  +42.4 ps    pass
+SS      half_clk to core_clk  380    -41.3 ps    pass
+SS      core_clk to qtr_clk   798    -60.7 ps    fail
+SS      qtr_clk to core_clk   553    -50.3 ps    pass
+FF      core_clk to half_clk  3,453  -18.5 ps    pass
+FF      half_clk to core_clk  380    -10.7 ps    pass
+FF      core_clk to qtr_clk   798    -40.9 ps    pass
+FF      qtr_clk to core_clk   553    +32.0 ps    pass
 ======  ====================  =====  ==========  =======
 
 The worst pairs between the top's registers start or end at the
-domain-reset register ``u_clkrst.core_reset_n``, on core_clk; the worst
-pairs between half_clk and core_clk lie inside a partition. The
-report is committed with the other reports of the run (the crossing-skew
-report of the project's reports).
+domain-reset register ``u_clkrst.core_reset_n``, on core_clk, and at both
+corners the worst from core_clk to qtr_clk runs from it to
+``u_egress.egr_data[319]``. The other worst pairs lie inside a partition.
+The report is committed with the other reports of the run (the
+crossing-skew report of the project's reports).
 
 Estimates
 ---------
@@ -737,29 +749,29 @@ view and a LEF abstract, and no layout. These figures therefore are
 estimates:
 
 * Timing at SS and FF on every path that touches an SRAM, in the block's
-  Liberty views and in run top 9's slack. The constraints derate the
-  typical view by 10% at both corners.
-* The block's power at the workload, 87.5 mW in run top 9, of which 82.4 mW
-  is in the macros (the four partition copies at 13.8 mW each and the ten
-  SRAMs at their Liberty's figure and 1.2 mW each).
+  Liberty views and in the release 1.1 run's slack. The constraints derate
+  the typical view by 10% at both corners.
+* The block's power at the workload, 87.3 mW in the release 1.1 run, of
+  which 82.1 mW is in the macros (the four partition copies at 13.8 mW each
+  and the ten SRAMs at their Liberty's figure and 1.2 mW each).
 * The top's IR drop (section IR drop), which is computed from that power.
 
 The GDS holds each of the ten SRAMs as an empty cell named
-``fakeram_256x64``, so DRC and LVS of run top 9 saw no SRAM layout.
+``fakeram_256x64``, so DRC and LVS of the release 1.1 run saw no SRAM
+layout.
 
 Open items
 ----------
 
-============================  ==========================================  =======  ============================
-Item                          Figure                                      Limit    Source
-============================  ==========================================  =======  ============================
-flat hold, shift, FF          -5.1 ps on 16 endpoints                     0        run top 9, partition run 12
-R5, clock wire off layers     222.3 um at the top, 72.8 um in partition   0        run top 9, partition run 12
-============================  ==========================================  =======  ============================
+==============================  ==========================================  =======  ===============
+Item                            Figure                                      Limit    Source
+==============================  ==========================================  =======  ===============
+crossing skew, SS               -60.7 ps, core_clk to qtr_clk               60 ps    release 1.1 run
+R5, clock wire off layers       188.5 um at the top, 47.6 um in partition   0        release 1.1 run
+==============================  ==========================================  =======  ===============
 
-The flat hold misses are scan hops from core_clk into qtr_clk registers
-inside the partitions, where the 5% derate on the clock paths that the core
-and qtr branches do not share adds about 20 ps at FF to the pins' spread,
-which the partition's 30 ps budget between its clocks does not cover.
-Neither item is a sign-off check. Each, with its cause, stands in the
-block's list of open items, and none is waived.
+The crossing-skew miss is the pair from ``u_clkrst.core_reset_n`` to
+``u_egress.egr_data[319]`` given under Crossing skew. R5 counts clock wire
+below the clock layers beyond the stubs and the short leaf pieces. Neither
+item is a sign-off check. Each, with its cause, stands in the block's list
+of open items, and none is waived.
