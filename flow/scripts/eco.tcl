@@ -168,7 +168,22 @@ foreach net [signal_nets $block] {
 puts "eco nets: $rerouted to route"
 
 global_route -end_incremental -verbose
-detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1
+
+# detailed route
+# The router can stop with DRT-1231, a pin without an access point, on a net that
+# the ECO left alone: u_step.arrived_step[14]/SE, in a try of release 1.1 whose
+# route stage had routed globally once more. It is then run once more with every
+# signal net's wire destroyed and the guides kept; any other stop ends the stage.
+if {[catch {detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} { error $message }
+  set unrouted 0
+  foreach net [signal_nets $block] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted }
+  }
+  puts "eco detailed route stopped with $message: $unrouted wires destroyed, routed again on the guides"
+  detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1
+}
 
 # fill
 set fillers {}

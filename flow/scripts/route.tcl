@@ -32,6 +32,15 @@ report_wns
 report_tns
 report_worst_slack -min
 
+# drivers of the clock nets before the repairs
+set clock_masters {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set clock_masters [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }
+  }
+}
+
 # repair on routed parasitics
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -verbose
@@ -41,19 +50,21 @@ set hop_cells_added 0
 foreach hop $hops { incr hop_cells_added [lindex $hop 3] }
 puts [format "route scan hops: %d padded to %.1f ps with %d cells" [llength $hops] $route_hop_margin $hop_cells_added]
 
-# The tree buffers on the clock pin nets are held through the legalization.
-# Free, the root buffer of core_clk was flipped, its input pin moved 0.77 um,
-# and the incremental route took the pin net onto M2 (run 12).
+# The tree's cells are held through the legalization, since the incremental
+# global route that follows routes a net whose cells moved again on the signal
+# layers. Free, the root buffer of core_clk was flipped, its input pin moved
+# 0.77 um, and the pin net ran 57 um on M2 (run 12); with the pin nets' buffers
+# alone held, clknet_4_7_0_core_clk, between tree buffers, took 17.5 um of M2
+# and M3 (release 1.1). Every driver of a clock net, unless a repair resized it,
+# stands FIRM while the detailed placer runs.
 set held {}
-foreach port {core_clk half_clk qtr_clk} {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
+dict for {name master} $clock_masters {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus FIRM
+  lappend held $inst
 }
+puts "route legalization: [llength $held] of [dict size $clock_masters] clock net drivers held"
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
@@ -70,7 +81,7 @@ foreach port {core_clk half_clk qtr_clk} {
     dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
   }
   set layers [lmap {layer length} [lsort -stride 2 $lengths] { format "%s %.1f um" $layer [ord::dbu_to_microns $length] }]
-  puts "route clock pin net [$net getName]: [llength $held] held buffers, guides [join $layers {, }]"
+  puts "route clock pin net [$net getName]: [llength $held] held clock cells, guides [join $layers {, }]"
 }
 
 set out [open $build/reports/7_global_route.rpt w]

@@ -207,3 +207,37 @@ proc type_scan_clock_nets {} {
     set nets $next
   }
 }
+
+# clock cells held through a legalization
+# An incremental global route routes again each net whose pins moved, and it put
+# such nets between tree buffers on the signal layers: clknet_3_3_0_clk_qtr, which
+# drives 14 leaf buffers, had 71.8 um of guides on M4 after the detail stage
+# (release 1.1). The drivers of the clock nets, as recorded after a full global
+# route, stand FIRM while the detailed placer runs, unless they were resized since.
+proc clock_drivers {} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      dict set drivers [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $drivers
+}
+
+proc legalize_holding {drivers} {
+  set block [ord::get_db_block]
+  set held {}
+  dict for {name master} $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  puts "legalization: [llength $held] of [dict size $drivers] clock cells held"
+}

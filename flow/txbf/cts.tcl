@@ -39,12 +39,14 @@ foreach beam $beams {
 # clock tree
 # No wire rule while the tree is built and repaired, since repair_timing stops
 # with ODB-0445 on one. The rule goes on at the end.
-# Leaf clusters are kept within 25 um and 16 sinks, and long branches get a buffer
+# Leaf clusters are kept within 15 um and 16 sinks, and long branches get a buffer
 # every 40 um: with the defaults, some leaf buffers stood up to 45 um from their
 # registers and the clock slew reached 155 ps at the typical corner after routing
-# (run top 5).
+# (run top 5). At 25 um, leaf nets ran straight for up to 46 um on M2 and M3,
+# 289 um of them in pieces over the 15 um that the layer rule allows (run top 10,
+# global route); at 15 um, 85 um (run top 11).
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_max_diameter 25 \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_max_diameter 15 \
   -sink_clustering_size 16 -distance_between_buffers 40 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -131,10 +133,11 @@ foreach net [$block getNets] {
 puts "registers on branch nets: $added new leaf buffers"
 
 # long leaves
-# A leaf net whose registers span more than 60 um, half-perimeter, is split in
+# A leaf net whose registers span more than 30 um, half-perimeter, is split in
 # two along its longer side, and the second half gets a copy of the leaf buffer on
 # the same input net, so that both halves stay at the leaf level (clknet_leaf_77
-# of qtr_clk spanned 78 um, run top 8).
+# of qtr_clk spanned 78 um, run top 8, and leaves of 30 to 54 um ran straight
+# past the layer rule's 15 um, run top 10).
 set split 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
@@ -144,7 +147,7 @@ foreach net [$block getNets] {
   set ys [lmap iterm $sinks { [$iterm getBBox] yCenter }]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$dx + $dy <= [ord::microns_to_dbu 60.0]} continue
+  if {$dx + $dy <= [ord::microns_to_dbu 30.0]} continue
   set driver [net_driver $net]
   set key [expr {$dx >= $dy ? "xCenter" : "yCenter"}]
   set ordered [lsort -command [list apply {{key a b} { expr {[[$a getBBox] $key] - [[$b getBBox] $key]} }} $key] $sinks]
@@ -196,6 +199,33 @@ foreach net [$block getNets] {
   incr moved
 }
 puts "leaf buffers moved to their registers: $moved"
+
+# dummy loads beside their buffers
+# The tree builder's dummy loads, inverters with no output that balance a leaf's
+# load, can stand far from the leaf: clkload58 stood 28 um from the buffer and
+# registers of clknet_4_5_0_clk_reg, whose wire to it ran 24.9 um straight on M2,
+# past the layer rule's 15 um (release 1.1). Each one more than 5 um from the
+# buffer that drives it is moved beside it.
+set beside 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+  set input ""
+  set loose 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set loose 0 }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+  }
+  if {!$loose || $input eq "" || [$input getSigType] ne "CLOCK"} continue
+  set driver [net_driver $input]
+  if {$driver eq ""} continue
+  set box [$driver getBBox]
+  set own [$inst getBBox]
+  if {abs([$own xCenter] - [$box xCenter]) + abs([$own yCenter] - [$box yCenter]) <= [ord::microns_to_dbu 5.0]} continue
+  $inst setLocation [$box xMax] [$box yMin]
+  incr beside
+}
+puts "dummy loads moved beside their buffers: $beside"
 detailed_placement
 estimate_parasitics -placement
 
@@ -334,14 +364,22 @@ foreach clock {core_clk half_clk qtr_clk} {
 puts [format "insertion target %.1f ps at the slow corner" $target]
 
 # A chain of buffers ahead of each tree of the top's own registers brings its mean
-# arrival to the target.
+# arrival to the target. The core_clk tree is aimed 20 ps ahead of it. Its
+# registers, in the clock and reset unit, exchange data with the top's qtr_clk and
+# half_clk registers. In release 1.1 (target 531.2 ps) they came at 515 ps at SS
+# once routed, the egress's qtr_clk registers from 454 to 498 ps (median 474), so
+# that the pair u_clkrst.core_reset_n to u_egress.egr_data[319] missed the
+# crossing-skew limit of 60 ps by 0.7 ps and gave the top's worst setup path
+# (+12.6 ps); the ingress's qtr_clk registers that they capture from came 43.8 ps
+# before them, and the scatter's half_clk registers 4.8 to 29.7 ps before them.
+set lead [dict create core_clk 20.0 half_clk 0.0 qtr_clk 0.0]
 foreach clock {core_clk half_clk qtr_clk} {
   set loads {}
   foreach iterm [[$block findNet [dict get $roots $clock]] getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $branches} continue
     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
-  delay_until {expr {$target - [mean_clock_arrival $clock slow]}} {
+  delay_until {expr {$target - [dict get $lead $clock] - [mean_clock_arrival $clock slow]}} {
     if {$count == 0} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name ${clock}_delay_0 -net_name ${clock}_delay_0
     } else {

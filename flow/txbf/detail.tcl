@@ -1,4 +1,5 @@
 source [file dirname [info script]]/read.tcl
+source [file dirname [info script]]/clocks.tcl
 read_db $::env(TOP_DIR)/route_shift.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
@@ -16,10 +17,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -verbose
 estimate_parasitics -global_routing
 report_worst_slack -min
+set clock_cells [clock_drivers]
 
 repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
-detailed_placement
+legalize_holding $clock_cells
 check_placement -verbose
 global_route -end_incremental -verbose
 estimate_parasitics -global_routing

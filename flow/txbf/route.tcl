@@ -23,6 +23,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -verbose -congestion_report_file $::env(TOP_DIR)/reports/route_congestion.rpt
 estimate_parasitics -global_routing
+set clock_cells [clock_drivers]
 report_wns
 report_tns
 
@@ -108,7 +109,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 25 -verbose
 global_route -start_incremental
-detailed_placement
+legalize_holding $clock_cells
 check_placement -verbose
 global_route -end_incremental -verbose
 estimate_parasitics -global_routing
@@ -116,7 +117,7 @@ estimate_parasitics -global_routing
 # pins of each copy on routed parasitics
 trim_pins slow -global_routing [lmap size {2 4 6f 8 12 16f} { string cat BUFx $size _ASAP7_75t_L }] 1.0
 global_route -start_incremental
-detailed_placement
+legalize_holding $clock_cells
 check_placement -verbose
 global_route -end_incremental -verbose
 estimate_parasitics -global_routing

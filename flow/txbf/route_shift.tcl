@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -verbose
 estimate_parasitics -global_routing
+set clock_cells [clock_drivers]
 
 # shift hold on the global route
 # The shift stage repaired hold with 5 ps in hand on estimated parasitics, and the
@@ -109,7 +110,7 @@ foreach net {clk_core clk_half clk_qtr} clock {core_clk half_clk qtr_clk} {
 type_scan_clock_nets
 shift_pins
 
-detailed_placement
+legalize_holding $clock_cells
 check_placement -verbose
 global_route -end_incremental -verbose
 estimate_parasitics -global_routing
