@@ -221,7 +221,9 @@ foreach inst [$block getInsts] {
   if {$driver eq ""} continue
   set box [$driver getBBox]
   set own [$inst getBBox]
-  if {abs([$own xCenter] - [$box xCenter]) + abs([$own yCenter] - [$box yCenter]) <= [ord::microns_to_dbu 5.0]} continue
+  set dx [expr {([$own xMin] + [$own xMax] - [$box xMin] - [$box xMax]) / 2}]
+  set dy [expr {([$own yMin] + [$own yMax] - [$box yMin] - [$box yMax]) / 2}]
+  if {abs($dx) + abs($dy) <= [ord::microns_to_dbu 5.0]} continue
   $inst setLocation [$box xMax] [$box yMin]
   incr beside
 }
