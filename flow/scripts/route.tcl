@@ -70,6 +70,12 @@ detailed_placement
 check_placement -verbose
 foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -end_incremental -verbose
+
+# The incremental route reroutes a third of the nets, and with every clock cell
+# held it still took one net between tree buffers onto the signal layers
+# (clknet_4_5_0_core_clk, 13.1 um of M2 and M3 guides, partition run 20), so the
+# whole block is routed again with each net class on its own layers.
+global_route -verbose
 estimate_parasitics -global_routing
 
 # clock pin net layers

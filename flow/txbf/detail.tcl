@@ -24,6 +24,12 @@ global_route -start_incremental
 legalize_holding $clock_cells
 check_placement -verbose
 global_route -end_incremental -verbose
+
+# With every clock cell held, the incremental route still took one net between
+# tree buffers onto the signal layers (clknet_3_5__leaf_clk_half, 33.1 um of
+# M1 to M4 guides, run top 13), so the whole design is routed again with each
+# net class on its own layers.
+global_route -verbose
 estimate_parasitics -global_routing
 report_worst_slack -min > $::env(TOP_DIR)/reports/global_route_hold.rpt
 

@@ -59,16 +59,19 @@ proc report_slack {report} {
 # A leaf whose registers stand in two groups keeps one of them far from its
 # buffer: clknet_leaf_54_clk_qtr drove six egress registers 46 um away, and
 # they reached 104 ps of clock slew at TT against 60 (run top 9). A leaf with a
-# register more than 35 um from its buffer is cut at the widest gap between its
+# register more than 15 um from its buffer is cut at the widest gap between its
 # registers along its longer side, and the group away from the buffer gets a
 # copy of the leaf buffer on the same input net, at the group's median, so that
-# it stays at the leaf level.
+# it stays at the leaf level. The cut is 15 um, not 35 as before, since the
+# layer rule allows leaf pieces of 15 um below the clock layers, and a register
+# 20.5 um from its buffer gave a piece of 20.0 um on M2 (clknet_leaf_80_clk_half,
+# run top 13). Leaves are cut again, up to three passes, while any is left so.
 proc pin_center {iterm axis} {
   set box [$iterm getBBox]
   return [expr {$axis eq "x" ? [$box xCenter] : [$box yCenter]}]
 }
 
-proc split_leaves {block} {
+proc split_leaves {block pass} {
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -90,7 +93,7 @@ proc split_leaves {block} {
     foreach iterm $sinks {
       set far [expr {max($far, abs([pin_center $iterm x] - $driver_x) + abs([pin_center $iterm y] - $driver_y))}]
     }
-    if {$far <= [ord::microns_to_dbu 35.0]} continue
+    if {$far <= [ord::microns_to_dbu 15.0]} continue
     set xs [lmap iterm $sinks { pin_center $iterm x }]
     set ys [lmap iterm $sinks { pin_center $iterm y }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "x" : "y"}]
@@ -121,13 +124,14 @@ proc split_leaves {block} {
     insert_buffer -buffer_cell [[$driver getMaster] getName] \
       -load_pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
       -location [list [ord::dbu_to_microns [lindex $xs $middle]] [ord::dbu_to_microns [lindex $ys $middle]]] \
-      -buffer_name clknet_far_$split -net_name clknet_far_$split
+      -buffer_name clknet_far_${pass}_$split -net_name clknet_far_${pass}_$split
     [[lindex $group 0] getNet] setSigType CLOCK
     puts [format "%s: %d of %d registers to a copy of its buffer, %.1f um from it at the farthest" \
       [$net getName] [llength $group] [llength $sinks] [ord::dbu_to_microns $far]]
     incr split
   }
-  puts "far leaves split: $split"
+  puts "far leaves split in pass $pass: $split"
+  return $split
 }
 
 set mode func
@@ -224,7 +228,9 @@ global_route -start_incremental
 # The extraction stays on every net the repair changes (a new net has none), so
 # setup is mended by sizing alone and hold buffers take a margin.
 if {$step eq "clock"} {
-  split_leaves $block
+  for {set pass 0} {$pass < 3} {incr pass} {
+    if {![split_leaves $block $pass]} break
+  }
 } elseif {$step eq "setup"} {
   repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -skip_pin_swap -verbose
