@@ -463,12 +463,14 @@ modes, the scan clock's nets from its port to the clock muxes and the
 partition's nets from its clock pins to its first tree buffers included.
 Global route keeps a net on the clock layers only if it is typed as a clock
 net and drives no register, so those nets are typed before global route and
-no register is left on a net that drives tree buffers. The partition's
-route stage also holds the tree buffers on its clock pin nets in place
-through the legalization after its repair, since the incremental global
-route that follows routes a net whose buffer moved again on the signal
-layers (the core_clk pin net ran 57 um on M2 in run 12, and stays on M4
-and M5 in run 19). A
+no register is left on a net that drives tree buffers. An incremental
+global route after a legalization reroutes thousands of nets, and it put
+nets between tree buffers on the signal layers even with every clock cell
+held in place (the core_clk pin net ran 57 um on M2 in run 12; one trunk
+net in partition run 20 and one in run top 13), so the partition's route
+stage and the top's detail stage hold the tree's cells through their last
+legalization and then route the whole design globally once more, which
+puts every net class back on its own layers (partition run 21). A
 net that feeds another clock buffer, a gate or a mux is a trunk net and
 must lie on the clock layers except for stubs of up to 1 um at its pins. A
 leaf net, which drives registers, SRAM clock pins or partition clock pins
@@ -492,15 +494,18 @@ the register trees alone. It hangs a few registers directly on nets that
 also drive tree buffers, whose far end they then see (93.3 ps of clock
 slew at TT on one such register, run top 8), so each such register, or
 group of registers within 15 um, gets a leaf buffer of its own on that net.
-A leaf whose registers span more than 60 um, half-perimeter, is split in
-two, the second half driven by a copy of its leaf buffer on the same input
-net. Every leaf buffer that stands more than 5 um from the median of its
-registers is then moved there before the tree is legalized. Repair can
-still leave a leaf with a register far from its buffer (six egress
-registers 46 um away reached 104 ps at TT, run top 9), so the first step
-of the ECO on the routed top cuts every leaf with a register more than
-35 um from its buffer at the widest gap between its registers, and drives
-the far group from a copy of the buffer. The ECO then repairs in two
+The tree builder keeps its leaf clusters within 15 um, and a leaf whose
+registers span more than 30 um, half-perimeter, is split in two, the
+second half driven by a copy of its leaf buffer on the same input net
+(clusters of 25 um and a split at 60 um left leaf wire running straight for
+up to 46 um on M2, run top 10). Every leaf buffer that stands more than 5
+um from the median of its registers is then moved there, and each dummy
+load of the tree builder more than 5 um from its buffer is moved beside it,
+before the tree is legalized. Repair can still leave a leaf with a register
+far from its buffer, so the first step of the ECO on the routed top cuts
+every leaf with a register more than 15 um from its buffer, the leaf
+allowance of the layer rule, at the widest gap between its registers, and
+drives the far group from a copy of the buffer, in up to three passes. The ECO then repairs in two
 rounds, the second on the first round's extraction. The two divider registers are taken off the core
 tree and clocked from the core_clk mux's own net, and they, the gates after
 them and the three muxes are placed one size up and fixed before global
@@ -519,7 +524,13 @@ partitions are clocked together with the partitions' registers. A
 partition pin is due one partition insertion delay ahead of the target,
 and no earlier than the latest of its copy's three pins, since the
 partition balances its clocks from its pins. Chains beside the pins delay
-the early ones. The SRAM clock pins are taken
+the early ones. The top's own core_clk registers, a few dozen in the clock
+and reset unit, are aimed 20 ps ahead of the target: they exchange data
+with the top's qtr_clk and half_clk registers, whose large trees arrive
+well before the tree stage's estimate once routed, while the short core_clk
+tree, mostly a chain of buffers, lands close to it. Aimed at the target, the
+domain reset came 60.7 ps after an egress register at SS, past the
+crossing-skew limit of 60 ps (release 1.1). The SRAM clock pins are taken
 off before the tree and afterwards join the leaf, among those of the
 registers of their old net, whose driver is nearest. A pin more than 15 um
 from that driver gets a leaf buffer of its own beside it, a copy of that
