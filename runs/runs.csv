@@ -37,3 +37,7 @@ txbf,11,4,"leaf clusters within 15 um and long leaves split at 30 um, on run top
 txbf,12,4,"as run top 11, and every leaf split at its median until its registers span at most 25 um (trial, four threads)",detailed route (no ECO or sign-off),,,,0.0,2.1,0,0,,,,,top_11.rst
 txbf_beam,release 1.1,4,"make signoff from a clean checkout of commit 16fb02f (rebuilds run 19)",ECO route and fill; SIGNOFF PASS,28.7,0.0,197.9,137.1,6.6,0,0,37632,4716.2,60.10,0.49,release_1_1.rst
 txbf,release 1.1,4,"make signoff from a clean checkout of commit 16fb02f (top on the release partition)",ECO route and fill (two rounds); SIGNOFF PASS,,,,12.6,9.8,0,0,21860,3123.5,,1.40,release_1_1.rst
+txbf_beam,20,4,"every clock cell held through the route stage's legalization (on release 1.1's tree database)",ECO route and fill,24.7,0.0,191.1,138.4,10.0,,0,,,,,clock_layers.rst
+txbf_beam,21,4,"as run 20, and a full global route after the incremental one",ECO route and fill; SIGNOFF PASS,29.9,0.0,204.0,138.9,10.4,,0,37680,4719.6,60.14,,clock_layers.rst
+txbf,13,4,"15 um leaf clusters, 30 um leaf split, dummy loads beside their buffers, core_clk registers 20 ps ahead, clock cells held (release 1.1's partition views)",ECO route and fill (two rounds); sign-off not counted (started on a partial GDS),,,,11.7,10.2,,0,,,,,clock_layers.rst
+txbf,14,4,"as run top 13, a full global route in the detail stage, ECO far-leaf cut at 15 um in three passes",ECO route and fill (two rounds); SIGNOFF PASS,,,,15.7,10.1,,0,,3156.6,,,clock_layers.rst
