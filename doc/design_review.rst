@@ -85,15 +85,16 @@ alignment and disable rules added rows S1 to S5.
        and leaves no register on a net that drives tree buffers, since
        global route then takes the whole net for a leaf.
      - The layout review's R5 on the routed databases of both levels, as
-       the specification states the rule. The release 1.1 run misses it
-       by 188.5 um at the top and 47.6 um in the partition (release 1.0:
-       222.3 and 72.8 um, run top 8: 530.4 um). The partition's core_clk
-       pin net, 57.1 um of release 1.0's figure, stays on M4 and M5 now
-       that the route stage holds its buffers through the legalization.
-       The rest comes from incremental global routes that take a trunk
-       net whose buffers moved onto the signal layers, from short pieces
-       where the router drops beside a buffer's pin, and, at the top, from
-       leaf nets of 30 to 54 um.
+       the specification states the rule. The release 1.2 run misses it
+       by 16.4 um in the partition and 26.8 um at the top (release 1.1:
+       47.6 and 188.5 um; release 1.0: 72.8 and 222.3 um; run top 8: 530.4
+       um), all of it in pieces of 2.64 um or less where the detailed router
+       reaches a buffer's, mux's or partition's pin from beside it. Trunk
+       nets stay on the clock layers now that both levels hold the clock
+       cells through their legalizations and route globally once more
+       after the last incremental route, and the top's leaf pieces stay
+       within 15 um with smaller leaf clusters and the ECO's far-leaf cut
+       at 15 um.
    * - R6
      - The platform's model of ``fakeram_256x64`` ORs each write into the
        old word, so from an all-ones or unknown start every read is wrong

@@ -10,11 +10,11 @@ kept in step through ``div_sync``. The function of every port is given in
 the interface manual, section Top-level ports, and the clocking in the
 specification, section Clocks, resets and modes.
 
-This manual describes release 1.1 (commit 16fb02f). Its release run, one
-``make signoff`` from a clean checkout, rebuilt partition run 19 and built
-the top on it. The timing, power, drop, skew and scan figures of both
-levels are those of that run, called the release 1.1 run below, and the
-top's come after its ECO. Both levels pass sign-off. The outline, the pin
+This manual describes release 1.2 (commit dfcca29). Its release run, one
+``make signoff`` from a clean checkout, rebuilt partition run 21 and built
+the top on it. The timing, power, drop and skew figures of both levels are
+those of that run, called the release 1.2 run below, and the top's come
+after its ECO. Both levels pass sign-off. The outline, the pin
 positions and the keep-out are read from run top 6 and partition run 11,
 and the release did not change them.
 
@@ -205,12 +205,12 @@ Liberty's figure and 1.2 mW.
 ==========  ======  ====================  ====================  =================
 Level       Limit   VDD                   VSS                   Run
 ==========  ======  ====================  ====================  =================
-txbf        2%      0.51% (3.55 mV)       1.21% (8.44 mV)       release 1.1 run
-txbf_beam   1%      0.13% (0.91 mV)       0.15% (1.02 mV)       release 1.1 run
+txbf        2%      0.51% (3.55 mV)       1.25% (8.73 mV)       release 1.2 run
+txbf_beam   1%      0.15% (1.04 mV)       0.16% (1.11 mV)       release 1.2 run
 ==========  ======  ====================  ====================  =================
 
 Both levels meet their shares, and with both added the worst rail drops
-1.35% (VSS, 9.46 mV) against the block's 3%. The rows within 1.08 um of a
+1.41% (VSS, 9.84 mV) against the block's 3%. The rows within 1.08 um of a
 partition's north and south edges hold no cells, since the top's M5 straps
 stop 1 um short of the partitions.
 
@@ -236,16 +236,16 @@ the ingress and egress ports, which are timed against the block's own
 qtr_clk, kept in step with the neighbours' through ``div_sync``.
 
 Insertion from each clock pin over both levels, in the clock-budget report
-of the release 1.1 run, is given below. The divided clocks count
+of the release 1.2 run, is given below. The divided clocks count
 from the core_clk pin, and the two divider registers are left out.
 
 ==========  =========================  =========================  ==========  ===============
 Clock       SS min / mean / max (ps)   FF min / mean / max (ps)   Skew, SS    Insertion limit
 ==========  =========================  =========================  ==========  ===============
-core_clk    469.3 / 482.1 / 515.8      279.4 / 286.7 / 300.3      46.6 ps     600 ps
-half_clk    465.3 / 495.1 / 528.2      263.7 / 283.2 / 313.0      62.9 ps     715 ps
-qtr_clk     454.5 / 496.0 / 525.0      258.7 / 283.8 / 299.8      70.5 ps     715 ps
-reg_clk     163.9 / 171.9 / 197.2      98.9 / 104.0 / 117.4       33.3 ps     none
+core_clk    475.6 / 490.8 / 505.4      283.3 / 292.1 / 301.4      29.8 ps     600 ps
+half_clk    463.1 / 500.2 / 535.9      264.5 / 286.7 / 311.6      72.8 ps     715 ps
+qtr_clk     459.4 / 502.2 / 528.4      259.1 / 288.8 / 305.6      69.0 ps     715 ps
+reg_clk     165.6 / 178.7 / 202.0      99.2 / 110.3 / 119.3       36.4 ps     none
 ==========  =========================  =========================  ==========  ===============
 
 Skew is limited to 100 ps per clock, and every clock meets it at SS and FF.
@@ -279,8 +279,8 @@ two-stage synchronizer and released on its own clock, so core_clk must run
 for the core domains to leave reset, and reg_clk for the register block.
 The chip needs no timing relation between a reset and any clock at the pins.
 Inside, the path from each reset pin to its synchronizer is bounded at one
-period of the capturing clock, and core_rst_n had +290.4 ps of recovery
-margin at SS in the release 1.1 run.
+period of the capturing clock, and core_rst_n had +311.9 ps of recovery
+margin at SS in the release 1.2 run.
 
 A core reset runs this sequence:
 
@@ -465,7 +465,9 @@ Shift mode:
      - held at 0
 
 The mean clock arrivals at the port registers in the release 1.1 run are
-listed below. The budgets count from those of qtr_clk, core_clk, reg_clk
+listed below. Release 1.2 rebuilt the top's clock tree, and these means
+have not been measured again on it; the hand-off SDC views below carry the
+release 1.2 run's latencies. The budgets count from those of qtr_clk, core_clk, reg_clk
 and scan_clk, and three half_clk registers are also on port paths. At SS
 the port registers lie within 28.2 ps of their clock's mean in functional
 mode and within 37.5 ps in shift mode.
@@ -480,16 +482,18 @@ reg_clk     131             171.9      127.3      104.0
 scan_clk    1,075           537.3      399.3      319.0
 ==========  ==============  =========  =========  =========
 
-In the release 1.1 run every port meets its budget in both modes at SS, TT
-and FF, with a minimum input delay of 0. The worst hold from an input is
+In the release 1.2 run every port meets its budget in both modes at SS, TT
+and FF, with a minimum input delay of 0. The worst hold from an input,
+timed in OpenSTA with the hand-off views of each corner and mode (the
+top's netlist, SPEF and SDC view with the partition's Liberty view), is
 given below.
 
 ======  ==============================  ==============================
 Corner  Functional mode                 Shift mode
 ======  ==============================  ==============================
-SS      +51.2 ps (``ing_data[84]``)     +16.0 ps (``scan_in[4]``)
-TT      +37.1 ps (``ing_data[84]``)     +15.5 ps (``div_sync``)
-FF      +28.6 ps (``ing_data[17]``)     +9.8 ps (``csr_wdata[1]``)
+SS      +25.0 ps (``div_sync``)         +12.0 ps (``div_sync``)
+TT      +18.6 ps (``div_sync``)         +12.8 ps (``div_sync``)
+FF      +12.0 ps (``div_sync``)         +10.6 ps (``csr_addr[3]``)
 ======  ==============================  ==============================
 
 Scan
@@ -527,10 +531,11 @@ Chains                                 Level        Flip-flops   scan_out
 
 The chains hold 13,517 flip-flops, 3,097 in the top and 2,605 in each
 partition copy, every register of the partition among them. The lengths
-were traced through the routed databases of the release 1.1 run. In that
-run the scan shift simulation (``make scan-shift``) flushed the top's six
-chains on its placed database and the partition's eight on its
-scan-inserted and placed databases. It has not been run on the routed
+were traced through the routed databases of the release 1.1 run; release
+1.2 changes no stage before the clock tree at either level, and its
+release run's scan shift simulation (``make scan-shift``) flushed the same
+chains: the top's six on its placed database (901 cycles) and the
+partition's eight on its scan-inserted and placed databases (710 cycles). It has not been run on the routed
 databases, nor on the partitions' chains through the top.
 
 Views
@@ -554,7 +559,7 @@ run's own.
    * - GDS
      - none
      - none
-     - the top's layout of the release 1.1 run (ECO) with the partition's
+     - the top's layout of the release 1.2 run (ECO) with the partition's
        of the same run
    * - LEF abstract
      - none
@@ -618,7 +623,7 @@ the level, the corner and the mode (``txbf_slow.func.sdc``,
 sign-off tool, so it can be read by any timer together with the routed
 netlist and the SPEF of its corner. The views and figures in this section
 are those that ``make handoff`` wrote and read back on the build of the
-release 1.1 run.
+release 1.2 run.
 
 A view holds every constraint of the level's SDC for its mode: the clocks,
 the clock uncertainties, the derates, the driving cell and the loads, the
@@ -643,14 +648,14 @@ corner, and each corner must be timed with its own view.
 ==========  =====  ========  ==================  ==================  ==================
 Level       Mode   Clock     SS early/late (ps)  TT early/late (ps)  FF early/late (ps)
 ==========  =====  ========  ==================  ==================  ==================
-txbf_beam   func   core_clk  186.868 / 214.548   137.408 / 157.339   109.877 / 125.740
-txbf_beam   func   half_clk  202.320 / 230.066   148.260 / 168.449   117.326 / 132.949
-txbf_beam   func   qtr_clk   207.864 / 237.296   152.434 / 173.531   120.512 / 137.007
-txbf_beam   shift  scan_clk  190.501 / 219.038   139.923 / 160.598   111.625 / 127.964
-txbf        func   core_clk  481.587 / 546.386   354.941 / 401.548   280.872 / 316.794
-txbf        func   qtr_clk   271.793 / 314.805   204.490 / 235.794   166.432 / 189.021
-txbf        func   reg_clk   156.794 / 186.986   116.455 / 138.220   95.493 / 112.581
-txbf        shift  scan_clk  501.429 / 573.251   372.921 / 425.612   298.249 / 339.741
+txbf_beam   func   core_clk  184.352 / 211.594   135.668 / 155.440   108.477 / 124.243
+txbf_beam   func   half_clk  203.678 / 231.816   149.368 / 169.590   118.335 / 134.143
+txbf_beam   func   qtr_clk   204.281 / 233.542   149.515 / 170.636   118.102 / 134.177
+txbf_beam   shift  scan_clk  188.570 / 216.181   138.253 / 158.951   110.322 / 126.615
+txbf        func   core_clk  459.205 / 521.423   338.734 / 383.499   268.293 / 302.800
+txbf        func   qtr_clk   281.103 / 324.975   212.999 / 243.887   172.749 / 198.172
+txbf        func   reg_clk   162.953 / 194.353   121.932 / 145.372   100.870 / 119.828
+txbf        shift  scan_clk  516.645 / 587.387   385.179 / 438.098   309.371 / 350.972
 ==========  =====  ========  ==================  ==================  ==================
 
 ``make handoff`` writes each view in an OpenSTA session that reads the
@@ -675,33 +680,33 @@ The read-back refuses a view that has a ``source`` line or names the
 procedures of the SDC helper. It runs without the helper, checks that none
 of its procedures is defined before or after the view is read, and fails if
 the view sources a file while it is read or leaves a clock ideal. Its worst
-slacks with each view, on the build of the release 1.1 run, agree with
+slacks with each view, on the build of the release 1.2 run, agree with
 the sign-off runs within 0.001 ps, which is the rounding of the written
 delays. A gap over 1 ps fails ``make handoff``.
 
 =========  =======  =====  ==========  ================  ==========  ===============
 Level      Corner   Mode   Setup (ps)  Sign-off (ps)     Hold (ps)   Sign-off (ps)
 =========  =======  =====  ==========  ================  ==========  ===============
-txbf_beam  SS       func   28.688      28.688            30.081      30.081
-txbf_beam  SS       shift  5215.734    5215.734          31.306      31.306
-txbf_beam  TT       func   129.999     130.000           18.568      18.568
-txbf_beam  TT       shift  5365.353    5365.353          17.136      17.135
-txbf_beam  FF       func   175.005     175.005           10.105      10.105
-txbf_beam  FF       shift  5444.647    5444.647          6.615       6.615
-txbf       SS       func   12.581      12.581            34.587      34.587
-txbf       SS       shift  4116.537    4116.537          16.009      16.008
-txbf       TT       func   169.345     169.345           18.589      18.589
-txbf       TT       shift  4553.275    4553.276          15.474      15.474
-txbf       FF       func   250.263     250.263           10.479      10.479
-txbf       FF       shift  4799.367    4799.366          9.844       9.843
+txbf_beam  SS       func   29.938      29.938            31.402      31.402
+txbf_beam  SS       shift  5225.288    5225.288          31.402      31.402
+txbf_beam  TT       func   113.923     113.924           18.720      18.720
+txbf_beam  TT       shift  5373.153    5373.153          18.720      18.720
+txbf_beam  FF       func   154.890     154.890           10.376      10.376
+txbf_beam  FF       shift  5434.687    5434.687          9.044       9.044
+txbf       SS       func   9.837       9.837             25.014      25.014
+txbf       SS       shift  4139.569    4139.569          11.966      11.966
+txbf       TT       func   174.016     174.016           18.632      18.632
+txbf       TT       shift  4570.733    4570.733          12.849      12.849
+txbf       FF       func   261.422     261.422           10.699      10.699
+txbf       FF       shift  4813.664    4813.663          10.276      10.276
 =========  =======  =====  ==========  ================  ==========  ===============
 
 Beyond the worst slacks, on the signed-off build of release 1.0, the worst
 path into every endpoint reached from an input and into every output was
 timed with the project's SDC and the helper and again with the view, at
 each level, corner and mode (2,258 to 2,350 paths each). Every slack agreed
-within 0.001 ps. This comparison has not been repeated on the release 1.1
-run.
+within 0.001 ps. This comparison has not been repeated on releases 1.1 and
+1.2.
 
 Crossing skew
 -------------
@@ -716,29 +721,29 @@ arrival at each pair's clock pins (the mean of early and late latency). It
 is made by ``make reports``. The two divider registers make the divided
 clocks and are left out by name, and sign-off times their paths.
 
-The crossing-skew report of the release 1.1 run, on the sign-off netlists
+The crossing-skew report of the release 1.2 run, on the sign-off netlists
 and SPEF of both levels, covers 5,184 pairs at each corner, 4,508 of them
-inside a partition and 676 inside the top. Every pair is within the limit
-but the worst from core_clk to qtr_clk at SS, which misses it by 0.7 ps.
+inside a partition and 676 inside the top. Every pair is within the limit.
 
 ======  ====================  =====  ==========  =======
 Corner  Direction             Pairs  Worst       Result
 ======  ====================  =====  ==========  =======
-SS      core_clk to half_clk  3,453  +42.4 ps    pass
-SS      half_clk to core_clk  380    -41.3 ps    pass
-SS      core_clk to qtr_clk   798    -60.7 ps    fail
-SS      qtr_clk to core_clk   553    -50.3 ps    pass
-FF      core_clk to half_clk  3,453  -18.5 ps    pass
-FF      half_clk to core_clk  380    -10.7 ps    pass
-FF      core_clk to qtr_clk   798    -40.9 ps    pass
-FF      qtr_clk to core_clk   553    +32.0 ps    pass
+SS      core_clk to half_clk  3,453  +38.8 ps    pass
+SS      half_clk to core_clk  380    -37.8 ps    pass
+SS      core_clk to qtr_clk   798    +39.9 ps    pass
+SS      qtr_clk to core_clk   553    -41.3 ps    pass
+FF      core_clk to half_clk  3,453  +11.3 ps    pass
+FF      half_clk to core_clk  380    -10.4 ps    pass
+FF      core_clk to qtr_clk   798    -25.1 ps    pass
+FF      qtr_clk to core_clk   553    -12.2 ps    pass
 ======  ====================  =====  ==========  =======
 
-The worst pairs between the top's registers start or end at the
-domain-reset register ``u_clkrst.core_reset_n``, on core_clk, and at both
-corners the worst from core_clk to qtr_clk runs from it to
-``u_egress.egr_data[319]``. The other worst pairs lie inside a partition.
-The report is committed with the other reports of the run (the
+The top's own core_clk registers, in the clock and reset unit, are clocked
+20 ps ahead of the tree's insertion target, since they exchange data with
+the top's divided-clock registers, whose trees arrive early once routed.
+In release 1.1, aimed at the target, the domain-reset register
+``u_clkrst.core_reset_n`` came 60.7 ps after ``u_egress.egr_data[319]``
+at SS. The report is committed with the other reports of the run (the
 crossing-skew report of the project's reports).
 
 Estimates
@@ -749,15 +754,15 @@ view and a LEF abstract, and no layout. These figures therefore are
 estimates:
 
 * Timing at SS and FF on every path that touches an SRAM, in the block's
-  Liberty views and in the release 1.1 run's slack. The constraints derate
+  Liberty views and in the release 1.2 run's slack. The constraints derate
   the typical view by 10% at both corners.
-* The block's power at the workload, 87.3 mW in the release 1.1 run, of
+* The block's power at the workload, 87.4 mW in the release 1.2 run, of
   which 82.1 mW is in the macros (the four partition copies at 13.8 mW each
   and the ten SRAMs at their Liberty's figure and 1.2 mW each).
 * The top's IR drop (section IR drop), which is computed from that power.
 
 The GDS holds each of the ten SRAMs as an empty cell named
-``fakeram_256x64``, so DRC and LVS of the release 1.1 run saw no SRAM
+``fakeram_256x64``, so DRC and LVS of the release 1.2 run saw no SRAM
 layout.
 
 Open items
@@ -766,12 +771,11 @@ Open items
 ==============================  ==========================================  =======  ===============
 Item                            Figure                                      Limit    Source
 ==============================  ==========================================  =======  ===============
-crossing skew, SS               -60.7 ps, core_clk to qtr_clk               60 ps    release 1.1 run
-R5, clock wire off layers       188.5 um at the top, 47.6 um in partition   0        release 1.1 run
+R5, clock wire off layers       26.8 um at the top, 16.4 um in partition    0        release 1.2 run
 ==============================  ==========================================  =======  ===============
 
-The crossing-skew miss is the pair from ``u_clkrst.core_reset_n`` to
-``u_egress.egr_data[319]`` given under Crossing skew. R5 counts clock wire
-below the clock layers beyond the stubs and the short leaf pieces. Neither
-item is a sign-off check. Each, with its cause, stands in the block's list
-of open items, and none is waived.
+R5 counts clock wire below the clock layers beyond the stubs and the short
+leaf pieces. What is left in release 1.2 is pieces of 2.64 um or less
+where the router reaches a buffer's, mux's or partition's pin from beside
+it. It is not a sign-off check. It stands, with its cause, in the block's
+list of open items, and is not waived.

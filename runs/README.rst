@@ -22,11 +22,9 @@ partition's sign-off run 12 (ECO) alone. The reports at this level
 (``flat_timing.txt``, ``crossing_skew.txt``, ``clock_budget.txt``,
 ``slvt_util.txt``, ``layout_review.txt`` and ``hold_classes.txt``), the
 two route pictures and ``signoff.csv`` come from the release run of release
-1.1 (``make signoff`` from a clean checkout of commit 16fb02f, record
-``release_1_1.rst``), which rebuilt partition run 19 and built its top on
-it. ``pin_spread.txt`` is the report of commit 49b9abe on that run's build,
-since the release run's own could not find the qtr_clk pins' edge (same
-record). ``top_drop_vdd.png`` is the static VDD drop map of that run's top
+1.2 (``make signoff`` from a clean checkout of commit dfcca29, record
+``release_1_2.rst``), which rebuilt partition run 21 and built its top on
+it, and so does ``pin_spread.txt``. ``top_drop_vdd.png`` is the static VDD drop map of that run's top
 sign-off (``make drop-map``, worst drop red at 4%), and
 ``top_6_drop_vdd.png`` the same map of run top 6. ``unit_size.txt`` is the
 unit-size report on the synthesized netlists.

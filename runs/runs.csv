@@ -41,3 +41,5 @@ txbf_beam,20,4,"every clock cell held through the route stage's legalization (on
 txbf_beam,21,4,"as run 20, and a full global route after the incremental one",ECO route and fill; SIGNOFF PASS,29.9,0.0,204.0,138.9,10.4,,0,37680,4719.6,60.14,,clock_layers.rst
 txbf,13,4,"15 um leaf clusters, 30 um leaf split, dummy loads beside their buffers, core_clk registers 20 ps ahead, clock cells held (release 1.1's partition views)",ECO route and fill (two rounds); sign-off not counted (started on a partial GDS),,,,11.7,10.2,,0,,,,,clock_layers.rst
 txbf,14,4,"as run top 13, a full global route in the detail stage, ECO far-leaf cut at 15 um in three passes",ECO route and fill (two rounds); SIGNOFF PASS,,,,15.7,10.1,,0,,3156.6,,,clock_layers.rst
+txbf_beam,release 1.2,4,"make signoff from a clean checkout of commit dfcca29 (rebuilds run 21)",ECO route and fill; SIGNOFF PASS,29.9,0.0,204.0,138.9,9.0,0,0,37680,4719.6,60.14,0.51,release_1_2.rst
+txbf,release 1.2,4,"make signoff from a clean checkout of commit dfcca29 (top on the release partition)",ECO route and fill (two rounds); SIGNOFF PASS,,,,9.8,10.3,0,0,22558,3182.8,,1.41,release_1_2.rst

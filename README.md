@@ -17,58 +17,56 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-Release 1.1 is commit 16fb02f. One `make signoff` from a clean checkout,
+Release 1.2 is commit dfcca29. One `make signoff` from a clean checkout,
 with an empty build folder, gave SIGNOFF PASS at txbf_beam (27 checks) and
 at txbf (29 checks), and `signoff run --release` on that build passes at
-both levels, with 28 and 30 checks (record [runs/release_1_1.rst](runs/release_1_1.rst);
-runs/signoff.csv is the table that run wrote). Flat timing across the
-hierarchy, which kept release 1.0 open, passes in both modes, and so do the
-skew and insertion, SLVT share and utilization reports, the four-state run
-and the scan shift simulation. The command still ended with status 2,
-because three of the project's own reports failed: R5 at both levels, the
-crossing skew, which misses its 60 ps limit by 0.7 ps on one pair at SS,
-and the pin spread, which found no qtr_clk arrival at any partition copy.
-The last is a fault of the report, which took a pin's active edge from its
-clock-to-output arcs alone, and the partition's new view has none from
-qtr_clk; commit 49b9abe fixes it, and on the release build it reads a
-spread of 1.9 to 12.5 ps against 20. Release 1.1, like release 1.0, is
-therefore signed off by the command at both levels but is not yet a
-signed-off design: R5 and the crossing skew stay open in
-[signoff/pending](signoff/pending), with the top's hold buffer count by
-class. `make handoff` on the release build built every view of both levels
-and read each one back.
+both levels (record [runs/release_1_2.rst](runs/release_1_2.rst);
+runs/signoff.csv is the table that run wrote). Every one of the project's
+own reports passes but one: flat timing in both modes, the crossing skew
+(which release 1.1 missed by 0.7 ps), skew and insertion, the partitions'
+pin spread, SLVT share and utilization, R7, the hold-buffer attribution,
+the four-state run and the scan shift simulation. The layout review's R5
+fails at both levels, now on pin access alone: 16.4 um of the partition's
+clock wire and 26.8 um of the top's lie below the clock layers in pieces
+of 0.1 to 2.64 um where the detailed router reaches a buffer's pin from
+beside it (release 1.1: 47.6 and 188.5 um). The command therefore ended
+with status 2, and release 1.2, like releases 1.0 and 1.1, is signed off by
+the command at both levels but is not yet a signed-off design. R5 stays
+open in [signoff/pending](signoff/pending) with its causes and every
+attempt, beside the top's hold buffer count by class. `make handoff` on
+the release build built every view of both levels and read each one back.
 
 The commit that holds this README differs from the release commit in
-documents, runs/ and the pin spread report. Every figure below is the
-release 1.1 run's unless another run is named.
+documents and runs/ only. Every figure below is the release 1.2 run's
+unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, partition | 0.8889 ns | setup +28.7 ps, extracted, 5% OCV, 3% uncertainty (release 1.0: +1.7 ps on the rst_n fanout, which reads +307.5 ps on partition run 19, whose views the release run rebuilt byte for byte) | release 1.1 run, sign-off of txbf_beam (as partition run 19) |
-| Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | functional +10.1 ps, shift mode +6.6 ps | release 1.1 run, sign-off of txbf_beam |
-| Top level, setup at SS | 0.8889 ns | +12.6 ps, the domain reset into the egress | release 1.1 run, sign-off of txbf |
-| Top level, hold | 0 ps | functional +10.5 ps at FF; shift mode +16.0 ps at SS and +9.8 ps at FF | release 1.1 run, sign-off of txbf |
-| Top level, clock slew | 60 ps at TT | 54.8 ps at most over 3,105 clock pins | release 1.1 run, sign-off of txbf |
-| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.21% VSS (drop map runs/top_drop_vdd.png) | release 1.1 run, sign-off of txbf |
-| Partition pin spread | 20 ps at SS and FF, both modes | 3.8 to 12.5 ps functional, 1.9 to 10.4 ps shift | runs/pin_spread.txt, report of commit 49b9abe on the release 1.1 build |
-| Flat timing, top and partitions | no negative slack | setup +12.6 ps at SS; functional hold +10.5 ps at FF; shift-mode hold +18.3 ps at SS and +4.7 ps at FF (release 1.0: -5.1 ps at FF) | runs/flat_timing.txt, release 1.1 run |
-| Crossing skew across the hierarchy | 60 ps | 5,184 pairs; all within but one direction: -60.7 ps at SS from u_clkrst.core_reset_n to u_egress.egr_data[319] (core_clk to qtr_clk, release 1.0 -49.8 ps); -40.9 ps at FF | runs/crossing_skew.txt, release 1.1 run |
-| Skew and insertion from the top's pins | 100 ps, 600/715 ps | every clock passes at SS and FF: skew 70.5 ps at most (qtr_clk, SS), insertion 515.8 ps core_clk and 528.2 ps divided at most | runs/clock_budget.txt, release 1.1 run |
-| Hold buffers at the top | none set | 3,978 of 21,874 cells: 712 for SRAM pins alone, 2,539 register to register alone, 566 shared by both, 121 top ports, 0 partition pins, 24 shift-mode chain cells | runs/hold_classes.txt, release 1.1 run |
-| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | release 1.1 run, sign-off of both levels |
-| Clock wire below the clock layers (R5) | none beyond 1 um stubs and 15 um leaf pieces | partition 47.6 um (release 1.0: 72.8), top 188.5 um (222.3) | runs/layout_review.txt, release 1.1 run |
-| Chip power at the workload | none set | 87.3 mW, 82.1 mW of it in the macros (the four partitions at 13.8 mW each and the ten SRAMs); an estimate, since the SRAM model is typical only | release 1.1 run, sign-off of txbf |
-| Top's own size | about 13,000 cells (ceiling 26,000) | 14,856 synthesized, 21,860 routed | release 1.1 run, sign-off of txbf |
+| Core clock at SS, partition | 0.8889 ns | setup +29.9 ps, extracted, 5% OCV, 3% uncertainty | release 1.2 run, sign-off of txbf_beam (as partition run 21) |
+| Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | functional +10.4 ps, shift mode +9.0 ps | release 1.2 run, sign-off of txbf_beam |
+| Top level, setup at SS | 0.8889 ns | +9.8 ps, the domain reset into the egress (release 1.1: +12.6 ps) | release 1.2 run, sign-off of txbf |
+| Top level, hold | 0 ps | functional +10.7 ps at FF; shift mode +12.0 ps at SS and +10.3 ps at FF | release 1.2 run, sign-off of txbf |
+| Top level, clock slew | 60 ps at TT | 49.2 ps at most over 3,105 clock pins | release 1.2 run, sign-off of txbf |
+| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.25% VSS (drop map runs/top_drop_vdd.png) | release 1.2 run, sign-off of txbf |
+| Partition pin spread | 20 ps at SS and FF, both modes | 4.5 to 14.5 ps functional, 2.6 to 13.9 ps shift | runs/pin_spread.txt, release 1.2 run |
+| Flat timing, top and partitions | no negative slack | setup +9.8 ps at SS; hold +6.6 ps at FF in shift mode, the worst of both modes | runs/flat_timing.txt, release 1.2 run |
+| Crossing skew across the hierarchy | 60 ps | 5,184 pairs, all within: worst -41.3 ps at SS (qtr_clk to core_clk inside a partition); the top's domain reset against the egress -25.1 ps at FF (release 1.1: -60.7 ps at SS) | runs/crossing_skew.txt, release 1.2 run |
+| Skew and insertion from the top's pins | 100 ps, 600/715 ps | every clock passes at SS and FF: skew 72.8 ps at most (half_clk, SS), insertion 505.4 ps core_clk and 535.9 ps divided at most | runs/clock_budget.txt, release 1.2 run |
+| Hold buffers at the top | none set | 4,645 of 22,572 cells (release 1.1: 3,978): 931 for SRAM pins alone, 2,969 register to register alone, 590 shared by both, 112 top ports, 0 partition pins, 24 shift-mode chain cells | runs/hold_classes.txt, release 1.2 run |
+| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | release 1.2 run, sign-off of both levels |
+| Clock wire below the clock layers (R5) | none beyond 1 um stubs and 15 um leaf pieces | partition 16.4 um (release 1.1: 47.6), top 26.8 um (188.5), pin access alone | runs/layout_review.txt, release 1.2 run |
+| Chip power at the workload | none set | 87.4 mW, the four partitions at 13.8 mW each among it; an estimate, since the SRAM model is typical only | release 1.2 run, sign-off of txbf |
+| Top's own size | about 13,000 cells (ceiling 26,000) | 14,856 synthesized, 22,558 routed | release 1.2 run, sign-off of txbf and runs/slvt_util.txt |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
-| Partition size | about 25,000 cells (ceiling 50,000) | 36,219 synthesized, 37,632 routed (specification, section Size, gives the cells by unit and why) | release 1.1 run, sign-off of txbf_beam |
-| Partition utilization | 58% of the core, placed | 56.44% placed, 60.10% routed | runs/slvt_util.txt, release 1.1 run |
-| Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um (8,678.0 um2), 304.344 x 231.12 um (70,340.0 um2) | goals of both sign-off runs, release 1.1 run |
-| SLVT share | at most 28% | partition 0.49%, top 1.40%, 0.61% over the whole chip | runs/slvt_util.txt, release 1.1 run |
-| Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload, drop 0.15% | release 1.1 run, sign-off of txbf_beam |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | release 1.1 run, sign-off of txbf |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | release 1.1 run, sign-off of txbf |
-| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks; txbf: SIGNOFF PASS, 29 checks | release 1.1 run, runs/signoff.csv |
+| Partition size | about 25,000 cells (ceiling 50,000) | 36,219 synthesized, 37,680 routed (specification, section Size, gives the cells by unit and why) | release 1.2 run, sign-off of txbf_beam |
+| Partition utilization | 58% of the core, placed | 56.44% placed, 60.14% routed | runs/slvt_util.txt, release 1.2 run |
+| Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um (8,678.0 um2), 304.344 x 231.12 um (70,340.0 um2) | goals of both sign-off runs, release 1.2 run |
+| SLVT share | at most 28% | partition 0.51%, top 1.41%, 0.63% over the whole chip | runs/slvt_util.txt, release 1.2 run |
+| Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload, drop 0.16% | release 1.2 run, sign-off of txbf_beam |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | release 1.2 run, sign-off of txbf |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | release 1.2 run, sign-off of txbf |
+| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks; txbf: SIGNOFF PASS, 29 checks | release 1.2 run, runs/signoff.csv |
 
 ## Closed and open
 
@@ -80,6 +78,15 @@ levels from RTL to GDS with an ECO stage each, the integration notes
 ([doc/integration.rst](doc/integration.rst)) and `make handoff`, which
 builds and reads back the views of both levels, with SDC views that stand
 alone.
+
+Closed in release 1.2: the crossing skew (-41.3 ps at worst, was -60.7 ps
+at SS), by aiming the top's core_clk registers 20 ps ahead of the tree
+stage's insertion target (specification, section Clock trees); trunk nets
+on the signal layers, by holding the clock cells through each legalization
+and routing globally once more after the last incremental route; and the
+top's long leaf pieces, by smaller leaf clusters, dummy loads beside their
+buffers and the ECO's far-leaf cut at the rule's 15 um. The partition's ECO
+now routes again on its guides if its detailed route stops with DRT-1231.
 
 Closed in release 1.1: flat shift-mode hold at FF (+4.7 ps, was -5.1 ps),
 by padding the scan hops from core_clk into qtr_clk in the partition's
@@ -96,19 +103,17 @@ partition's signed-off abstract); the partition's pin-skew budget of 30 ps
 between its clocks; the top's IR drop (the rows beside the partitions'
 edges are cut), setup (one insertion target and an ECO by sizing),
 shift-mode hold at the ports, and clock slew (no register left on a net
-that drives tree buffers, and the ECO splits leaves with a register more
-than 35 um from its buffer); the SRAM clocks, now on copies of their leaf
-drivers; the top ECO, in two rounds; the partition's utilization (judged
-on the placed area, as the outline is derived); and the three-lane bench
-failure (a one-line RTL change that leaves the four-lane netlist
-identical).
+that drives tree buffers, and the ECO splits far leaves); the SRAM clocks,
+now on copies of their leaf drivers; the top ECO, in two rounds; the
+partition's utilization (judged on the placed area, as the outline is
+derived); and the three-lane bench failure (a one-line RTL change that
+leaves the four-lane netlist identical).
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
-R5 at both levels (47.6 um of the partition's clock wire and 188.5 um of
-the top's below the clock layers, after the attempts that the row lists);
-the crossing skew at SS, -60.7 ps against 60 on one pair of the top's own
-registers, found by the release 1.1 run and not yet worked on; and the hold
-buffer count at the top, 3,978 by class.
+R5 at both levels (16.4 um of the partition's clock wire and 26.8 um of
+the top's below the clock layers, all of it in pieces of 2.64 um or less
+where the detailed router reaches a pin from beside it, after the attempts
+that the row lists); and the hold buffer count at the top, 4,645 by class.
 
 The outlines are those of the RTL freeze: 129.60 x 66.96 um (8,678.0 um2)
 for the partition and 304.344 x 231.12 um (70,340.0 um2) for the top, both
@@ -150,30 +155,85 @@ Known weaknesses, each listed until a test or a fix removes it:
 - The partition's shift constraints put one clock on its three pins and
   cannot state the pin-skew budget. Its scan hops from core_clk into
   qtr_clk are padded for the derate that the budget leaves out, and flat
-  timing checks the rest. The thinnest flat hold, +4.7 ps at FF in shift
-  mode, is a scan hop from core_clk into half_clk, which is not padded;
-  the partition's own shift-mode hold at its ports is +6.6 ps.
-- An incremental global route after a legalization routes a clock net
-  whose buffers moved on the signal layers. A full global route after it
-  keeps every trunk net on the clock layers, but the partition's ECO then
-  met a pin without access point (DRT-1231), which its detailed route does
-  not yet recover from.
+  timing checks the rest. The thinnest flat hold, +6.6 ps at FF in shift
+  mode, is a path inside a partition copy; the partition's own shift-mode
+  hold is +9.0 ps.
+- An incremental global route after a legalization reroutes hundreds to
+  thousands of nets and can put a net between tree buffers on the signal
+  layers even with every clock cell held, so both levels route globally
+  once more after it. In the release 1.2 run that full route itself left
+  one top net, `clknet_3_5__leaf_clk_half`, with 33.1 um of guides below
+  M5, for a reason not found; the ECO's route of that net happened to take
+  it back to the clock layers.
+- The partition's ECO routes again on its guides, with every signal wire
+  destroyed, if its detailed route stops with DRT-1231. No run has taken
+  that path yet, so it is untested.
+- The top ECO's far-leaf cut at 15 um added 14 leaf buffers in the release
+  1.2 run, and the first round's hold fell to +5.9 ps in shift mode at FF
+  before the second round repaired it; its setup at SS read -21.1 ps on the
+  domain reset into the egress until the second round's sizing.
 - The flows' own reports with both corners loaded mix the corners' latency
   of the divided clocks, so the top's final report is not used; sign-off
   and flat timing read one corner a session.
 - The partition's ECO no longer repairs slew, since repair_design there
   buffered nets whose extracted slew was far inside the limit, for a reason
   not found. Slew is judged on the ECO's extracted report and at sign-off.
-- The top's setup margin at SS is 12.6 ps in release 1.1 (26.0 ps in
-  release 1.0), on the domain reset into the egress registers.
+- The top's setup margin at SS is 9.8 ps in release 1.2 (12.6 ps in 1.1,
+  26.0 ps in 1.0), on the domain reset into the egress registers, a
+  fanout of about 650 synchronous resets from one register that the
+  repairs buffer only to their margin.
+- The top's hold buffers rose to 4,645 in release 1.2 (3,978 in 1.1) with
+  the smaller leaf clusters and far-leaf cuts taken for R5.
 - The pin trim by sizing costs a timing update of the whole top for each
   size tried, about 12 minutes a copy after the tree.
 - The SRAM model is typical only, so every figure on a path through an
   SRAM, and the chip's power and IR drop, are estimates.
 
+## Release 1.2
+
+Release 1.2 is commit dfcca29. It keeps the goals of release 1.1 and
+changes it as follows, each for the reason given (records
+runs/clock_layers.rst and runs/release_1_2.rst):
+
+- The top's tree stage aims its own core_clk registers 20 ps ahead of the
+  insertion target (specification, section Clock trees). In release 1.1
+  the domain reset came 60.7 ps after an egress register at SS, past the
+  crossing-skew limit of 60 ps, because the large divided trees arrive well
+  before the tree stage's estimate once routed and the short core_clk tree
+  does not. The crossing skew now reads -41.3 ps at worst.
+- Every clock cell that no repair resized is held in place through each
+  legalization ahead of an incremental global route, at both levels, and
+  the partition's route stage and the top's detail stage then route
+  globally once more. Incremental routes put nets between tree buffers on
+  the signal layers (17.5 um in the partition and 54.8 um at the top in
+  release 1.1).
+- The top's tree builder keeps leaf clusters within 15 um (was 25), leaves
+  that span more than 30 um are split (was 60), the tree builder's dummy
+  loads stand beside their buffers, and the ECO cuts every leaf with a
+  register more than 15 um from its buffer (was 35), the leaf allowance of
+  the layer rule, in up to three passes. Leaf nets ran straight on M2 for
+  up to 25 um in release 1.1.
+- The partition's ECO routes again on its guides with every signal wire
+  destroyed if its detailed route stops with DRT-1231, which had stopped a
+  first try of release 1.1 (not exercised yet).
+
+R5 fell from 47.6 to 16.4 um in the partition and from 188.5 to 26.8 um at
+the top, and what is left is pin access. The cost is at the top: hold
+buffers 4,645 (3,978) and setup at SS +9.8 ps (+12.6).
+
+To rebuild release 1.2, check out dfcca29 with `build/` empty (or a link to
+an empty folder) and run `make signoff`, then `make handoff`. In the
+release run `make signoff` took 2 hours 11 minutes on this machine of 15
+cores (04:22:47 to 06:33:37): the partition flow 45 minutes, the top flow
+67 minutes, the top's sign-off 13 minutes and the reports 6. The release
+bars and `make handoff` ran side by side afterwards, 20 and 13 minutes.
+
 ## Release 1.1
 
-Release 1.1 is commit 16fb02f. It changes release 1.0 as follows, each for
+Release 1.1 is commit 16fb02f. Its `make signoff` gave SIGNOFF PASS at both
+levels and ended with status 2, on R5, the crossing skew (-60.7 ps at SS)
+and a fault of the pin spread report (record runs/release_1_1.rst). It
+changes release 1.0 as follows, each for
 the reason given:
 
 - The partition registers `rst_n` at its boundary and once more ahead of
