@@ -329,8 +329,8 @@ result and may be a link to a cache folder.
 | `make ci` | what continuous integration runs |
 
 The test command is `bash .ci/run`, which calls `make ci`. On this machine
-of 15 cores it took 8 minutes (commit e5abf54), against 25 minutes on the
-earlier machine (commit 95176e5).
+of 15 cores it took 10 minutes (commit dff75e9, whose flow is that of
+release 1.2), against 25 minutes on the earlier machine (commit 95176e5).
 
 ## Layout
 
