@@ -203,6 +203,13 @@ the partitions as ``rst_n`` and the top's own registers as core_clk data,
 and every register outside the synchronizers resets synchronously, because
 ASAP7's scan flip-flops have no asynchronous reset.
 
+The egress takes the domain reset through a core_clk register of its own,
+placed among its 568 synchronous resets, so that their fanout has a whole
+core cycle. The copy changes two core cycles after a qtr_clk edge, so the
+egress leaves reset at the same qtr_clk edge as with the domain reset
+itself, and enters it one core cycle later, while the port reset already
+holds ``egr_valid`` at 0.
+
 Each partition registers ``rst_n`` twice on core_clk, once beside the pin
 and once ahead of its units, so that the pin drives a single register and
 the fanout to the 270 synchronous resets of the output, step and input
@@ -598,6 +605,32 @@ at the fast corner too. The top's flow therefore repairs setup in sessions
 that hold the slow corner alone and hold in sessions that hold the fast
 corner alone.
 
+Hold repair
+~~~~~~~~~~~
+
+The specification's 10 ps of hold uncertainty and the 5% early derate are
+in the constraints that every repair reads, so a repair's own margin only
+covers the change in parasitics between its stage and sign-off. At the top,
+the repairs on estimated parasitics after the tree keep 5 ps, the shift-mode
+repair on the global route keeps 10 ps, since the scan inputs and
+register-port inputs lost up to 9.3 ps between that stage and sign-off
+(run top 6), the functional repair on the global route keeps 5 ps, and the
+ECO keeps 7 ps. The ECO's report read the same worst hold as sign-off in
+both modes (+10.7 and +10.3 ps at FF in the release 1.2 run), so its
+margin is the target of +5 ps with 2 ps for the nets that its own repair
+adds, whose wires it estimates.
+
+Functional hold is repaired with scan_en held at 0, as sign-off times it.
+The scan inputs are repaired in shift mode, where sign-off times them, and
+where the functional paths are timed as well, because the scan flip-flop's
+hold check on D does not depend on its scan enable. The shift-mode repair
+therefore pads the functional paths too: on release 1.2's tree database,
+with delay cells, the functional repair after it found no endpoint below
+5 ps, where release 1.2's own repair had padded 1,459. Each repair may use the
+kit's HB delay cells, which the platform bars with every other xp67 cell:
+one HB4xp67 gives about 30 ps at FF, two to three BUFx2, in 1.4 times the
+area of one.
+
 RTL freeze
 ----------
 
@@ -633,6 +666,17 @@ units                          buffer tree to 270 registers, through NOR gates
                                bench's reset runs and latency are unchanged. Synthesis
                                merges copies per unit into one register, so there is one
                                second stage.
+``txbf_clkrst``: the egress    Release 1.2's top met setup at SS by 9.8 ps, and by -21.1
+takes the domain reset from    ps after the ECO's first round, on the path from the domain
+a core_clk register of its     reset into the egress's 568 synchronous resets, which
+own                            crosses the die from the clock and reset unit through 16
+                               buffers and the NOR gates of the reset terms. The copy is
+                               placed among its loads and gives them a core cycle of their
+                               own. It changes two core cycles after a qtr_clk edge, so
+                               the egress still leaves reset at the first qtr_clk edge
+                               after the domain release. It enters reset one core cycle
+                               later, while ``egr_valid`` is already held at 0 by the port
+                               reset. The bench's reset runs and latency are unchanged.
 =============================  ===========================================================
 
 

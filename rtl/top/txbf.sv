@@ -31,6 +31,7 @@ module txbf (
   logic         clk_qtr;
   logic         clk_reg;
   logic         domain_rst_n;
+  logic         egress_rst_n;
   logic         register_rst_n;
   logic         port_rst_n;
   logic         core_reset_n;
@@ -102,6 +103,7 @@ module txbf (
     .clk_qtr          (clk_qtr),
     .clk_reg          (clk_reg),
     .domain_rst_n     (domain_rst_n),
+    .egress_rst_n     (egress_rst_n),
     .register_rst_n   (register_rst_n),
     .port_rst_n       (port_rst_n),
     .core_reset_n     (core_reset_n),
@@ -314,7 +316,7 @@ module txbf (
 
   txbf_egress u_egress (
     .clk               (clk_qtr),
-    .rst_n             (domain_rst_n),
+    .rst_n             (egress_rst_n),
     .guard_lower_level (guard_lower),
     .guard_upper_level (guard_upper),
     .blocks_written    (blocks_written),

@@ -13,6 +13,7 @@ module txbf_clkrst (
   output logic       clk_qtr,
   output logic       clk_reg,
   output logic       domain_rst_n,
+  output logic       egress_rst_n,
   output logic       register_rst_n,
   output logic       port_rst_n,
   output logic       core_reset_n,
@@ -151,6 +152,13 @@ module txbf_clkrst (
 
   assign domain_rst_n = sequencer_rst_n;
   assign core_reset_n = sequencer_rst_n;
+
+  // the egress's 570 synchronous resets get a core cycle of their own from
+  // this copy. It changes two core cycles after a qtr_clk edge, so the egress
+  // still leaves reset at the qtr_clk edge after the domain release.
+  always_ff @(posedge clk_core) begin
+    egress_rst_n <= sequencer_rst_n;
+  end
 
   // divider
   always_ff @(posedge clk_core) begin
