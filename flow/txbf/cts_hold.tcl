@@ -10,11 +10,14 @@ estimate_parasitics -placement
 # constraints with the tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 set_propagated_clock [all_clocks]
 
 # hold repair, fast corner alone
-repair_timing -hold -hold_margin 15 -verbose
+# Functional hold is repaired with scan_en at 0, as sign-off times it, and the
+# scan hops are left to the shift-mode repairs, which time them. With the enable
+# free and a margin of 15 ps, this stage padded 1,656 endpoints, 1,159 of them
+# scan inputs under the functional clocks (release 1.2).
+repair_hold 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

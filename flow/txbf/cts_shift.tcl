@@ -112,7 +112,7 @@ puts [format "top registers in shift mode: min %.1f max %.1f mean %.1f ps" \
 
 # shift hold
 report_worst_slack -min
-repair_timing -hold -hold_margin 5 -verbose
+repair_hold 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,7 +9,6 @@ set_wire_rc -clock -layer M6
 # constraints with the tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 set_propagated_clock [all_clocks]
 
 # global route again, fast corner alone for hold
@@ -19,7 +18,7 @@ estimate_parasitics -global_routing
 report_worst_slack -min
 set clock_cells [clock_drivers]
 
-repair_timing -hold -hold_margin 15 -verbose
+repair_hold 5
 global_route -start_incremental
 legalize_holding $clock_cells
 check_placement -verbose

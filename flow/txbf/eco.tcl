@@ -235,7 +235,7 @@ if {$step eq "clock"} {
   repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -skip_pin_swap -verbose
 } else {
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_hold 7
 }
 
 # legalize new and resized cells

@@ -22,7 +22,7 @@ set clock_cells [clock_drivers]
 # Both corners are repaired here, ahead of the chains' sizing, which moves the
 # pins by a few ps at most.
 report_worst_slack -min
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 
 
 proc shift_pins {} {
