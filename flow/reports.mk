@@ -122,20 +122,23 @@ clock-budget: flat-sessions
 # top with the partitions as Liberty macros
 # The top's netlist and SPEF alone, with each partition copy timed by its
 # Liberty view, one mode and corner a session.
-.PHONY: pin-spread hold-classes pin-spread-fault hold-classes-fault
+.PHONY: pin-spread hold-classes port-arrivals pin-spread-fault hold-classes-fault port-arrivals-fault
 
 ifeq ($(FLAT_SOURCE),flow)
 MACRO_NETLIST ?= build/txbf/$(TOP_STEM).v
 MACRO_SPEF_SS ?= build/txbf/$(TOP_STEM).spef
 MACRO_SPEF_FF ?= build/txbf/$(TOP_STEM).spef
+MACRO_SPEF_TT ?= build/txbf/$(TOP_STEM).spef
 else
 MACRO_NETLIST ?= build/signoff/txbf/layout/final.v
 MACRO_SPEF_SS ?= build/signoff/txbf/parasitics/SS.spef
 MACRO_SPEF_FF ?= build/signoff/txbf/parasitics/FF.spef
+MACRO_SPEF_TT ?= build/signoff/txbf/parasitics/TT.spef
 endif
 MACRO_VIEWS ?= build/txbf_beam/views
 MACRO_LIBRARY_SS ?= $(MACRO_VIEWS)/txbf_beam_slow.lib
 MACRO_LIBRARY_FF ?= $(MACRO_VIEWS)/txbf_beam_fast.lib
+MACRO_LIBRARY_TT ?= $(MACRO_VIEWS)/txbf_beam_typical.lib
 MACRO_SDC_func ?= constraints/txbf.func.sdc
 MACRO_SDC_shift ?= constraints/txbf.shift.sdc
 MACRO_INSTANCES ?= u_beam0 u_beam1 u_beam2 u_beam3
@@ -149,6 +152,8 @@ HOLD_CELLS ?= hold* clk_half_scan_delay_* clk_qtr_scan_delay_* clk_reg_scan_dela
 PIN_SPREAD_LIMIT ?= 20
 PIN_SPREAD_SESSIONS ?= func_SS func_FF shift_SS shift_FF
 HOLD_SESSIONS ?= func_FF shift_SS shift_FF
+PORT_SESSIONS ?= func_SS func_TT func_FF shift_SS shift_TT shift_FF
+PORT_SKIP ?= core_rst_n reg_rst_n
 
 macro_files = $(MACRO_NETLIST) $(MACRO_SPEF_$(3)) $(MACRO_LIBRARY_$(3)) $(MACRO_SDC_$(2))
 macro_done = $(foreach session,$(2),$(MACRO_WORK)/$(1)_$(session)/done)
@@ -160,7 +165,7 @@ $(MACRO_WORK)/$(1)_$(2)_$(3)/stamp: FORCE
 	  test -s $$$$file || { echo "$(1) $(2) $(3): no $$$$file"; exit 1; }; \
 	done
 	@{ sha256sum $(call macro_files,$(1),$(2),$(3)) flow/reports/$(1).tcl /opt/signoff/sdc.tcl \
-	  && echo '$(MACRO_CLOCK_NETS) $(MACRO_DIVIDERS) $(HOLD_CELLS)'; } > $$@.new
+	  && echo '$(MACRO_CLOCK_NETS) $(MACRO_DIVIDERS) $(HOLD_CELLS) $(PORT_SKIP)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(MACRO_WORK)/$(1)_$(2)_$(3)/done: $(MACRO_WORK)/$(1)_$(2)_$(3)/stamp
@@ -168,17 +173,24 @@ $(MACRO_WORK)/$(1)_$(2)_$(3)/done: $(MACRO_WORK)/$(1)_$(2)_$(3)/stamp
 	printf 'mode\t$(2)\ncorner\t$(3)\ndesign\ttxbf\nsdc\t$(MACRO_SDC_$(2))\nnetlists\t$(MACRO_NETLIST)\nparasitics\t-\t$(MACRO_SPEF_$(3))\nmacro\t$(MACRO_LIBRARY_$(3))\n' > $$(@D)/inputs.txt
 	FLOW_HOME=$(FLOW_HOME) MACRO_THREADS=$(REPORTS_THREADS) MACRO_CORNER=$(3) MACRO_WORK=$$(@D) MACRO_DESIGN=txbf \
 	  MACRO_NETLIST=$(MACRO_NETLIST) MACRO_SPEF=$(MACRO_SPEF_$(3)) MACRO_SDC=$(MACRO_SDC_$(2)) MACRO_LIBRARY=$(MACRO_LIBRARY_$(3)) \
-	  MACRO_CLOCK_NETS="$(MACRO_CLOCK_NETS)" MACRO_DIVIDERS="$(MACRO_DIVIDERS)" MACRO_HOLD_CELLS="$(HOLD_CELLS)" \
+	  MACRO_CLOCK_NETS="$(MACRO_CLOCK_NETS)" MACRO_DIVIDERS="$(MACRO_DIVIDERS)" MACRO_HOLD_CELLS="$(HOLD_CELLS)" MACRO_PORT_SKIP="$(PORT_SKIP)" \
 	  sta -no_init -no_splash -exit flow/reports/$(1).tcl > $$(@D)/session.log 2>&1 \
 	  || { tail -20 $$(@D)/session.log; echo "$(1) $(2) $(3): the session failed, see $$(@D)/session.log"; exit 1; }
 	touch $$@
 endef
 $(foreach report,pin_spread hold_classes,$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call macro_session,$(report),$(mode),$(corner))))))
+$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call macro_session,port_arrivals,$(mode),$(corner)))))
 
 pin-spread:
 	$(MAKE) --no-print-directory -f $(REPORTS_MK) -j $(REPORTS_JOBS) $(call macro_done,pin_spread,$(PIN_SPREAD_SESSIONS))
 	python3 flow/reports/pin_spread.py --report $(REPORTS_OUT)/pin_spread.txt --limit $(PIN_SPREAD_LIMIT) \
 	  --instances "$(MACRO_INSTANCES)" $(dir $(call macro_done,pin_spread,$(PIN_SPREAD_SESSIONS)))
+
+# mean clock arrival at the port registers, for the integration notes
+port-arrivals:
+	$(MAKE) --no-print-directory -f $(REPORTS_MK) -j $(REPORTS_JOBS) $(call macro_done,port_arrivals,$(PORT_SESSIONS))
+	python3 flow/reports/port_arrivals.py --report $(REPORTS_OUT)/port_arrivals.txt \
+	  $(dir $(call macro_done,port_arrivals,$(PORT_SESSIONS)))
 
 hold-classes:
 	$(MAKE) --no-print-directory -f $(REPORTS_MK) -j $(REPORTS_JOBS) $(call macro_done,hold_classes,$(HOLD_SESSIONS))
@@ -338,6 +350,11 @@ pin-spread-fault:
 	grep -q '^FAIL pin spread u_beam1 func SS: no clock arrival at qtr_clk' $(FAULT_OUT)/pin_spread.txt
 	@echo "pin-spread-fault: the check failed at a limit of 1 ps and on an unconnected qtr_clk pin, as it should"
 
+port-arrivals-fault:
+	mkdir -p $(FAULT_OUT)
+	! $(MAKE) --no-print-directory -f $(REPORTS_MK) port-arrivals PORT_SESSIONS=func_SS REPORTS_OUT=$(FAULT_OUT)
+	@echo "port-arrivals-fault: the table failed without its TT and FF sessions, as it should"
+
 hold-classes-fault:
 	mkdir -p $(FAULT_OUT)
 	test -s $(MACRO_NETLIST) || { echo "hold-classes-fault: no $(MACRO_NETLIST)"; exit 1; }
@@ -350,7 +367,7 @@ hold-classes-fault:
 	@echo "hold-classes-fault: the check failed on a hold buffer that drives nothing, as it should"
 
 # The pin spread, the hold classes and the drop map are the top's alone.
-top_reports = $(if $(filter top,$(FLAT_LEVEL)),pin-spread hold-classes drop-map)
+top_reports = $(if $(filter top,$(FLAT_LEVEL)),pin-spread hold-classes port-arrivals drop-map)
 reports: flat-timing crossing-skew clock-budget slvt-util layout-review $(top_reports)
 reports-fault: flat-timing-fault crossing-skew-fault clock-budget-fault slvt-util-fault layout-review-fault \
   $(addsuffix -fault,$(top_reports))
