@@ -79,6 +79,9 @@ foreach net {clk_core clk_half clk_qtr} clock {core_clk half_clk qtr_clk} {
   set count 0
   while {[shift_lateness $clock] > 15.0} {
     if {$count >= 10} { error "scan_clk into the $net mux still [shift_lateness $clock] ps late" }
+    # insert_buffer stops with EST-0104 (inconsistent parasitics state) while the
+    # parasitics come from the global route; it runs on estimated ones
+    estimate_parasitics -placement
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] -location $location \
       -buffer_name ${net}_scan_trim_$count -net_name ${net}_scan_trim_$count
     estimate_parasitics -global_routing
