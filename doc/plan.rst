@@ -204,11 +204,15 @@ and every register outside the synchronizers resets synchronously, because
 ASAP7's scan flip-flops have no asynchronous reset.
 
 The egress takes the domain reset through a core_clk register of its own,
-placed among its 568 synchronous resets, so that their fanout has a whole
+placed among its 63 synchronous resets, so that their fanout has a whole
 core cycle. The copy changes two core cycles after a qtr_clk edge, so the
 egress leaves reset at the same qtr_clk edge as with the domain reset
 itself, and enters it one core cycle later, while the port reset already
-holds ``egr_valid`` at 0.
+holds ``egr_valid`` at 0. The egress's 512 data registers take no reset:
+the top drives ``egr_data`` as the data registers ANDed with ``egr_valid``,
+so the port is 0 in every cycle in which ``egr_valid`` is 0, as the
+interface manual requires, and the registers themselves load 0 at the
+first qtr_clk edge after ``read_stage_valid`` is reset.
 
 Each partition registers ``rst_n`` twice on core_clk, once beside the pin
 and once ahead of its units, so that the pin drives a single register and
@@ -668,7 +672,7 @@ units                          buffer tree to 270 registers, through NOR gates
                                second stage.
 ``txbf_clkrst``: the egress    Release 1.2's top met setup at SS by 9.8 ps, and by -21.1
 takes the domain reset from    ps after the ECO's first round, on the path from the domain
-a core_clk register of its     reset into the egress's 568 synchronous resets, which
+a core_clk register of its     reset into the egress's 575 synchronous resets, which
 own                            crosses the die from the clock and reset unit through 16
                                buffers and the NOR gates of the reset terms. The copy is
                                placed among its loads and gives them a core cycle of their
@@ -676,7 +680,19 @@ own                            crosses the die from the clock and reset unit thr
                                the egress still leaves reset at the first qtr_clk edge
                                after the domain release. It enters reset one core cycle
                                later, while ``egr_valid`` is already held at 0 by the port
-                               reset. The bench's reset runs and latency are unchanged.
+                               reset.
+``txbf_egress``, ``txbf``:     With the copy alone (run top 17), the copy's fanout to the
+no reset on the 512 data       512 data registers still took 690 ps at SS through the
+registers; ``egr_data`` is     shared reset-and-valid term and its buffer tree along the
+gated by ``egr_valid`` at      egress, and the hold repair at FF, where the top's core_clk
+the port                       registers are clocked about 60 ps ahead of the qtr_clk
+                               registers, put a delay cell at its root: setup at SS -75.9 ps
+                               before the ECO and +12.1 ps after it. The data registers'
+                               value is free while ``egr_valid`` is 0, since the port is
+                               ANDed with ``egr_valid`` (the port reset was the gate
+                               before), so the reset leaves them. The term they keep,
+                               valid and not null, is a qtr_clk path with a whole qtr_clk
+                               cycle. The bench's reset runs and latency are unchanged.
 =============================  ===========================================================
 
 

@@ -333,7 +333,9 @@ module txbf (
 
   // egress port, closed from the assertion of core_rst_n
   assign egr_valid = egress_valid && port_rst_n;
-  assign egr_data = port_rst_n ? egress_data : 512'd0;
+  // egr_data is 0 in every cycle in which egr_valid is 0, whatever the egress's
+  // data registers hold, which have no reset
+  assign egr_data = egr_valid ? egress_data : 512'd0;
 
   // the top's own chains are stitched by the flow.
   assign scan_out[5:0] = 6'd0;

@@ -153,7 +153,7 @@ module txbf_clkrst (
   assign domain_rst_n = sequencer_rst_n;
   assign core_reset_n = sequencer_rst_n;
 
-  // the egress's 570 synchronous resets get a core cycle of their own from
+  // the egress's 63 synchronous resets get a core cycle of their own from
   // this copy. It changes two core cycles after a qtr_clk edge, so the egress
   // still leaves reset at the qtr_clk edge after the domain release.
   always_ff @(posedge clk_core) begin

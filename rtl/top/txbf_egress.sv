@@ -95,13 +95,17 @@ module txbf_egress (
       read_stage_valid <= 1'b0;
       read_stage_null <= 1'b0;
       egr_valid <= 1'b0;
-      egr_data <= 512'd0;
     end else begin
       read_stage_valid <= active;
       read_stage_null <= null_bin;
       egr_valid <= read_stage_valid;
-      egr_data <= (read_stage_valid && !read_stage_null) ? read_data : 512'd0;
     end
+  end
+
+  // The data registers take no reset: the top gates egr_data with egr_valid at
+  // the port, and read_stage_valid, reset to 0, clears them at the next edge.
+  always_ff @(posedge clk) begin
+    egr_data <= (read_stage_valid && !read_stage_null) ? read_data : 512'd0;
   end
 
   assign busy = active || read_stage_valid || egr_valid;
