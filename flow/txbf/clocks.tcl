@@ -164,8 +164,10 @@ proc scan_mux_pins {} {
     }
   }
   set scan_pins {}
+  # The shift stage's delay chain ahead of the reg_clk mux grows with the
+  # balance it strikes: 15 buffers and 17 cells deep in run top 18.
   set nets [list [[$block findBTerm scan_clk] getNet]]
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
