@@ -17,6 +17,22 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
+Work toward release 1.3 (commits faee0db to c9c0d60, record
+[runs/top_15_hold.rst](runs/top_15_hold.rst)) is in the repository and
+its release run has not ended: release 1.2 below is still the last
+release, and the table gives its figures. Release 1.3 changes the top
+alone: the egress takes the domain reset from a core_clk register of its
+own and its 512 data registers take no reset, with `egr_data` gated by
+`egr_valid` at the port; the hold repairs may use the kit's HB delay
+cells, the functional ones time with scan_en at 0 as sign-off does, and
+their margins follow from the constraints (specification, section Hold
+repair). In run top 19 (commit c9c0d60 on the partition views of run top
+16, six threads; the flow's own extracted reports after the ECO, not
+sign-off), setup at SS reads +59.5 ps (release 1.2: +9.8 ps at
+sign-off), hold at FF +7.1 ps in both modes, and the stages added 1,097
+hold buffers (release 1.2: 4,621). Run top 19 has not been through
+sign-off, the reports or the power figure yet.
+
 Release 1.2 is commit dfcca29. One `make signoff` from a clean checkout,
 with an empty build folder, gave SIGNOFF PASS at txbf_beam (27 checks) and
 at txbf (29 checks), and `signoff run --release` on that build passes at
