@@ -43,3 +43,8 @@ txbf,13,4,"15 um leaf clusters, 30 um leaf split, dummy loads beside their buffe
 txbf,14,4,"as run top 13, a full global route in the detail stage, ECO far-leaf cut at 15 um in three passes",ECO route and fill (two rounds); SIGNOFF PASS,,,,15.7,10.1,,0,,3156.6,,,clock_layers.rst
 txbf_beam,release 1.2,4,"make signoff from a clean checkout of commit dfcca29 (rebuilds run 21)",ECO route and fill; SIGNOFF PASS,29.9,0.0,204.0,138.9,9.0,0,0,37680,4719.6,60.14,0.51,release_1_2.rst
 txbf,release 1.2,4,"make signoff from a clean checkout of commit dfcca29 (top on the release partition)",ECO route and fill (two rounds); SIGNOFF PASS,,,,9.8,10.3,0,0,22558,3182.8,,1.41,release_1_2.rst
+txbf,15,4,"egress reset copy, HB delay cells for hold, functional hold repair with scan_en at 0, margins 5/10/5/7 ps (release 1.2's build folders)",shift stage on the global route (stopped; log lost),,,,,,,,,,,,top_15_hold.rst
+txbf,16,4,"as run top 15, make signoff from a clean checkout of commit 5a1fffa","shift stage on the global route (stopped, EST-0104 in insert_buffer)",,,,,,,,,,,,top_15_hold.rst
+txbf,17,4,commit 7c010ff: parasitics from placement before insert_buffer (run top 16's route_setup),ECO route and fill (two rounds); not signed off,,,,-71.9,7.0,0,0,,,,,top_15_hold.rst
+txbf,18,4,"commit 2c00dd6: no reset on the egress's 512 data registers, egr_data gated by egr_valid","shift stage on the global route (stopped, walk depth)",,,,,,,,,,,,top_15_hold.rst
+txbf,19,4,commit c9c0d60: scan clock walk 40 cells deep (run top 16's partition views),ECO route and fill (two rounds); sign-off not yet run,,,,59.5,7.1,0,,,,,,top_15_hold.rst

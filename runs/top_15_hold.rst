@@ -185,3 +185,31 @@ The walk from scan_clk to the four clock muxes stopped at 16 cells, and
 the reg_clk mux stood 17 deep: the tree stage's shift-mode balance had
 put 15 BUFx4 ahead of it (13 in release 1.2). Commit c9c0d60 lets the walk
 go 40 cells deep.
+
+Run top 19
+----------
+
+Commit c9c0d60 in the working build, on run top 16's partition views, six
+threads, from the tree stage through both ECO rounds. Hold buffers added
+by each stage (``Inserted N hold buffers``), and the ECO's extracted
+reports:
+
+=======================================  =============  ============
+Stage                                    Release 1.2    Run top 19
+=======================================  =============  ============
+tree, shift mode (cts_shift)             1,947          592
+tree, functional (cts_hold)              1,459          0
+global route, shift mode (route_shift)   899            370
+detail stage, functional                 124            1
+ECO round 1, functional and shift        29 + 141       17 + 90
+ECO round 2, functional and shift        1 + 21         14 + 13
+total ``hold*``                          4,621          1,097
+setup at SS, functional, after the ECO   +9.8 ps        +59.5 ps
+hold at FF after the ECO, func / shift   +10.7 / +10.3  +7.1 / +7.1
+=======================================  =============  ============
+
+Release 1.2's setup and hold figures are its sign-off's; run top 19's are
+the ECO's extracted reports (``eco_slow_func.rpt``, ``eco_fast_func.rpt``,
+``eco_fast_shift.rpt``), which read the same worst hold as sign-off in
+release 1.2. The ECO's first round found setup at SS at +59.5 ps on the
+routed extraction and resized nothing.
