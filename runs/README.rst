@@ -28,3 +28,8 @@ it, and so does ``pin_spread.txt``. ``top_drop_vdd.png`` is the static VDD drop 
 sign-off (``make drop-map``, worst drop red at 4%), and
 ``top_6_drop_vdd.png`` the same map of run top 6. ``unit_size.txt`` is the
 unit-size report on the synthesized netlists.
+
+``release_1_3_try/`` holds the reports and pictures of the third try of
+release 1.3 (``make signoff`` from a clean checkout of commit c9c0d60,
+record ``release_1_3_try.rst``), which signed off at both levels but
+failed flat timing and R5, and so is not a release.

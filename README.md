@@ -17,21 +17,25 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-Work toward release 1.3 (commits faee0db to c9c0d60, record
-[runs/top_15_hold.rst](runs/top_15_hold.rst)) is in the repository and
-its release run has not ended: release 1.2 below is still the last
-release, and the table gives its figures. Release 1.3 changes the top
-alone: the egress takes the domain reset from a core_clk register of its
-own and its 512 data registers take no reset, with `egr_data` gated by
-`egr_valid` at the port; the hold repairs may use the kit's HB delay
+Release 1.3 has not been made. Its work is in the repository (commits
+faee0db to c9c0d60, records [runs/top_15_hold.rst](runs/top_15_hold.rst)
+and [runs/release_1_3_try.rst](runs/release_1_3_try.rst)) and changes the
+top alone: the egress takes the domain reset from a core_clk register of
+its own and its 512 data registers take no reset, with `egr_data` gated
+by `egr_valid` at the port; the hold repairs may use the kit's HB delay
 cells, the functional ones time with scan_en at 0 as sign-off does, and
 their margins follow from the constraints (specification, section Hold
-repair). In run top 19 (commit c9c0d60 on the partition views of run top
-16, six threads; the flow's own extracted reports after the ECO, not
-sign-off), setup at SS reads +59.5 ps (release 1.2: +9.8 ps at
-sign-off), hold at FF +7.1 ps in both modes, and the stages added 1,097
-hold buffers (release 1.2: 4,621). Run top 19 has not been through
-sign-off, the reports or the power figure yet.
+repair). One `make signoff` from a clean checkout of c9c0d60 (third try,
+15:42 to 17:45) gave SIGNOFF PASS at both levels, with the top's setup at
+SS at +59.5 ps (release 1.2: +9.8), hold at FF at +7.1 ps, 1,123 hold
+buffers among 19,149 cells (4,645 among 22,572) and 87.33 mW at the
+workload, 5.13 mW of it the top's own (87.39 and 5.26). Two of the
+project's reports failed in that run: flat hold in shift mode at FF
+(-4.6 ps, 243 endpoints inside partition copy u_beam2; release 1.2:
++6.6 ps) and R5 at the top (103.9 um, a qtr_clk trunk net on M4; release
+1.2: 26.8 um). Both stay open in [signoff/pending](signoff/pending), so
+release 1.2 below stays the last release, and the table gives its
+figures; the try's reports are in runs/release_1_3_try/.
 
 Release 1.2 is commit dfcca29. One `make signoff` from a clean checkout,
 with an empty build folder, gave SIGNOFF PASS at txbf_beam (27 checks) and
@@ -126,10 +130,12 @@ derived); and the three-lane bench failure (a one-line RTL change that
 leaves the four-lane netlist identical).
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
-R5 at both levels (16.4 um of the partition's clock wire and 26.8 um of
-the top's below the clock layers, all of it in pieces of 2.64 um or less
-where the detailed router reaches a pin from beside it, after the attempts
-that the row lists); and the hold buffer count at the top, 4,645 by class.
+R5 at both levels (in release 1.2, 16.4 um of the partition's clock wire
+and 26.8 um of the top's below the clock layers, all of it in pieces of
+2.64 um or less where the detailed router reaches a pin from beside it;
+103.9 um at the top in the release 1.3 try); flat shift-mode hold at FF
+in the release 1.3 try (-4.6 ps inside u_beam2); and release 1.3 itself,
+which needs both closed and a clean release run.
 
 The outlines are those of the RTL freeze: 129.60 x 66.96 um (8,678.0 um2)
 for the partition and 304.344 x 231.12 um (70,340.0 um2) for the top, both
@@ -194,12 +200,18 @@ Known weaknesses, each listed until a test or a fix removes it:
 - The partition's ECO no longer repairs slew, since repair_design there
   buffered nets whose extracted slew was far inside the limit, for a reason
   not found. Slew is judged on the ECO's extracted report and at sign-off.
-- The top's setup margin at SS is 9.8 ps in release 1.2 (12.6 ps in 1.1,
-  26.0 ps in 1.0), on the domain reset into the egress registers, a
-  fanout of about 650 synchronous resets from one register that the
-  repairs buffer only to their margin.
-- The top's hold buffers rose to 4,645 in release 1.2 (3,978 in 1.1) with
-  the smaller leaf clusters and far-leaf cuts taken for R5.
+- The top's setup margin at SS is 9.8 ps in release 1.2, on the domain
+  reset into the egress. The release 1.3 try reads +59.5 ps, with the
+  egress's own reset copy and no reset on its data registers.
+- The top's hold buffers rose to 4,645 in release 1.2 (3,978 in 1.1). The
+  release 1.3 try has 1,123. Its reset copy needs about 50 ps of hold
+  padding at FF, since the top's core_clk registers are clocked ahead of
+  the qtr_clk registers there, and a delay cell stands at its output.
+- The HB delay cells that the hold repairs now use are barred by the
+  platform with every xp67 cell; the release 1.3 try's DRC and LVS passed
+  with them.
+- `insert_buffer` stops with EST-0104 on global-route parasitics, so the
+  top's shift stage estimates from the placement before each insertion.
 - The pin trim by sizing costs a timing update of the whole top for each
   size tried, about 12 minutes a copy after the tree.
 - The SRAM model is typical only, so every figure on a path through an
