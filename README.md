@@ -56,9 +56,9 @@ open in [signoff/pending](signoff/pending) with its causes and every
 attempt, beside the top's hold buffer count by class. `make handoff` on
 the release build built every view of both levels and read each one back.
 
-The commit that holds this README differs from the release commit in
-documents and runs/ only. Every figure below is the release 1.2 run's
-unless another run is named.
+The commit that holds this README differs from the release commit in the
+top's RTL and flow (the release 1.3 work above) and in documents and runs/.
+Every figure below is the release 1.2 run's unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
