@@ -95,5 +95,11 @@ A trunk net of qtr_clk runs on M4 in three pieces of 6.5 to 13.9 um. In
 release 1.2 the top's R5 was 26.8 um, all of it pin access. The cause was
 not traced in this session.
 
-The release bars (``signoff run --release``) were started on this build
-after ``make signoff`` ended; ``make handoff`` was not run.
+The release bars then ran on this build, side by side::
+
+    env -u HOME signoff run signoff/txbf_beam.toml -j 4 --release --out build/signoff_release_beam
+    SIGNOFF PASS txbf_beam: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    env -u HOME signoff run signoff/txbf.toml -j 8 --release --out build/signoff_release_top
+    SIGNOFF PASS txbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` was not run on this build.
