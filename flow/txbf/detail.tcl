@@ -1,5 +1,6 @@
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/leaves.tcl
 read_db $::env(TOP_DIR)/route_shift.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
@@ -15,8 +16,28 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -verbose
 estimate_parasitics -global_routing
-report_worst_slack -min
 set clock_cells [clock_drivers]
+
+# far leaves, ahead of the full global route
+# The ECO's clock step cut far leaves on the routed database, and each copy of a
+# leaf buffer joined the trunk net above it, which the ECO's incremental route
+# then routed again. Incremental routes have put trunk nets on the signal layers
+# before (release 1.1), and in the release 1.3 try the trunk net
+# clknet_3_0_0_clk_qtr ended with 27 um on M4. The leaves are cut here instead,
+# where the full global route below gives each changed trunk net its clock
+# layers again, and the hold repair sees the new leaves. insert_buffer runs on estimated parasitics (EST-0104), after
+# the detailed placer (a floating-point exception in the legalizer otherwise).
+global_route -start_incremental
+detailed_placement
+estimate_parasitics -placement
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {![split_leaves [ord::get_db_block] $pass]} break
+}
+legalize_holding $clock_cells
+check_placement -verbose
+global_route -end_incremental -verbose
+estimate_parasitics -global_routing
+report_worst_slack -min
 
 repair_hold 5
 global_route -start_incremental

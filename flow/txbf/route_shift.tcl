@@ -37,34 +37,40 @@ proc shift_pins {} {
   }
 }
 
-# mean arrival over the copies of one of the three pins
-proc pin_mean {clock corner} {
+# the largest spread of one copy's three pins, at either corner, and the sum of
+# the spreads as a tie-break, in ps
+proc shift_spread {} {
+  set worst 0.0
   set sum 0.0
-  foreach beam {u_beam0 u_beam1 u_beam2 u_beam3} {
-    set sum [expr {$sum + [pin_arrival $beam/$clock scan_clk $corner]}]
+  foreach corner {slow fast} {
+    foreach beam {u_beam0 u_beam1 u_beam2 u_beam3} {
+      set times [lmap clock {core_clk half_clk qtr_clk} { pin_arrival $beam/$clock scan_clk $corner }]
+      set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+      set worst [expr {max($worst, $spread)}]
+      set sum [expr {$sum + $spread}]
+    }
   }
-  return [expr {$sum / 4}]
+  return [list $worst $sum]
 }
 
-# the worse corner's lateness of a pin behind the latest of the three
-proc shift_lateness {clock} {
-  set worst 0.0
-  foreach corner {slow fast} {
-    set latest [tcl::mathfunc::max {*}[lmap other {core_clk half_clk qtr_clk} { pin_mean $other $corner }]]
-    set late [expr {$latest - [pin_mean $clock $corner]}]
-    if {abs($late) > abs($worst)} { set worst $late }
-  }
-  return $worst
+proc spread_cost {} {
+  lassign [shift_spread] worst sum
+  return [expr {$worst + $sum / 100.0}]
 }
 
 # scan chains into the three muxes
 # The shift stage balanced the pins on estimated parasitics at the fast corner, and
 # the copies' pins then spread 39 ps at SS and 15 ps at FF after extraction (run top
-# 6). Here both corners are loaded, since shift mode has no generated clock. The
-# earlier pins get buffers on their mux's scan input until within half a buffer of
-# the latest, and the last buffer of each chain is sized to the least lateness at
-# the worse corner.
+# 6). Here both corners are loaded, since shift mode has no generated clock.
+# Balancing the mean lateness of each pin at the worse corner alone left u_beam2's
+# core_clk pin 8 ps ahead of its half_clk pin at FF while half_clk was the latest at
+# SS, and the partition's core_clk to half_clk registers then missed hold by 4.6 ps
+# in flat timing at FF (release 1.3 try). Each mux's scan input now gets one trim
+# cell, and the three cells are sized in turn, among buffers and delay cells, whose
+# delays scale differently from SS to FF, to the least spread of any copy's three
+# pins at either corner.
 shift_pins
+puts [format "pin spread in shift mode before the trim: %.1f ps at the worst copy and corner" [lindex [shift_spread] 0]]
 set scan_pins [scan_mux_pins]
 
 # insert_buffer stops with a floating-point exception in the legalizer unless the
@@ -72,43 +78,41 @@ set scan_pins [scan_mux_pins]
 global_route -start_incremental
 detailed_placement
 set block [ord::get_db_block]
-foreach net {clk_core clk_half clk_qtr} clock {core_clk half_clk qtr_clk} {
+set trims {}
+foreach net {clk_core clk_half clk_qtr} {
   set pin [dict get $scan_pins $net]
   lassign [[$block findInst [lindex [split $pin /] 0]] getLocation] x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  set count 0
-  while {[shift_lateness $clock] > 15.0} {
-    if {$count >= 10} { error "scan_clk into the $net mux still [shift_lateness $clock] ps late" }
-    # insert_buffer stops with EST-0104 (inconsistent parasitics state) while the
-    # parasitics come from the global route; it runs on estimated ones
-    estimate_parasitics -placement
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] -location $location \
-      -buffer_name ${net}_scan_trim_$count -net_name ${net}_scan_trim_$count
-    estimate_parasitics -global_routing
-    incr count
-  }
-  set last [net_driver [[[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]] getNet]]
-  if {$last eq "" || ![string match BUF* [[$last getMaster] getName]]
-      || [llength [[[$last findITerm Y] getNet] getITerms]] != 2} {
-    puts "scan_clk into the $net mux: no buffer ahead of it to size"
-    continue
-  }
-  set name [$last getName]
-  set best [[$last getMaster] getName]
-  set error [expr {abs([shift_lateness $clock])}]
-  foreach master [lmap size {2 4 6f 8 12 16f} { string cat BUFx $size _ASAP7_75t_L }] {
-    replace_cell $name $master
-    estimate_parasitics -global_routing
-    set now [expr {abs([shift_lateness $clock])}]
-    if {$now < $error - 0.1} {
-      set best $master
-      set error $now
+  # insert_buffer stops with EST-0104 (inconsistent parasitics state) while the
+  # parasitics come from the global route; it runs on estimated ones
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] -location $location \
+    -buffer_name ${net}_scan_trim -net_name ${net}_scan_trim
+  lappend trims [net_driver [[[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]] getNet]]
+}
+estimate_parasitics -global_routing
+set trim_masters [concat [lmap size {2 4 6f 8 12 16f} { string cat BUFx $size _ASAP7_75t_L }] \
+  [lmap size {1 2 3 4} { string cat HB $size xp67_ASAP7_75t_L }]]
+set cost [spread_cost]
+for {set round 0} {$round < 2} {incr round} {
+  set start $cost
+  foreach trim $trims {
+    set name [$trim getName]
+    set best [[$trim getMaster] getName]
+    foreach master $trim_masters {
+      replace_cell $name $master
+      estimate_parasitics -global_routing
+      set now [spread_cost]
+      if {$now < $cost - 0.1} {
+        set best $master
+        set cost $now
+      }
     }
+    replace_cell $name $best
+    estimate_parasitics -global_routing
+    puts [format "trim round %d: %s as %s, pin spread %.1f ps" $round $name $best [lindex [shift_spread] 0]]
   }
-  replace_cell $name $best
-  estimate_parasitics -global_routing
-  puts [format "scan_clk into the %s mux: %d buffers added, %s sized to %s, %.1f ps behind the latest" \
-    $net $count $name $best [shift_lateness $clock]]
+  if {$cost > $start - 0.1} break
 }
 type_scan_clock_nets
 shift_pins
