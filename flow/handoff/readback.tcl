@@ -92,6 +92,13 @@ foreach clock [all_clocks] {
 foreach {side check} {max setup min hold} {
   puts $out [format "worst %s slack %.3f ps" $check [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
 }
+# The worst hold from a data input, which the chip's timing at the pins rests
+# on, is reported beside the worst of all paths.
+set inputs [all_inputs -no_clocks]
+set paths [find_timing_paths -from $inputs -path_delay min]
+if {![llength $paths]} { error "no hold path is timed from a data input" }
+set start [get_property [lindex $paths 0] startpoint]
+puts $out [format "worst hold slack from an input %.3f ps at %s" [get_property [lindex $paths 0] slack] [get_full_name $start]]
 close $out
 report_checks -path_delay max -digits 1 >> $report
 report_checks -path_delay min -digits 1 >> $report
