@@ -513,11 +513,16 @@ up to 46 um on M2, run top 10). Every leaf buffer that stands more than 5
 um from the median of its registers is then moved there, and each dummy
 load of the tree builder more than 5 um from its buffer is moved beside it,
 before the tree is legalized. Repair can still leave a leaf with a register
-far from its buffer, so the first step of the ECO on the routed top cuts
-every leaf with a register more than 15 um from its buffer, the leaf
-allowance of the layer rule, at the widest gap between its registers, and
-drives the far group from a copy of the buffer, in up to three passes. The ECO then repairs in two
-rounds, the second on the first round's extraction. The two divider registers are taken off the core
+far from its buffer, so the detail stage cuts every leaf with a register
+more than 15 um from its buffer, the leaf allowance of the layer rule, at
+the widest gap between its registers, and drives the far group from a copy
+of the buffer, in up to three passes, ahead of its hold repair and its last
+full global route. Each copy joins the trunk net above its leaf. When the
+cut was made in the ECO on the routed top, the ECO's incremental route
+rerouted that trunk net, and in the release 1.3 try one of them,
+``clknet_3_0_0_clk_qtr``, ended with 26.9 um on M4. The first step of the
+ECO still cuts any such leaf that the routed top has. The ECO then repairs
+in two rounds, the second on the first round's extraction. The two divider registers are taken off the core
 tree and clocked from the core_clk mux's own net, and they, the gates after
 them and the three muxes are placed one size up and fixed before global
 placement, in one row at the mean of the partitions' twelve clock pins,
@@ -594,9 +599,19 @@ once on estimated parasitics after the tree and again on the global
 route at the slow corner. Before that trim, every pin of every copy gets
 the same whole number of buffers, so that the partitions' registers sit
 midway between the earliest and the latest of the top's registers that
-exchange data with them, which keeps the crossing skew within 60 ps. In shift mode the last buffer of each scan
-chain into the half and qtr muxes is sized the same way on the global
-route, and shift-mode hold is repaired there with 10 ps in hand, since
+exchange data with them, which keeps the crossing skew within 60 ps. In shift mode one mux serves the
+same pin of all four copies, so the trim on the global route acts on the
+three mux inputs together. Each scan input of the core, half and qtr muxes
+gets one trim cell, and the three cells are sized in turn, among BUFx2 to
+BUFx16f and the delay cells HB1xp67 to HB4xp67, whose delays scale
+differently from SS to FF, to the least spread of any copy's three pins at
+either corner, with the sum of the spreads breaking ties. Balancing each
+mux input's mean lateness at the worse corner alone, as before, left
+u_beam2's core_clk pin 8.2 ps ahead of its half_clk pin at FF, while
+half_clk was the latest pin at SS, and flat shift-mode hold at FF then
+failed by 4.6 ps inside that copy, from core_clk into half_clk registers
+(release 1.3 try). Shift-mode hold is repaired on the global route with
+10 ps in hand, since
 the shift stage's 5 ps on estimated parasitics left the scan_in and
 register-port inputs up to 9.3 ps short at sign-off (run top 6). The pin
 spread report gives every copy's three arrivals per mode and corner from

@@ -31,7 +31,7 @@ global_route -start_incremental
 detailed_placement
 estimate_parasitics -placement
 for {set pass 0} {$pass < 3} {incr pass} {
-  if {![split_leaves [ord::get_db_block] $pass]} break
+  if {![split_leaves [ord::get_db_block] $pass 1]} break
 }
 legalize_holding $clock_cells
 check_placement -verbose

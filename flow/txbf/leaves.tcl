@@ -14,7 +14,11 @@ proc pin_center {iterm axis} {
   return [expr {$axis eq "x" ? [$box xCenter] : [$box yCenter]}]
 }
 
-proc split_leaves {block pass} {
+# A session on estimated parasitics passes estimate 1: insert_buffer stops with
+# EST-0104 (inconsistent parasitics state) after the group's pins were moved by
+# hand unless the parasitics are estimated again in between (detail stage of the
+# fourth try of release 1.3).
+proc split_leaves {block pass {estimate 0}} {
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -61,6 +65,7 @@ proc split_leaves {block pass} {
       $iterm disconnect
       $iterm connect $input
     }
+    if {$estimate} { estimate_parasitics -placement }
     set middle [expr {[llength $group] / 2}]
     set xs [lsort -integer [lmap iterm $group { pin_center $iterm x }]]
     set ys [lsort -integer [lmap iterm $group { pin_center $iterm y }]]
