@@ -517,11 +517,11 @@ far from its buffer, so the detail stage cuts every leaf with a register
 more than 15 um from its buffer, the leaf allowance of the layer rule, at
 the widest gap between its registers, and drives the far group from a copy
 of the buffer, in up to three passes, ahead of its hold repair and its last
-full global route. Each copy joins the trunk net above its leaf. When the
-cut was made in the ECO on the routed top, the ECO's incremental route
-rerouted that trunk net, and in the release 1.3 try one of them,
-``clknet_3_0_0_clk_qtr``, ended with 26.9 um on M4. The first step of the
-ECO still cuts any such leaf that the routed top has. The ECO then repairs
+full global route. Each copy joins the trunk net above its leaf, which
+the full global route then routes on the clock layers; made in the ECO on
+the routed top, as before, the cut left those trunk nets to the ECO's
+incremental route. The first step of the ECO still cuts any such leaf that
+the routed top has. The ECO then repairs
 in two rounds, the second on the first round's extraction. The two divider registers are taken off the core
 tree and clocked from the core_clk mux's own net, and they, the gates after
 them and the three muxes are placed one size up and fixed before global

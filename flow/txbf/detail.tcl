@@ -22,11 +22,11 @@ set clock_cells [clock_drivers]
 # The ECO's clock step cut far leaves on the routed database, and each copy of a
 # leaf buffer joined the trunk net above it, which the ECO's incremental route
 # then routed again. Incremental routes have put trunk nets on the signal layers
-# before (release 1.1), and in the release 1.3 try the trunk net
-# clknet_3_0_0_clk_qtr ended with 27 um on M4. The leaves are cut here instead,
-# where the full global route below gives each changed trunk net its clock
-# layers again, and the hold repair sees the new leaves. insert_buffer runs on estimated parasitics (EST-0104), after
-# the detailed placer (a floating-point exception in the legalizer otherwise).
+# before (release 1.1). The leaves are cut here instead, where the full global
+# route below routes each changed trunk net with its clock layers, and the hold
+# repair sees the new leaves. insert_buffer runs on estimated parasitics
+# (EST-0104), after the detailed placer (a floating-point exception in the
+# legalizer otherwise).
 global_route -start_incremental
 detailed_placement
 estimate_parasitics -placement
