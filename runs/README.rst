@@ -33,3 +33,9 @@ unit-size report on the synthesized netlists.
 release 1.3 (``make signoff`` from a clean checkout of commit c9c0d60,
 record ``release_1_3_try.rst``), which signed off at both levels but
 failed flat timing and R5, and so is not a release.
+
+``release_1_3_try4/`` holds the reports and pictures of the
+fourth try (``make signoff`` from a clean checkout of commit 546e6c6,
+stopped in the top's detail stage and resumed on the same build at
+00eb119, record ``release_1_3_try4.rst``), which signed off at both levels
+but failed flat timing and R5, and so is not a release.

@@ -48,3 +48,4 @@ txbf,16,4,"as run top 15, make signoff from a clean checkout of commit 5a1fffa",
 txbf,17,4,commit 7c010ff: parasitics from placement before insert_buffer (run top 16's route_setup),ECO route and fill (two rounds); not signed off,,,,-71.9,7.0,0,0,,,,,top_15_hold.rst
 txbf,18,4,"commit 2c00dd6: no reset on the egress's 512 data registers, egr_data gated by egr_valid","shift stage on the global route (stopped, walk depth)",,,,,,,,,,,,top_15_hold.rst
 txbf,19,4,commit c9c0d60: scan clock walk 40 cells deep (run top 16's partition views),ECO route and fill (two rounds); sign-off not yet run,,,,59.5,7.1,0,,,,,,top_15_hold.rst
+txbf,20,4,"commits 546e6c6 then 00eb119: shift-mode trim of the three scan-clock mux inputs to the least pin spread at SS and FF, far leaves cut in the detail stage (make signoff from a clean checkout, stopped by EST-0104 in the detail stage and resumed on the same build)","sign-off of both levels (SIGNOFF PASS), flat hold -4.1 ps and R5 187.2 um failing",,,,63.6,7.1,0,0,19153,2934.9,,1.14,release_1_3_try4.rst

@@ -18,24 +18,32 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 ## Status
 
 Release 1.3 has not been made. Its work is in the repository (commits
-faee0db to c9c0d60, records [runs/top_15_hold.rst](runs/top_15_hold.rst)
-and [runs/release_1_3_try.rst](runs/release_1_3_try.rst)) and changes the
+faee0db to a6cf225, records [runs/top_15_hold.rst](runs/top_15_hold.rst),
+[runs/release_1_3_try.rst](runs/release_1_3_try.rst) and
+[runs/release_1_3_try4.rst](runs/release_1_3_try4.rst)) and changes the
 top alone: the egress takes the domain reset from a core_clk register of
 its own and its 512 data registers take no reset, with `egr_data` gated
 by `egr_valid` at the port; the hold repairs may use the kit's HB delay
 cells, the functional ones time with scan_en at 0 as sign-off does, and
 their margins follow from the constraints (specification, section Hold
-repair). One `make signoff` from a clean checkout of c9c0d60 (third try,
-15:42 to 17:45) gave SIGNOFF PASS at both levels, with the top's setup at
-SS at +59.5 ps (release 1.2: +9.8), hold at FF at +7.1 ps, 1,123 hold
-buffers among 19,149 cells (4,645 among 22,572) and 87.33 mW at the
+repair); the shift stage trims the three scan-clock mux inputs to the
+least pin spread of any partition copy at SS and FF; and the far leaves
+are cut in the detail stage, ahead of its last full global route. The
+fourth try, `make signoff` from a clean checkout of 546e6c6 that stopped
+in the top's detail stage (EST-0104) and was resumed on the same build at
+00eb119, gave SIGNOFF PASS at both levels, with the top's setup at SS at
++63.6 ps (release 1.2: +9.8), hold at FF at +7.1 ps in both modes, 1,139
+hold buffers among 19,167 cells (4,645 among 22,572) and 87.33 mW at the
 workload, 5.13 mW of it the top's own (87.39 and 5.26). Two of the
-project's reports failed in that run: flat hold in shift mode at FF
-(-4.6 ps, 243 endpoints inside partition copy u_beam2; release 1.2:
-+6.6 ps) and R5 at the top (103.9 um, a qtr_clk trunk net on M4; release
-1.2: 26.8 um). Both stay open in [signoff/pending](signoff/pending), so
-release 1.2 below stays the last release, and the table gives its
-figures; the try's reports are in runs/release_1_3_try/.
+project's reports failed in it, as in the third try: flat hold in shift
+mode at FF (-4.1 ps, 180 endpoints inside partition copy u_beam2, from
+core_clk into half_clk registers; third try -4.6 ps; release 1.2
++6.6 ps) and R5 at the top (187.2 um, trunk nets of qtr_clk and reg_clk
+on M4 beside the SRAM row; third try 103.9 um; release 1.2 26.8 um). A
+resumed build is no clean build in any case. Both misses stay open in
+[signoff/pending](signoff/pending), so release 1.2 below stays the last
+release, and the table gives its figures; the tries' reports are in
+runs/release_1_3_try/ and runs/release_1_3_try4/.
 
 Release 1.2 is commit dfcca29. One `make signoff` from a clean checkout,
 with an empty build folder, gave SIGNOFF PASS at txbf_beam (27 checks) and
@@ -57,7 +65,8 @@ attempt, beside the top's hold buffer count by class. `make handoff` on
 the release build built every view of both levels and read each one back.
 
 The commit that holds this README differs from the release commit in the
-top's RTL and flow (the release 1.3 work above) and in documents and runs/.
+top's RTL and flow and the hand-off read-back (the release 1.3 work above)
+and in documents and runs/.
 Every figure below is the release 1.2 run's unless another run is named.
 
 | Target | Limit | Measured | Run |
@@ -133,9 +142,11 @@ Open, each with its figure and cause in [signoff/pending](signoff/pending):
 R5 at both levels (in release 1.2, 16.4 um of the partition's clock wire
 and 26.8 um of the top's below the clock layers, all of it in pieces of
 2.64 um or less where the detailed router reaches a pin from beside it;
-103.9 um at the top in the release 1.3 try); flat shift-mode hold at FF
-in the release 1.3 try (-4.6 ps inside u_beam2); and release 1.3 itself,
-which needs both closed and a clean release run.
+103.9 and 187.2 um at the top in the third and fourth tries of release
+1.3, on trunk nets beside the SRAM row); flat shift-mode hold at FF in
+those tries (-4.6 and -4.1 ps inside u_beam2, where the core_clk pin is
+the copy's earliest in shift mode); and release 1.3 itself, which needs
+both closed and a clean release run.
 
 The outlines are those of the RTL freeze: 129.60 x 66.96 um (8,678.0 um2)
 for the partition and 304.344 x 231.12 um (70,340.0 um2) for the top, both
@@ -214,6 +225,15 @@ Known weaknesses, each listed until a test or a fix removes it:
   top's shift stage estimates from the placement before each insertion.
 - The pin trim by sizing costs a timing update of the whole top for each
   size tried, about 12 minutes a copy after the tree.
+- The shift stage's trim of the three scan-clock mux inputs minimizes the
+  pins' spread on the global route's estimate, which reads each copy
+  within 11.2 ps in the fourth try of release 1.3; on the sign-off
+  extraction core_clk is every copy's earliest pin in shift mode, and the
+  trim does not weigh the direction that costs the partition's hold.
+- Cutting the far leaves in the detail stage, ahead of its full global
+  route, left R5 at the top unchanged in its cause: the global route there
+  itself keeps clknet_3_0_0_clk_qtr's east-west runs on M4 (118 um of
+  guides in the fourth try).
 - The SRAM model is typical only, so every figure on a path through an
   SRAM, and the chip's power and IR drop, are estimates.
 
