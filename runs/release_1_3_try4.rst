@@ -171,4 +171,17 @@ it, for example at SS in functional mode::
     worst hold slack 31.402 ps
     worst hold slack from an input 50.468 ps at scan_in[7]
 
-The top's views were still being read back when this record was written.
+``make handoff`` then built and read back every view of both levels and
+wrote its manifest without an error (00:00 to 00:13). The read-back's worst
+slacks equal the sign-off run's within 0.001 ps at every level, corner and
+mode (top, functional: setup 63.600, 285.643 and 329.435 ps, hold 22.514,
+14.228 and 7.128 ps at SS, TT and FF). The worst hold from a data input
+at the top, from the same reports:
+
+======  ==============================  ==============================
+Corner  Functional mode                 Shift mode
+======  ==============================  ==============================
+SS      +22.5 ps (``div_sync``)         +12.4 ps (``div_sync``)
+TT      +16.8 ps (``div_sync``)         +12.4 ps (``div_sync``)
+FF      +9.8 ps (``div_sync``)          +8.0 ps (``ing_data[49]``)
+======  ==============================  ==============================
