@@ -172,7 +172,7 @@ it, for example at SS in functional mode::
     worst hold slack from an input 50.468 ps at scan_in[7]
 
 ``make handoff`` then built and read back every view of both levels and
-wrote its manifest without an error (00:00 to 00:13). The read-back's worst
+wrote its manifest without an error (about 23:48 to 00:13, beside the reports). The read-back's worst
 slacks equal the sign-off run's within 0.001 ps at every level, corner and
 mode (top, functional: setup 63.600, 285.643 and 329.435 ps, hold 22.514,
 14.228 and 7.128 ps at SS, TT and FF). The worst hold from a data input
