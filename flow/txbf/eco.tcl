@@ -1,5 +1,7 @@
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/leaves.tcl
+source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/shift_trim.tcl
 set step $::env(TOP_ECO_STEP)
 
 # rounds
@@ -159,6 +161,9 @@ if {$step eq "clock"} {
   repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -skip_pin_swap -verbose
 } else {
+  # The shift step sizes the scan clock's trim cells again, on this extraction,
+  # ahead of its hold repair.
+  if {$step eq "shift"} { trim_shift_clock [shift_trims] {} }
   repair_hold 7
 }
 

@@ -135,7 +135,7 @@ $(eval $(call top_stamp,cts,$(TOP_DIR)/place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)
 $(eval $(call top_stamp,cts_shift,$(TOP_DIR)/cts_setup.odb $(TOP_FLOW)/cts_shift.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/read.tcl constraints/txbf.shift.sdc $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,cts_hold,$(TOP_DIR)/cts_shift.odb $(TOP_FLOW)/cts_hold.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/read.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,route,$(TOP_DIR)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW)))
-$(eval $(call top_stamp,route_shift,$(TOP_DIR)/route_setup.odb $(TOP_FLOW)/route_shift.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/read.tcl constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,route_shift,$(TOP_DIR)/route_setup.odb $(TOP_FLOW)/route_shift.tcl $(TOP_FLOW)/shift_trim.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/read.tcl constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,detail,$(TOP_DIR)/route_shift.odb $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/read.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,final,$(TOP_DIR)/route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,gds,$(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(TOP_BEAM_GDS)))
@@ -194,9 +194,9 @@ top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds runs/top_route.png
 # second round repairs on the first round's extraction: the first round's
 # repairs saw the old parasitics of the nets that the clock step changed, and
 # its own extraction read hold -10.3 ps at FF in shift mode (run top 9).
-$(eval $(call top_stamp,eco1,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/read.tcl \
+$(eval $(call top_stamp,eco1,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/shift_trim.tcl $(TOP_FLOW)/read.tcl \
   constraints/txbf.func.sdc constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
-$(eval $(call top_stamp,eco,$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/read.tcl \
+$(eval $(call top_stamp,eco,$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/shift_trim.tcl $(TOP_FLOW)/read.tcl \
   constraints/txbf.func.sdc constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,eco_gds,$(TOP_DIR)/eco.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(TOP_BEAM_GDS)))
 
