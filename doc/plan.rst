@@ -602,15 +602,39 @@ midway between the earliest and the latest of the top's registers that
 exchange data with them, which keeps the crossing skew within 60 ps. In shift mode one mux serves the
 same pin of all four copies, so the trim on the global route acts on the
 three mux inputs together. Each scan input of the core, half and qtr muxes
-gets one trim cell, and the three cells are sized in turn, among BUFx2 to
-BUFx16f and the delay cells HB1xp67 to HB4xp67, whose delays scale
-differently from SS to FF, to the least spread of any copy's three pins at
-either corner, with the sum of the spreads breaking ties. Balancing each
-mux input's mean lateness at the worse corner alone, as before, left
-u_beam2's core_clk pin 8.2 ps ahead of its half_clk pin at FF, while
-half_clk was the latest pin at SS, and flat shift-mode hold at FF then
-failed by 4.6 ps inside that copy, from core_clk into half_clk registers
-(release 1.3 try). Shift-mode hold is repaired on the global route with
+gets one trim cell, sized among BUFx2 to BUFx24 and the delay cells
+HB1xp67 to HB4xp67, whose delays scale differently from SS to FF. The
+partition times its three pins as one clock in shift mode, so in flat
+timing each of its paths from one tree into another loses the pin skew,
+the capture pin's arrival less the launch pin's. Each ordered pair of
+pins has a hold budget, its worst flat slack with that skew added back,
+taken from the flat timing of the fourth try of release 1.3 by `make
+tree-budgets` (flow/reports/tree_budgets.tcl and tree_budgets.py, output
+in runs/release_1_3_try4/tree_budgets.txt; the four copies agreed within
+1.4 ps): at FF 2.1 ps from core_clk into half_clk
+(the collector's pair into out_data), 7.8 ps from qtr_clk into half_clk,
+9.7 ps from half_clk into qtr_clk, 12.8 ps from core_clk into qtr_clk,
+and over 21 ps back into core_clk; at SS 14.5 ps and more. The budgets
+hold the partition's own slack, the derate on the top's three branches
+below the point where they part (about 190 ps each at FF), and the
+common path's credit. The cells are sized to the largest least margin,
+a budget less its skew, over both corners and the four copies, with no
+copy's pins spread by more than 19 ps. Each size of each cell is timed
+once, every combination is costed from the summed shifts of all twelve
+pins, the best is put in, and each cell is sized again in turn on full
+timing. The route_shift stage does this on the global route's
+parasitics, and each round of the ECO again on the routed extraction
+ahead of its shift-mode hold repair, since the pins moved by up to 10 ps
+and changed order between the two in the fourth try. Earlier trims
+balanced each mux input's mean lateness at the worse corner (third try,
+flat hold -4.6 ps) and then minimized the pins' spread on the global
+route (fourth try); both left core_clk every copy's earliest pin in
+shift mode at FF on the extraction, and flat shift-mode hold failed by
+-4.1 ps from core_clk into half_clk. On the fourth try's own second ECO
+round the sizing raised the least margin from -4.1 ps to +0.4 ps; one
+cell a mux allows no more there, since the copies differ among
+themselves by up to 5.7 ps in a pin pair's skew and u_beam0's qtr_clk
+pin is 11 ps early at SS alone. Shift-mode hold is repaired on the global route with
 10 ps in hand, since
 the shift stage's 5 ps on estimated parasitics left the scan_in and
 register-port inputs up to 9.3 ps short at sign-off (run top 6). The pin

@@ -119,6 +119,26 @@ clock-budget: flat-sessions
 	  --insertion-limit half_clk=$(BUDGET_DIVIDED_INSERTION) --insertion-limit qtr_clk=$(BUDGET_DIVIDED_INSERTION) \
 	  --instances "$(FLAT_INSTANCES)" --sources '$(CLOCK_SOURCES)' $(dir $(call flat_done,func,$(FLAT_CORNERS)))
 
+# hold budgets of the partition's paths between trees
+# Not a check: it writes the numbers that the top's shift-mode trim holds
+# (flow/txbf/shift_trim.tcl), from the sign-off build and the pin spread report,
+# for when the partition or the top's clock branches change.
+tree_budget_file = $(FLAT_WORK)/tree_budgets_$(1).txt
+
+$(FLAT_WORK)/tree_budgets_%.txt: FORCE
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) FLAT_THREADS=$(REPORTS_THREADS) FLAT_CORNER=$* TREE_OUT=$@.new \
+	  FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEFS="$(call flat_spefs,$*)" FLAT_SDC=$(FLAT_SDC_shift) \
+	  FLAT_INSTANCES="$(FLAT_INSTANCES)" sta -no_init -no_splash -exit flow/reports/tree_budgets.tcl > $(FLAT_WORK)/tree_budgets_$*.log 2>&1 \
+	  || { tail -20 $(FLAT_WORK)/tree_budgets_$*.log; echo "tree budgets $*: the session failed"; exit 1; }
+	mv $@.new $@
+
+.PHONY: tree-budgets
+tree-budgets:
+	$(MAKE) --no-print-directory -f $(REPORTS_MK) -j 2 $(call tree_budget_file,SS) $(call tree_budget_file,FF)
+	python3 flow/reports/tree_budgets.py --pin-spread $(REPORTS_OUT)/pin_spread.txt --report $(REPORTS_OUT)/tree_budgets.txt \
+	  SS=$(call tree_budget_file,SS) FF=$(call tree_budget_file,FF)
+
 # top with the partitions as Liberty macros
 # The top's netlist and SPEF alone, with each partition copy timed by its
 # Liberty view, one mode and corner a session.

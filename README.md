@@ -225,11 +225,13 @@ Known weaknesses, each listed until a test or a fix removes it:
   top's shift stage estimates from the placement before each insertion.
 - The pin trim by sizing costs a timing update of the whole top for each
   size tried, about 12 minutes a copy after the tree.
-- The shift stage's trim of the three scan-clock mux inputs minimizes the
-  pins' spread on the global route's estimate, which reads each copy
-  within 11.2 ps in the fourth try of release 1.3; on the sign-off
-  extraction core_clk is every copy's earliest pin in shift mode, and the
-  trim does not weigh the direction that costs the partition's hold.
+- The shift-mode trim of the three scan-clock mux inputs has one cell a
+  mux, common to the four copies, so it cannot remove the copies' own
+  differences (up to 5.7 ps in one pair of pins' skew at FF in the fourth
+  try of release 1.3). Its hold budgets for the partition's paths between
+  trees are fixed numbers in the flow, taken from the fourth try's flat
+  timing; a change to the partition or to the top's clock branches needs
+  them taken again.
 - Cutting the far leaves in the detail stage, ahead of its full global
   route, left R5 at the top unchanged in its cause: the global route there
   itself keeps clknet_3_0_0_clk_qtr's east-west runs on M4 (118 um of
@@ -372,6 +374,7 @@ result and may be a link to a cache folder.
 | `make bench-lanes3` | six bench runs on a copy of the RTL with three lanes |
 | `make unit-size` | cells by unit in the synthesized netlists of both levels |
 | `make reports` | flat timing, crossing skew, skew and insertion across the hierarchy, SLVT share and utilization, layout review, and at the top the partitions' pin spread, the hold buffers by class and the drop map |
+| `make tree-budgets` | after `make signoff` and `make pin-spread`: the hold budgets of each partition copy's paths between its clock trees in shift mode, which the top's scan-clock trim holds (flow/txbf/shift_trim.tcl); not a check |
 | `make signoff` | both levels from a clean checkout to GDS and through their ECOs, `signoff` at both levels, the reports, the four-state run and the scan shift simulation |
 | `make early` | `signoff run --early` on both placed levels |
 | `make ci` | what continuous integration runs |
