@@ -18,32 +18,40 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 ## Status
 
 Release 1.3 has not been made. Its work is in the repository (commits
-faee0db to a6cf225, records [runs/top_15_hold.rst](runs/top_15_hold.rst),
-[runs/release_1_3_try.rst](runs/release_1_3_try.rst) and
-[runs/release_1_3_try4.rst](runs/release_1_3_try4.rst)) and changes the
-top alone: the egress takes the domain reset from a core_clk register of
-its own and its 512 data registers take no reset, with `egr_data` gated
-by `egr_valid` at the port; the hold repairs may use the kit's HB delay
+faee0db to a957019, records [runs/top_15_hold.rst](runs/top_15_hold.rst),
+[runs/release_1_3_try.rst](runs/release_1_3_try.rst),
+[runs/release_1_3_try4.rst](runs/release_1_3_try4.rst),
+[runs/release_1_3_trim_trial.rst](runs/release_1_3_trim_trial.rst) and
+[runs/release_1_3.rst](runs/release_1_3.rst)) and changes the top alone:
+the egress takes the domain reset from a core_clk register of its own and
+its 512 data registers take no reset, with `egr_data` gated by
+`egr_valid` at the port; the hold repairs may use the kit's HB delay
 cells, the functional ones time with scan_en at 0 as sign-off does, and
 their margins follow from the constraints (specification, section Hold
-repair); the shift stage trims the three scan-clock mux inputs to the
-least pin spread of any partition copy at SS and FF; and the far leaves
-are cut in the detail stage, ahead of its last full global route. The
-fourth try, `make signoff` from a clean checkout of 546e6c6 that stopped
-in the top's detail stage (EST-0104) and was resumed on the same build at
-00eb119, gave SIGNOFF PASS at both levels, with the top's setup at SS at
-+63.6 ps (release 1.2: +9.8), hold at FF at +7.1 ps in both modes, 1,139
-hold buffers among 19,167 cells (4,645 among 22,572) and 87.33 mW at the
-workload, 5.13 mW of it the top's own (87.39 and 5.26). Two of the
-project's reports failed in it, as in the third try: flat hold in shift
-mode at FF (-4.1 ps, 180 endpoints inside partition copy u_beam2, from
-core_clk into half_clk registers; third try -4.6 ps; release 1.2
-+6.6 ps) and R5 at the top (187.2 um, trunk nets of qtr_clk and reg_clk
-on M4 beside the SRAM row; third try 103.9 um; release 1.2 26.8 um). A
-resumed build is no clean build in any case. Both misses stay open in
-[signoff/pending](signoff/pending), so release 1.2 below stays the last
-release, and the table gives its figures; the tries' reports are in
-runs/release_1_3_try/ and runs/release_1_3_try4/.
+repair); the three scan-clock mux inputs are trimmed to the largest least
+margin of the partition's paths between its trees, on the global route
+and again on the routed extraction in each ECO round (specification,
+section Clock trees); and the far leaves are cut in the detail stage.
+The release run, `make signoff` from a clean checkout of a957019 into an
+empty build folder, started at 01:28:00. The partition was signed off
+(SIGNOFF PASS, 27 checks) and passed its release bar (`signoff run
+--release`, 28 checks); its DEF and views are byte-identical to release
+1.2's. The top's flow ended at 05:52 with 0 router violations and, on
+the ECO's own extraction, setup at SS +63.0 ps and hold at FF +7.1 ps in
+both modes; the ECO's trim read a least margin of +0.3 ps between the
+partition's trees on the routed extraction in both rounds. When this
+commit was made the top's sign-off had passed every check that had
+finished, with DRC still running, and the reports, the top's release bar
+and `make handoff` had not run; the run's figures so far are in
+runs/release_1_3.rst.
+The fourth try (a resumed build, so no release) had given SIGNOFF PASS at
+both levels with flat shift-mode hold at FF at -4.1 ps and R5 at the top
+at 187.2 um; the trim of a957019, tried on that try's routed top, took
+the worst flat hold between the partition's trees to +0.6 ps, the most
+that one trim cell a mux allows there. Until the release run's top bar
+and `make handoff` have run and its records are in, release 1.2 below
+stays the last release, and the table gives its figures; the tries'
+reports are in runs/release_1_3_try/ and runs/release_1_3_try4/.
 
 Release 1.2 is commit dfcca29. One `make signoff` from a clean checkout,
 with an empty build folder, gave SIGNOFF PASS at txbf_beam (27 checks) and
@@ -64,9 +72,9 @@ open in [signoff/pending](signoff/pending) with its causes and every
 attempt, beside the top's hold buffer count by class. `make handoff` on
 the release build built every view of both levels and read each one back.
 
-The commit that holds this README differs from the release commit in the
-top's RTL and flow and the hand-off read-back (the release 1.3 work above)
-and in documents and runs/.
+The commit that holds this README differs from the release 1.2 commit in
+the top's RTL and flow, the hand-off read-back and `make tree-budgets`
+(the release 1.3 work above) and in documents and runs/.
 Every figure below is the release 1.2 run's unless another run is named.
 
 | Target | Limit | Measured | Run |
@@ -145,8 +153,10 @@ and 26.8 um of the top's below the clock layers, all of it in pieces of
 103.9 and 187.2 um at the top in the third and fourth tries of release
 1.3, on trunk nets beside the SRAM row); flat shift-mode hold at FF in
 those tries (-4.6 and -4.1 ps inside u_beam2, where the core_clk pin is
-the copy's earliest in shift mode); and release 1.3 itself, which needs
-both closed and a clean release run.
+the copy's earliest in shift mode; the third attempt, the trim of
+a957019, read +0.6 ps on the fourth try's top and is in the release run);
+and release 1.3 itself, whose release run has its top's sign-off, the
+reports, the top's release bar and `make handoff` still to finish.
 
 The outlines are those of the RTL freeze: 129.60 x 66.96 um (8,678.0 um2)
 for the partition and 304.344 x 231.12 um (70,340.0 um2) for the top, both
