@@ -85,15 +85,18 @@ alignment and disable rules added rows S1 to S5.
        and leaves no register on a net that drives tree buffers, since
        global route then takes the whole net for a leaf.
      - The layout review's R5 on the routed databases of both levels, as
-       the specification states the rule. The release 1.2 run misses it
-       by 16.4 um in the partition and 26.8 um at the top (release 1.1:
-       47.6 and 188.5 um; release 1.0: 72.8 and 222.3 um; run top 8: 530.4
-       um), all of it in pieces of 2.64 um or less where the detailed router
-       reaches a buffer's, mux's or partition's pin from beside it. Trunk
-       nets stay on the clock layers now that both levels hold the clock
-       cells through their legalizations and route globally once more
-       after the last incremental route, and the top's leaf pieces stay
-       within 15 um with smaller leaf clusters and the ECO's far-leaf cut
+       the specification states the rule. The release 1.3 run misses it
+       by 16.4 um in the partition and 188.3 um at the top (release 1.2:
+       16.4 and 26.8 um; release 1.1: 47.6 and 188.5 um; release 1.0: 72.8
+       and 222.3 um). The partition's share and 42.7 um of the top's are
+       pieces of 2.64 um or less where the detailed router reaches a
+       buffer's, mux's or partition's pin from beside it. The other 145.6
+       um at the top lie on two trunk nets that the global router's
+       overflow iterations route on M4 beside the SRAM row, although its
+       first pass keeps them on the clock layers. Both levels hold the
+       clock cells through their legalizations and route globally once
+       more after the last incremental route, and the top's leaf pieces
+       stay within 15 um with smaller leaf clusters and the far-leaf cut
        at 15 um.
    * - R6
      - The platform's model of ``fakeram_256x64`` ORs each write into the

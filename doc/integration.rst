@@ -10,13 +10,18 @@ kept in step through ``div_sync``. The function of every port is given in
 the interface manual, section Top-level ports, and the clocking in the
 specification, section Clocks, resets and modes.
 
-This manual describes release 1.2 (commit dfcca29). Its release run, one
-``make signoff`` from a clean checkout, rebuilt partition run 21 and built
-the top on it. The timing, power, drop and skew figures of both levels are
-those of that run, called the release 1.2 run below, and the top's come
-after its ECO. Both levels pass sign-off. The outline, the pin
-positions and the keep-out are read from run top 6 and partition run 11,
-and the release did not change them.
+This manual describes release 1.3 (commit a957019). Its release run,
+``make signoff`` from a clean checkout into an empty build folder, built
+both levels. It was run twice on the same build, because the end of a
+session stopped the first in the top's sign-off. The second redid no flow
+stage, since no stage's input had changed, and ran the sign-offs of both
+levels and every report in full. The partition is unchanged from release
+1.2, and its DEF and views are byte-identical to that release's. The
+timing, power, drop and skew figures of both levels are those of the
+second run, called the release 1.3 run below, and the top's come after its
+ECO. Both levels pass sign-off. The outline, the pin positions and the
+keep-out are read from run top 6 and partition run 11, and the release did
+not change them.
 
 Outline
 -------
@@ -205,12 +210,12 @@ Liberty's figure and 1.2 mW.
 ==========  ======  ====================  ====================  =================
 Level       Limit   VDD                   VSS                   Run
 ==========  ======  ====================  ====================  =================
-txbf        2%      0.51% (3.55 mV)       1.25% (8.73 mV)       release 1.2 run
-txbf_beam   1%      0.15% (1.04 mV)       0.16% (1.11 mV)       release 1.2 run
+txbf        2%      0.51% (3.55 mV)       1.55% (10.8 mV)       release 1.3 run
+txbf_beam   1%      0.15% (1.04 mV)       0.16% (1.11 mV)       release 1.3 run
 ==========  ======  ====================  ====================  =================
 
 Both levels meet their shares, and with both added the worst rail drops
-1.41% (VSS, 9.84 mV) against the block's 3%. The rows within 1.08 um of a
+1.70% (VSS, 11.9 mV) against the block's 3%. The rows within 1.08 um of a
 partition's north and south edges hold no cells, since the top's M5 straps
 stop 1 um short of the partitions.
 
@@ -236,19 +241,22 @@ the ingress and egress ports, which are timed against the block's own
 qtr_clk, kept in step with the neighbours' through ``div_sync``.
 
 Insertion from each clock pin over both levels, in the clock-budget report
-of the release 1.2 run, is given below. The divided clocks count
+of the release 1.3 run, is given below. The divided clocks count
 from the core_clk pin, and the two divider registers are left out.
 
 ==========  =========================  =========================  ==========  ===============
 Clock       SS min / mean / max (ps)   FF min / mean / max (ps)   Skew, SS    Insertion limit
 ==========  =========================  =========================  ==========  ===============
-core_clk    475.6 / 490.8 / 505.4      283.3 / 292.1 / 301.4      29.8 ps     600 ps
-half_clk    463.1 / 500.2 / 535.9      264.5 / 286.7 / 311.6      72.8 ps     715 ps
-qtr_clk     459.4 / 502.2 / 528.4      259.1 / 288.8 / 305.6      69.0 ps     715 ps
-reg_clk     165.6 / 178.7 / 202.0      99.2 / 110.3 / 119.3       36.4 ps     none
+core_clk    487.3 / 497.3 / 508.6      290.5 / 296.6 / 302.5      21.4 ps     600 ps
+half_clk    477.7 / 513.6 / 538.1      269.8 / 292.0 / 309.6      60.4 ps     715 ps
+qtr_clk     459.7 / 500.3 / 533.0      260.7 / 286.4 / 304.6      73.4 ps     715 ps
+reg_clk     180.4 / 183.6 / 186.9      108.2 / 111.7 / 115.2      6.5 ps      none
 ==========  =========================  =========================  ==========  ===============
 
 Skew is limited to 100 ps per clock, and every clock meets it at SS and FF.
+Clock slew is limited to 60 ps at TT. In the release 1.3 run the top's
+worst is 59.999 ps, 0.001 ps inside the limit, at the clock pin of
+``u_combine.out_data[62]``, and the partition's is 24.3 ps.
 
 Alignment to div_sync
 ~~~~~~~~~~~~~~~~~~~~~
@@ -279,8 +287,8 @@ two-stage synchronizer and released on its own clock, so core_clk must run
 for the core domains to leave reset, and reg_clk for the register block.
 The chip needs no timing relation between a reset and any clock at the pins.
 Inside, the path from each reset pin to its synchronizer is bounded at one
-period of the capturing clock, and core_rst_n had +311.9 ps of recovery
-margin at SS in the release 1.2 run.
+period of the capturing clock, and core_rst_n had +295.8 ps of recovery
+margin at SS in the release 1.3 run.
 
 A core reset runs this sequence:
 
@@ -464,36 +472,35 @@ Shift mode:
      -
      - held at 0
 
-The mean clock arrivals at the port registers in the release 1.1 run are
-listed below. Release 1.2 rebuilt the top's clock tree, and these means
-have not been measured again on it; the hand-off SDC views below carry the
-release 1.2 run's latencies. The budgets count from those of qtr_clk, core_clk, reg_clk
-and scan_clk, and three half_clk registers are also on port paths. At SS
-the port registers lie within 28.2 ps of their clock's mean in functional
-mode and within 37.5 ps in shift mode.
+The mean clock arrivals at the port registers, from the port-arrival
+report of the release 1.3 run (runs/port_arrivals.txt), are listed below.
+The budgets count from those of qtr_clk, core_clk, reg_clk and scan_clk,
+and three half_clk registers are also on port paths. At SS the port
+registers lie within 36.1 ps of their clock's mean in functional mode
+(core_clk) and within 32.4 ps in shift mode.
 
 ==========  ==============  =========  =========  =========
 Clock       Port registers  SS (ps)    TT (ps)    FF (ps)
 ==========  ==============  =========  =========  =========
-qtr_clk     933             477.8      347.6      274.6
-core_clk    4               492.5      362.4      286.3
-half_clk    3               483.0      351.6      277.7
-reg_clk     131             171.9      127.3      104.0
-scan_clk    1,075           537.3      399.3      319.0
+qtr_clk     933             474.8      345.9      273.7
+core_clk    4               501.7      370.5      294.2
+half_clk    3               515.5      374.9      295.5
+reg_clk     131             183.8      136.7      112.0
+scan_clk    1,075           576.7      428.0      341.6
 ==========  ==============  =========  =========  =========
 
-In the release 1.2 run every port meets its budget in both modes at SS, TT
+In the release 1.3 run every port meets its budget in both modes at SS, TT
 and FF, with a minimum input delay of 0. The worst hold from an input,
 timed in OpenSTA with the hand-off views of each corner and mode (the
-top's netlist, SPEF and SDC view with the partition's Liberty view), is
-given below.
+top's netlist, SPEF and SDC view with the partition's Liberty view) in the
+read-back of the release 1.3 run's build, is given below.
 
 ======  ==============================  ==============================
 Corner  Functional mode                 Shift mode
 ======  ==============================  ==============================
-SS      +25.0 ps (``div_sync``)         +12.0 ps (``div_sync``)
-TT      +18.6 ps (``div_sync``)         +12.8 ps (``div_sync``)
-FF      +12.0 ps (``div_sync``)         +10.6 ps (``csr_addr[3]``)
+SS      +81.8 ps (``div_sync``)         +17.2 ps (``scan_in[1]``)
+TT      +56.2 ps (``div_sync``)         +13.9 ps (``scan_in[1]``)
+FF      +40.4 ps (``div_sync``)         +8.8 ps (``scan_in[1]``)
 ======  ==============================  ==============================
 
 Scan
@@ -523,20 +530,22 @@ length is odd.
 =====================================  ===========  ===========  =============
 Chains                                 Level        Flip-flops   scan_out
 =====================================  ===========  ===========  =============
-0 to 4                                 top          516 each     true
-5                                      top          517          inverted
+0, 1, 3, 4                             top          516 each     true
+2, 5                                   top          517 each     inverted
 6 + 8p + k, for k = 0, 2, 5            partition    325 each     inverted
 6 + 8p + k, for k = 1, 3, 4, 6, 7      partition    326 each     true
 =====================================  ===========  ===========  =============
 
-The chains hold 13,517 flip-flops, 3,097 in the top and 2,605 in each
-partition copy, every register of the partition among them. The lengths
-were traced through the routed databases of the release 1.1 run; release
-1.2 changes no stage before the clock tree at either level, and its
-release run's scan shift simulation (``make scan-shift``) flushed the same
-chains: the top's six on its placed database (901 cycles) and the
-partition's eight on its scan-inserted and placed databases (710 cycles). It has not been run on the routed
-databases, nor on the partitions' chains through the top.
+The chains hold 13,518 flip-flops, 3,098 in the top and 2,605 in each
+partition copy, every register of the partition among them. The top has
+one flip-flop more than in release 1.2, the egress's copy of the domain
+reset (``u_clkrst.egress_rst_n``). The lengths are those that the release
+1.3 run's scan shift simulation (``make scan-shift``) traced, and it
+flushed every chain: the top's six on its placed database (901 cycles) and
+the partition's eight on its scan-inserted and placed databases (710
+cycles). The partition's lengths agree with those traced through the
+routed databases of the release 1.1 run. The simulation has not been run
+on the routed databases, nor on the partitions' chains through the top.
 
 Views
 -----
@@ -559,7 +568,7 @@ run's own.
    * - GDS
      - none
      - none
-     - the top's layout of the release 1.2 run (ECO) with the partition's
+     - the top's layout of the release 1.3 run (ECO) with the partition's
        of the same run
    * - LEF abstract
      - none
@@ -623,7 +632,7 @@ the level, the corner and the mode (``txbf_slow.func.sdc``,
 sign-off tool, so it can be read by any timer together with the routed
 netlist and the SPEF of its corner. The views and figures in this section
 are those that ``make handoff`` wrote and read back on the build of the
-release 1.2 run.
+release 1.3 run.
 
 A view holds every constraint of the level's SDC for its mode: the clocks,
 the clock uncertainties, the derates, the driving cell and the loads, the
@@ -652,10 +661,10 @@ txbf_beam   func   core_clk  184.352 / 211.594   135.668 / 155.440   108.477 / 1
 txbf_beam   func   half_clk  203.678 / 231.816   149.368 / 169.590   118.335 / 134.143
 txbf_beam   func   qtr_clk   204.281 / 233.542   149.515 / 170.636   118.102 / 134.177
 txbf_beam   shift  scan_clk  188.570 / 216.181   138.253 / 158.951   110.322 / 126.615
-txbf        func   core_clk  459.205 / 521.423   338.734 / 383.499   268.293 / 302.800
-txbf        func   qtr_clk   281.103 / 324.975   212.999 / 243.887   172.749 / 198.172
-txbf        func   reg_clk   162.953 / 194.353   121.932 / 145.372   100.870 / 119.828
-txbf        shift  scan_clk  516.645 / 587.387   385.179 / 438.098   309.371 / 350.972
+txbf        func   core_clk  467.307 / 531.895   345.476 / 391.945   274.521 / 310.512
+txbf        func   qtr_clk   273.990 / 316.622   206.057 / 237.020   167.223 / 190.612
+txbf        func   reg_clk   168.775 / 198.419   125.804 / 147.030   103.211 / 120.274
+txbf        shift  scan_clk  551.688 / 629.131   408.723 / 464.461   325.403 / 369.090
 ==========  =====  ========  ==================  ==================  ==================
 
 ``make handoff`` writes each view in an OpenSTA session that reads the
@@ -680,7 +689,7 @@ The read-back refuses a view that has a ``source`` line or names the
 procedures of the SDC helper. It runs without the helper, checks that none
 of its procedures is defined before or after the view is read, and fails if
 the view sources a file while it is read or leaves a clock ideal. Its worst
-slacks with each view, on the build of the release 1.2 run, agree with
+slacks with each view, on the build of the release 1.3 run, agree with
 the sign-off runs within 0.001 ps, which is the rounding of the written
 delays. A gap over 1 ps fails ``make handoff``.
 
@@ -693,20 +702,20 @@ txbf_beam  TT       func   113.923     113.924           18.720      18.720
 txbf_beam  TT       shift  5373.153    5373.153          18.720      18.720
 txbf_beam  FF       func   154.890     154.890           10.376      10.376
 txbf_beam  FF       shift  5434.687    5434.687          9.044       9.044
-txbf       SS       func   9.837       9.837             25.014      25.014
-txbf       SS       shift  4139.569    4139.569          11.966      11.966
-txbf       TT       func   174.016     174.016           18.632      18.632
-txbf       TT       shift  4570.733    4570.733          12.849      12.849
-txbf       FF       func   261.422     261.422           10.699      10.699
-txbf       FF       shift  4813.664    4813.663          10.276      10.276
+txbf       SS       func   63.015      63.015            28.565      28.565
+txbf       SS       shift  4750.007    4750.006          17.188      17.187
+txbf       TT       func   239.400     239.400           14.228      14.228
+txbf       TT       shift  4975.588    4975.589          13.906      13.906
+txbf       FF       func   289.091     289.090           7.122       7.122
+txbf       FF       shift  5100.177    5100.177          7.106       7.106
 =========  =======  =====  ==========  ================  ==========  ===============
 
 Beyond the worst slacks, on the signed-off build of release 1.0, the worst
 path into every endpoint reached from an input and into every output was
 timed with the project's SDC and the helper and again with the view, at
 each level, corner and mode (2,258 to 2,350 paths each). Every slack agreed
-within 0.001 ps. This comparison has not been repeated on releases 1.1 and
-1.2.
+within 0.001 ps. This comparison has not been repeated on releases 1.1 to
+1.3.
 
 Crossing skew
 -------------
@@ -721,21 +730,21 @@ arrival at each pair's clock pins (the mean of early and late latency). It
 is made by ``make reports``. The two divider registers make the divided
 clocks and are left out by name, and sign-off times their paths.
 
-The crossing-skew report of the release 1.2 run, on the sign-off netlists
-and SPEF of both levels, covers 5,184 pairs at each corner, 4,508 of them
-inside a partition and 676 inside the top. Every pair is within the limit.
+The crossing-skew report of the release 1.3 run, on the sign-off netlists
+and SPEF of both levels, covers 4,672 pairs at each corner, 4,508 of them
+inside a partition and 164 inside the top. Every pair is within the limit.
 
 ======  ====================  =====  ==========  =======
 Corner  Direction             Pairs  Worst       Result
 ======  ====================  =====  ==========  =======
-SS      core_clk to half_clk  3,453  +38.8 ps    pass
-SS      half_clk to core_clk  380    -37.8 ps    pass
-SS      core_clk to qtr_clk   798    +39.9 ps    pass
-SS      qtr_clk to core_clk   553    -41.3 ps    pass
-FF      core_clk to half_clk  3,453  +11.3 ps    pass
-FF      half_clk to core_clk  380    -10.4 ps    pass
-FF      core_clk to qtr_clk   798    -25.1 ps    pass
-FF      qtr_clk to core_clk   553    -12.2 ps    pass
+SS      core_clk to half_clk  3,453  +41.6 ps    pass
+SS      half_clk to core_clk  380    -40.6 ps    pass
+SS      core_clk to qtr_clk   286    +39.6 ps    pass
+SS      qtr_clk to core_clk   553    -41.0 ps    pass
+FF      core_clk to half_clk  3,453  -14.8 ps    pass
+FF      half_clk to core_clk  380    -10.2 ps    pass
+FF      core_clk to qtr_clk   286    -27.3 ps    pass
+FF      qtr_clk to core_clk   553    -9.9 ps     pass
 ======  ====================  =====  ==========  =======
 
 The top's own core_clk registers, in the clock and reset unit, are clocked
@@ -754,15 +763,16 @@ view and a LEF abstract, and no layout. These figures therefore are
 estimates:
 
 * Timing at SS and FF on every path that touches an SRAM, in the block's
-  Liberty views and in the release 1.2 run's slack. The constraints derate
+  Liberty views and in the release 1.3 run's slack. The constraints derate
   the typical view by 10% at both corners.
-* The block's power at the workload, 87.4 mW in the release 1.2 run, of
-  which 82.1 mW is in the macros (the four partition copies at 13.8 mW each
-  and the ten SRAMs at their Liberty's figure and 1.2 mW each).
+* The block's power at the workload, 87.3 mW in the release 1.3 run, of
+  which 82.2 mW is in the macros (the four partition copies at 13.8 mW each
+  and the ten SRAMs at their Liberty's figure and 1.2 mW each) and 5.1 mW
+  in the top's own cells.
 * The top's IR drop (section IR drop), which is computed from that power.
 
 The GDS holds each of the ten SRAMs as an empty cell named
-``fakeram_256x64``, so DRC and LVS of the release 1.2 run saw no SRAM
+``fakeram_256x64``, so DRC and LVS of the release 1.3 run saw no SRAM
 layout.
 
 Open items
@@ -771,11 +781,18 @@ Open items
 ==============================  ==========================================  =======  ===============
 Item                            Figure                                      Limit    Source
 ==============================  ==========================================  =======  ===============
-R5, clock wire off layers       26.8 um at the top, 16.4 um in partition    0        release 1.2 run
+R5, clock wire off layers       188.3 um at the top, 16.4 um in partition   0        release 1.3 run
 ==============================  ==========================================  =======  ===============
 
 R5 counts clock wire below the clock layers beyond the stubs and the short
-leaf pieces. What is left in release 1.2 is pieces of 2.64 um or less
-where the router reaches a buffer's, mux's or partition's pin from beside
-it. It is not a sign-off check. It stands, with its cause, in the block's
-list of open items, and is not waived.
+leaf pieces. At the top, 145.6 um of the 188.3 um lies on M4 on two nets
+between tree buffers, ``clknet_3_0_0_clk_qtr`` (79.9 um) and
+``clknet_0_clk_reg`` (65.8 um), in the channel between the table SRAMs and
+the first scatter SRAM, beside the SRAM row. The global router's overflow
+iterations route them below their clock layers (runs/top_r5_guides.rst).
+The rest of the top's figure, 42.7 um, and the partition's 16.4 um are
+pin access, where the router reaches a buffer's, mux's or partition's pin
+from beside it. The partition's pieces are 2.64 um or less, and the top's
+include 8.9 um of the core_clk port net on M4 at the pin face
+(runs/release_1_3.rst). R5 is not a sign-off check. It stands, with its
+cause, in the block's list of open items, and is not waived.

@@ -49,3 +49,5 @@ txbf,17,4,commit 7c010ff: parasitics from placement before insert_buffer (run to
 txbf,18,4,"commit 2c00dd6: no reset on the egress's 512 data registers, egr_data gated by egr_valid","shift stage on the global route (stopped, walk depth)",,,,,,,,,,,,top_15_hold.rst
 txbf,19,4,commit c9c0d60: scan clock walk 40 cells deep (run top 16's partition views),ECO route and fill (two rounds); sign-off not yet run,,,,59.5,7.1,0,,,,,,top_15_hold.rst
 txbf,20,4,"commits 546e6c6 then 00eb119: shift-mode trim of the three scan-clock mux inputs to the least pin spread at SS and FF, far leaves cut in the detail stage (make signoff from a clean checkout, stopped by EST-0104 in the detail stage and resumed on the same build)","sign-off of both levels (SIGNOFF PASS), flat hold -4.1 ps and R5 187.2 um failing",,,,63.6,7.1,0,0,19153,2934.9,,1.14,release_1_3_try4.rst
+txbf_beam,release 1.3,4,"make signoff from a clean checkout of commit a957019 (rebuilds release 1.2's partition, byte-identical DEF and views)",ECO route and fill; SIGNOFF PASS,29.9,0.0,204.0,138.9,9.0,0,0,37680,4719.6,60.14,0.51,release_1_3.rst
+txbf,release 1.3,4,"make signoff from a clean checkout of commit a957019 (top on the release partition; make signoff run again on the same build after a stop in the top's sign-off)",ECO route and fill (two rounds); SIGNOFF PASS,63.0,0.0,,,7.1,0,0,19121,2931.6,,1.15,release_1_3.rst

@@ -4,21 +4,21 @@ txbf,bench_latency_qtr_cycles,137
 txbf,bench_subcarrier_cycles,4
 txbf,bench_traffic_from_ns,6572
 txbf,bench_traffic_to_ns,11156
-txbf,cell_area_um2,3182.83
+txbf,cell_area_um2,2931.59
 txbf,core_area_um2,69762.9
 txbf,die_area_um2,70340
 txbf,excepted_endpoints,284
 txbf,exceptions,18
-txbf,hold_slack_ns,0.010276
+txbf,hold_slack_ns,0.007106
 txbf,lane_cycles_per_subcarrier,16
 txbf,latency_lane_budget,321
 txbf,max_delays_ns,14.4445
 txbf,period_ns,0.8889
-txbf,power_mw,87.3919
-txbf,setup_slack_ns,0.009837
-txbf,synth_cells,14856
-txbf,timed_endpoints,15888
-txbf,wire_length_um,357966
+txbf,power_mw,87.3254
+txbf,setup_slack_ns,0.063015
+txbf,synth_cells,15148
+txbf,timed_endpoints,15892
+txbf,wire_length_um,353856
 txbf_beam,bench_lanes,4
 txbf_beam,bench_latency_qtr_cycles,137
 txbf_beam,bench_subcarrier_cycles,4

@@ -17,93 +17,71 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-Release 1.3 has not been made. Its work is in the repository (commits
-faee0db to a957019, records [runs/top_15_hold.rst](runs/top_15_hold.rst),
-[runs/release_1_3_try.rst](runs/release_1_3_try.rst),
-[runs/release_1_3_try4.rst](runs/release_1_3_try4.rst),
-[runs/release_1_3_trim_trial.rst](runs/release_1_3_trim_trial.rst) and
-[runs/release_1_3.rst](runs/release_1_3.rst)) and changes the top alone:
-the egress takes the domain reset from a core_clk register of its own and
-its 512 data registers take no reset, with `egr_data` gated by
-`egr_valid` at the port; the hold repairs may use the kit's HB delay
-cells, the functional ones time with scan_en at 0 as sign-off does, and
-their margins follow from the constraints (specification, section Hold
-repair); the three scan-clock mux inputs are trimmed to the largest least
-margin of the partition's paths between its trees, on the global route
-and again on the routed extraction in each ECO round (specification,
-section Clock trees); and the far leaves are cut in the detail stage.
-The release run, `make signoff` from a clean checkout of a957019 into an
-empty build folder, started at 01:28:00. The partition was signed off
-(SIGNOFF PASS, 27 checks) and passed its release bar (`signoff run
---release`, 28 checks); its DEF and views are byte-identical to release
-1.2's. The top's flow ended at 05:52 with 0 router violations and, on
-the ECO's own extraction, setup at SS +63.0 ps and hold at FF +7.1 ps in
-both modes; the ECO's trim read a least margin of +0.3 ps between the
-partition's trees on the routed extraction in both rounds. When this
-commit was made the top's sign-off had passed every check that had
-finished, with DRC still running, and the reports, the top's release bar
-and `make handoff` had not run; the run's figures so far are in
-runs/release_1_3.rst.
-The fourth try (a resumed build, so no release) had given SIGNOFF PASS at
-both levels with flat shift-mode hold at FF at -4.1 ps and R5 at the top
-at 187.2 um; the trim of a957019, tried on that try's routed top, took
-the worst flat hold between the partition's trees to +0.6 ps, the most
-that one trim cell a mux allows there. Until the release run's top bar
-and `make handoff` have run and its records are in, release 1.2 below
-stays the last release, and the table gives its figures; the tries'
-reports are in runs/release_1_3_try/ and runs/release_1_3_try4/.
+Release 1.3 is commit a957019. Its release run, `make signoff` from a
+clean checkout into an empty build folder (record
+[runs/release_1_3.rst](runs/release_1_3.rst); runs/signoff.csv is the
+table that run wrote), gave SIGNOFF PASS at txbf_beam (27 checks) and at
+txbf (29 checks), and `signoff run --release` on that build passes at
+both levels (28 and 30 checks). The run's first `make
+signoff` was stopped in the top's DRC check by the end of a session; the
+second, on the same checkout and build, redid no flow stage, since no
+input had changed, and ran both sign-offs and every report in full.
+Every one of the project's own reports passes but one: flat timing in
+both modes (hold now +0.6 ps at worst, in shift mode at FF), the
+crossing skew, skew and insertion, the partitions' pin spread, SLVT
+share and utilization, R7, the hold-buffer attribution, the port
+arrivals, the four-state run and the scan shift simulation. The layout
+review's R5 fails at both levels: the partition keeps release 1.2's 16.4
+um of pin access, and the top reads 188.3 um (release 1.2: 26.8 um), of
+which 145.6 um are two nets between tree buffers on M4, which the global
+router's overflow iterations put below their clock layers
+(runs/top_r5_guides.rst), and 42.7 um pin access. `make signoff`
+therefore ended with status 2, and release 1.3, like the releases before it, is signed
+off by the command at both levels but is not yet a signed-off design.
+R5 stays open in [signoff/pending](signoff/pending) with its causes and
+every attempt. `make handoff` on the release build built every view of
+both levels and read each one back, with slacks equal to sign-off's
+within 0.001 ps.
 
-Release 1.2 is commit dfcca29. One `make signoff` from a clean checkout,
-with an empty build folder, gave SIGNOFF PASS at txbf_beam (27 checks) and
-at txbf (29 checks), and `signoff run --release` on that build passes at
-both levels (record [runs/release_1_2.rst](runs/release_1_2.rst);
-runs/signoff.csv is the table that run wrote). Every one of the project's
-own reports passes but one: flat timing in both modes, the crossing skew
-(which release 1.1 missed by 0.7 ps), skew and insertion, the partitions'
-pin spread, SLVT share and utilization, R7, the hold-buffer attribution,
-the four-state run and the scan shift simulation. The layout review's R5
-fails at both levels, now on pin access alone: 16.4 um of the partition's
-clock wire and 26.8 um of the top's lie below the clock layers in pieces
-of 0.1 to 2.64 um where the detailed router reaches a buffer's pin from
-beside it (release 1.1: 47.6 and 188.5 um). The command therefore ended
-with status 2, and release 1.2, like releases 1.0 and 1.1, is signed off by
-the command at both levels but is not yet a signed-off design. R5 stays
-open in [signoff/pending](signoff/pending) with its causes and every
-attempt, beside the top's hold buffer count by class. `make handoff` on
-the release build built every view of both levels and read each one back.
+Release 1.3 changes the top alone; the partition's DEF and views are
+byte-identical to release 1.2's. Against release 1.2, the top's setup
+margin at SS rose from +9.8 to +63.0 ps, its hold buffers fell from 4,645
+to 1,107 (5.8% of its 19,135 cells), and chip power at the workload from
+87.39 to 87.33 mW (the top's own share 5.26 to 5.13 mW); hold at FF is
++7.1 ps in both modes (release 1.2: +10.3 ps). What changed and why is in
+the release 1.3 section below.
 
-The commit that holds this README differs from the release 1.2 commit in
-the top's RTL and flow, the hand-off read-back and `make tree-budgets`
-(the release 1.3 work above) and in documents and runs/.
-Every figure below is the release 1.2 run's unless another run is named.
+The commit that holds this README differs from the release 1.3 commit in
+documents and runs/ alone.
+Every figure below is the release 1.3 run's unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, partition | 0.8889 ns | setup +29.9 ps, extracted, 5% OCV, 3% uncertainty | release 1.2 run, sign-off of txbf_beam (as partition run 21) |
-| Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | functional +10.4 ps, shift mode +9.0 ps | release 1.2 run, sign-off of txbf_beam |
-| Top level, setup at SS | 0.8889 ns | +9.8 ps, the domain reset into the egress (release 1.1: +12.6 ps) | release 1.2 run, sign-off of txbf |
-| Top level, hold | 0 ps | functional +10.7 ps at FF; shift mode +12.0 ps at SS and +10.3 ps at FF | release 1.2 run, sign-off of txbf |
-| Top level, clock slew | 60 ps at TT | 49.2 ps at most over 3,105 clock pins | release 1.2 run, sign-off of txbf |
-| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.25% VSS (drop map runs/top_drop_vdd.png) | release 1.2 run, sign-off of txbf |
-| Partition pin spread | 20 ps at SS and FF, both modes | 4.5 to 14.5 ps functional, 2.6 to 13.9 ps shift | runs/pin_spread.txt, release 1.2 run |
-| Flat timing, top and partitions | no negative slack | setup +9.8 ps at SS; hold +6.6 ps at FF in shift mode, the worst of both modes | runs/flat_timing.txt, release 1.2 run |
-| Crossing skew across the hierarchy | 60 ps | 5,184 pairs, all within: worst -41.3 ps at SS (qtr_clk to core_clk inside a partition); the top's domain reset against the egress -25.1 ps at FF (release 1.1: -60.7 ps at SS) | runs/crossing_skew.txt, release 1.2 run |
-| Skew and insertion from the top's pins | 100 ps, 600/715 ps | every clock passes at SS and FF: skew 72.8 ps at most (half_clk, SS), insertion 505.4 ps core_clk and 535.9 ps divided at most | runs/clock_budget.txt, release 1.2 run |
-| Hold buffers at the top | none set | 4,645 of 22,572 cells (release 1.1: 3,978): 931 for SRAM pins alone, 2,969 register to register alone, 590 shared by both, 112 top ports, 0 partition pins, 24 shift-mode chain cells | runs/hold_classes.txt, release 1.2 run |
-| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | release 1.2 run, sign-off of both levels |
-| Clock wire below the clock layers (R5) | none beyond 1 um stubs and 15 um leaf pieces | partition 16.4 um (release 1.1: 47.6), top 26.8 um (188.5), pin access alone | runs/layout_review.txt, release 1.2 run |
-| Chip power at the workload | none set | 87.4 mW, the four partitions at 13.8 mW each among it; an estimate, since the SRAM model is typical only | release 1.2 run, sign-off of txbf |
-| Top's own size | about 13,000 cells (ceiling 26,000) | 14,856 synthesized, 22,558 routed | release 1.2 run, sign-off of txbf and runs/slvt_util.txt |
+| Core clock at SS, partition | 0.8889 ns | setup +29.9 ps, extracted, 5% OCV, 3% uncertainty | release 1.3 run, sign-off of txbf_beam (as partition run 21) |
+| Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | functional +10.4 ps, shift mode +9.0 ps | release 1.3 run, sign-off of txbf_beam |
+| Top level, setup at SS | 0.8889 ns | +63.0 ps (release 1.2: +9.8 ps, on the domain reset into the egress) | release 1.3 run, sign-off of txbf |
+| Top level, hold | 0 ps | +7.1 ps at FF in both modes; shift mode +17.2 ps at SS | release 1.3 run, sign-off of txbf |
+| Top level, clock slew | 60 ps at TT | 59.999 ps at most over 3,106 clock pins (`u_combine.out_data[62]`; release 1.2: 49.2 ps) | release 1.3 run, sign-off of txbf |
+| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.55% VSS (drop map runs/top_drop_vdd.png) | release 1.3 run, sign-off of txbf |
+| Partition pin spread | 20 ps at SS and FF, both modes | 5.6 to 16.9 ps functional, 3.1 to 10.4 ps shift | runs/pin_spread.txt, release 1.3 run |
+| Flat timing, top and partitions | no negative slack | setup +30.0 ps at SS; hold +0.6 ps at FF in shift mode, the worst of both modes | runs/flat_timing.txt, release 1.3 run |
+| Crossing skew across the hierarchy | 60 ps | every pair within: worst +41.6 ps at SS (core_clk to half_clk) | runs/crossing_skew.txt, release 1.3 run |
+| Skew and insertion from the top's pins | 100 ps, 600/715 ps | every clock passes at SS and FF: skew 73.4 ps at most (qtr_clk, SS), insertion 508.6 ps core_clk and 538.1 ps divided at most | runs/clock_budget.txt, release 1.3 run |
+| Hold buffers at the top | at most 2,300 | 1,107 of 19,135 cells (release 1.2: 4,645 of 22,572): 313 for SRAM pins alone, 609 register to register alone, 135 shared by both, 20 top ports, 0 partition pins, 26 shift-mode chain cells | runs/hold_classes.txt, release 1.3 run |
+| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | release 1.3 run, sign-off of both levels |
+| Clock wire below the clock layers (R5) | none beyond 1 um stubs and 15 um leaf pieces | partition 16.4 um (release 1.2: 16.4), top 188.3 um (26.8): 145.6 um on two trunk nets, 42.7 um pin access | runs/layout_review.txt, release 1.3 run |
+| Chip power at the workload | below release 1.2's 87.4 mW | 87.33 mW, the top's own share 5.13 mW (release 1.2: 87.39 and 5.26 mW), the four partitions at 13.8 mW each among it; an estimate, since the SRAM model is typical only | release 1.3 run, sign-off of txbf |
+| Top's own size | about 13,000 cells (ceiling 26,000) | 15,148 synthesized, 19,121 routed | release 1.3 run, sign-off of txbf and runs/slvt_util.txt |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
-| Partition size | about 25,000 cells (ceiling 50,000) | 36,219 synthesized, 37,680 routed (specification, section Size, gives the cells by unit and why) | release 1.2 run, sign-off of txbf_beam |
-| Partition utilization | 58% of the core, placed | 56.44% placed, 60.14% routed | runs/slvt_util.txt, release 1.2 run |
-| Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um (8,678.0 um2), 304.344 x 231.12 um (70,340.0 um2) | goals of both sign-off runs, release 1.2 run |
-| SLVT share | at most 28% | partition 0.51%, top 1.41%, 0.63% over the whole chip | runs/slvt_util.txt, release 1.2 run |
-| Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload, drop 0.16% | release 1.2 run, sign-off of txbf_beam |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | release 1.2 run, sign-off of txbf |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | release 1.2 run, sign-off of txbf |
-| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks; txbf: SIGNOFF PASS, 29 checks | release 1.2 run, runs/signoff.csv |
+| Partition size | about 25,000 cells (ceiling 50,000) | 36,219 synthesized, 37,680 routed (specification, section Size, gives the cells by unit and why) | release 1.3 run, sign-off of txbf_beam |
+| Partition utilization | 58% of the core, placed | 56.44% placed, 60.14% routed | runs/slvt_util.txt, release 1.3 run |
+| Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um (8,678.0 um2), 304.344 x 231.12 um (70,340.0 um2) | goals of both sign-off runs, release 1.3 run |
+| SLVT share | at most 28% | partition 0.51%, top 1.15%, 0.58% over the whole chip | runs/slvt_util.txt, release 1.3 run |
+| Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload, drop 0.16% | release 1.3 run, sign-off of txbf_beam |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | release 1.3 run, sign-off of txbf |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | release 1.3 run, sign-off of txbf |
+| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks; txbf: SIGNOFF PASS, 29 checks | release 1.3 run, runs/signoff.csv |
 
 ## Closed and open
 
@@ -115,6 +93,19 @@ levels from RTL to GDS with an ECO stage each, the integration notes
 ([doc/integration.rst](doc/integration.rst)) and `make handoff`, which
 builds and reads back the views of both levels, with SDC views that stand
 alone.
+
+Closed in release 1.3: the top's setup margin at SS (+63.0 ps, was +9.8
+ps on the domain reset into the egress), by a registered copy of the
+domain reset for the egress and no reset on its 512 data registers
+(specification, section RTL freeze); the top's hold buffers (1,107, was
+4,645), by the kit's HB delay cells in the hold repairs, functional
+repairs timed with scan_en at 0 as sign-off times them, and repair
+margins derived from the constraints (specification, section Hold
+repair); chip power at the workload (87.33 mW, was 87.39 mW); and flat
+shift-mode hold at FF, which read -4.6 and -4.1 ps in two tries of this
+release and passes at +0.6 ps, by trimming the three scan-clock mux
+inputs to the partition's hold budgets between its clock trees
+(specification, section Clock trees).
 
 Closed in release 1.2: the crossing skew (-41.3 ps at worst, was -60.7 ps
 at SS), by aiming the top's core_clk registers 20 ps ahead of the tree
@@ -147,16 +138,13 @@ derived); and the three-lane bench failure (a one-line RTL change that
 leaves the four-lane netlist identical).
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
-R5 at both levels (in release 1.2, 16.4 um of the partition's clock wire
-and 26.8 um of the top's below the clock layers, all of it in pieces of
-2.64 um or less where the detailed router reaches a pin from beside it;
-103.9 and 187.2 um at the top in the third and fourth tries of release
-1.3, on trunk nets beside the SRAM row); flat shift-mode hold at FF in
-those tries (-4.6 and -4.1 ps inside u_beam2, where the core_clk pin is
-the copy's earliest in shift mode; the third attempt, the trim of
-a957019, read +0.6 ps on the fourth try's top and is in the release run);
-and release 1.3 itself, whose release run has its top's sign-off, the
-reports, the top's release bar and `make handoff` still to finish.
+R5 at both levels. The partition has 16.4 um of its clock wire below the
+clock layers, as in release 1.2, all of it in pieces of 2.64 um or less
+where the detailed router reaches a pin from beside it. The top has 188.3
+um (release 1.2: 26.8 um): 145.6 um on two nets between tree buffers,
+clknet_3_0_0_clk_qtr and clknet_0_clk_reg, which the global router's
+overflow iterations route on M4 beside the SRAM row, and 42.7 um of pin
+access (runs/top_r5_guides.rst).
 
 The outlines are those of the RTL freeze: 129.60 x 66.96 um (8,678.0 um2)
 for the partition and 304.344 x 231.12 um (70,340.0 um2) for the top, both
@@ -198,16 +186,18 @@ Known weaknesses, each listed until a test or a fix removes it:
 - The partition's shift constraints put one clock on its three pins and
   cannot state the pin-skew budget. Its scan hops from core_clk into
   qtr_clk are padded for the derate that the budget leaves out, and flat
-  timing checks the rest. The thinnest flat hold, +6.6 ps at FF in shift
-  mode, is a path inside a partition copy; the partition's own shift-mode
-  hold is +9.0 ps.
+  timing checks the rest. The thinnest flat hold, +0.6 ps at FF in shift
+  mode, is a path inside partition copy u_beam2 from core_clk into
+  half_clk registers; the partition's own shift-mode hold is +9.0 ps.
 - An incremental global route after a legalization reroutes hundreds to
   thousands of nets and can put a net between tree buffers on the signal
   layers even with every clock cell held, so both levels route globally
-  once more after it. In the release 1.2 run that full route itself left
-  one top net, `clknet_3_5__leaf_clk_half`, with 33.1 um of guides below
-  M5, for a reason not found; the ECO's route of that net happened to take
-  it back to the clock layers.
+  once more after it. The full route itself puts some trunk nets below
+  their clock layers, in the iterations that remove its overflow
+  (runs/top_r5_guides.rst): `clknet_3_5__leaf_clk_half` in the release
+  1.2 run (33.1 um of guides below M5, which the ECO's route happened to
+  take back), and clknet_3_0_0_clk_qtr and clknet_0_clk_reg in the release
+  1.3 run (145.6 um of wire on M4).
 - The partition's ECO routes again on its guides, with every signal wire
   destroyed, if its detailed route stops with DRT-1231. No run has taken
   that path yet, so it is untested.
@@ -221,16 +211,19 @@ Known weaknesses, each listed until a test or a fix removes it:
 - The partition's ECO no longer repairs slew, since repair_design there
   buffered nets whose extracted slew was far inside the limit, for a reason
   not found. Slew is judged on the ECO's extracted report and at sign-off.
-- The top's setup margin at SS is 9.8 ps in release 1.2, on the domain
-  reset into the egress. The release 1.3 try reads +59.5 ps, with the
-  egress's own reset copy and no reset on its data registers.
-- The top's hold buffers rose to 4,645 in release 1.2 (3,978 in 1.1). The
-  release 1.3 try has 1,123. Its reset copy needs about 50 ps of hold
-  padding at FF, since the top's core_clk registers are clocked ahead of
-  the qtr_clk registers there, and a delay cell stands at its output.
+- The egress's reset copy needs about 50 ps of hold padding at FF, since
+  the top's core_clk registers are clocked ahead of the qtr_clk registers
+  there, and a delay cell stands at its output.
 - The HB delay cells that the hold repairs now use are barred by the
-  platform with every xp67 cell; the release 1.3 try's DRC and LVS passed
+  platform with every xp67 cell; DRC and LVS of the release 1.3 run passed
   with them.
+- The top's clock slew at TT is 59.999 ps in release 1.3, at the clock
+  pin of `u_combine.out_data[62]`, against the limit of 60 ps (release
+  1.2: 49.2 ps). It passes by 0.001 ps, so a small change to the top's
+  tree or placement can fail it.
+- Hold at FF at the top is +7.1 ps in both modes in release 1.3 (release
+  1.2: +10.3 ps), above the target of +5 ps; the repairs' margins are
+  now derived from the constraints rather than stacked on them.
 - `insert_buffer` stops with EST-0104 on global-route parasitics, so the
   top's shift stage estimates from the placement before each insertion.
 - The pin trim by sizing costs a timing update of the whole top for each
@@ -238,16 +231,82 @@ Known weaknesses, each listed until a test or a fix removes it:
 - The shift-mode trim of the three scan-clock mux inputs has one cell a
   mux, common to the four copies, so it cannot remove the copies' own
   differences (up to 5.7 ps in one pair of pins' skew at FF in the fourth
-  try of release 1.3). Its hold budgets for the partition's paths between
+  try of release 1.3), and flat shift-mode hold passes by 0.6 ps in the
+  release 1.3 run. Its hold budgets for the partition's paths between
   trees are fixed numbers in the flow, taken from the fourth try's flat
   timing; a change to the partition or to the top's clock branches needs
   them taken again.
 - Cutting the far leaves in the detail stage, ahead of its full global
   route, left R5 at the top unchanged in its cause: the global route there
   itself keeps clknet_3_0_0_clk_qtr's east-west runs on M4 (118 um of
-  guides in the fourth try).
+  guides in the fourth try), in the iterations that remove its overflow.
+- The release 1.3 run's first `make signoff` was stopped in the top's
+  sign-off by the end of a session, and the second ran on the same build;
+  no flow stage ran twice, but the run is two invocations, not one.
+- The port-arrival report and sign-off's port-skew check disagree on the
+  core_clk port registers at SS in release 1.3 (36.1 ps and 23.2 ps from
+  the mean), since they measure from different means; which mean
+  sign-off takes for core_clk was not traced.
+- The top's worst hold from a data input in functional mode reads +81.8
+  ps at SS in release 1.3 against +22.5 ps in its fourth try, at the same
+  port (`div_sync`); the difference was not traced.
 - The SRAM model is typical only, so every figure on a path through an
   SRAM, and the chip's power and IR drop, are estimates.
+
+## Release 1.3
+
+Release 1.3 is commit a957019. It keeps the goals of release 1.2 and the
+partition unchanged (its DEF and views are byte-identical to release
+1.2's), and changes the top as follows, each for the reason given
+(records runs/top_15_hold.rst, runs/release_1_3_try.rst,
+runs/release_1_3_try4.rst, runs/release_1_3_trim_trial.rst and
+runs/release_1_3.rst):
+
+- The egress takes the domain reset from a core_clk register of its own
+  (`egress_rst_n` in `txbf_clkrst`), and its 512 data registers take no
+  reset, with `egr_data` gated by `egr_valid` at the port, which the
+  interface manual and the bench both allow (specification, section RTL
+  freeze). Release 1.2's worst setup path at SS was the domain reset into
+  about 650 synchronous resets of the egress, at +9.8 ps, and the ECO's
+  first round read -21.1 ps there. The reset copy now drives 63 resets;
+  the top's setup margin at SS is +63.0 ps.
+- The hold repairs may use the kit's HB delay cells, which the platform
+  bars with every xp67 cell; a hold fix otherwise took strings of BUFx2
+  (1,947 cells in release 1.2's shift stage, against 873 HB4xp67 for the
+  same endpoints). The functional repairs time with scan_en at 0, as
+  sign-off does, and the repairs' margins (5, 10, 5 and 7 ps, was 15, 10,
+  15 and 10) follow from the constraints (specification, section Hold
+  repair). The hold buffers fell from 4,645 to 1,107.
+- The three scan-clock mux inputs get one trim cell each, sized to the
+  largest least margin of the partition's paths between its clock trees
+  in shift mode: each pair of pins' hold budget (`make tree-budgets`)
+  less its skew, at SS and FF, over the four copies, on the global route
+  and again on the routed extraction in each ECO round (specification,
+  section Clock trees). The third and fourth tries of this release, with
+  a plainer balance, left u_beam2's core_clk pin ahead of its divided
+  pins and missed flat shift-mode hold at FF by 4.6 and 4.1 ps; the
+  release run reads +0.6 ps.
+- The far leaves are cut in the detail stage, ahead of its hold repair
+  and last full global route, so that each leaf copy is routed with its
+  trunk net; the ECO's cut stays for any leaf left.
+- The hand-off read-back gives the worst hold from a data input and its
+  port, for the integration notes' input hold table, and `make
+  tree-budgets` writes the shift-mode hold budgets that the trim holds.
+
+The cost: hold at FF at the top is +7.1 ps (release 1.2: +10.3 ps), the
+top's clock slew at TT is 59.999 ps against the limit of 60 ps (49.2 ps),
+and R5 at the top rose from 26.8 to 188.3 um, on two trunk nets that the
+global router's overflow iterations put on M4 (runs/top_r5_guides.rst).
+
+To rebuild release 1.3, check out a957019 with `build/` empty (or a link to
+an empty folder) and run `make signoff`, then `make handoff`. In the
+release run the first `make signoff` took 4 hours 54 minutes to the point
+where the end of a session stopped it, beside other runs: the partition
+flow 1 hour 46 minutes (45 minutes alone), the top flow 2 hours 38
+minutes, and the top's sign-off had reached DRC. The second, on the same
+build, took 58 minutes: both sign-offs and the reports. The partition's
+release bar took 25 minutes and the top's 39 (beside the second `make
+signoff`'s reports); `make handoff` took 17 minutes.
 
 ## Release 1.2
 
