@@ -56,3 +56,42 @@ the iterations ran.
 So the cause is in the global router: its overflow iterations do not keep
 a clock net on its clock layers. Neither the M6 adjustment nor the
 placement of the tree cells removes every such overflow.
+
+Guides moved onto the clock layers
+----------------------------------
+
+Since the cause lies in the router, the top's detail stage now corrects
+its result: after the last full global route and the antenna repair, each
+guide of a net between tree buffers that runs below the clock layers for
+more than one gcell is moved to the lowest clock layer of its direction
+(M6 for a horizontal run, M5 for a vertical one), and the layers between
+are stacked at both of its end gcells (``lift_clock_guides`` in the
+top's clocks.tcl).
+
+A first version moved each run straight up. The release run's detail
+stage was run again with it from that run's route_shift.odb (a copy of
+the database, six threads, beside the release bars)::
+
+    clock guides lifted: 9 nets, 177.8 um clk_core core_clk scan_clk_buffered804 clknet_leaf_2_clk_qtr clknet_3_0_0_clk_qtr clknet_0_clk_reg ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The stage's other figures were those of the release run (13 far leaves
+cut, 20 hold buffers in its repair). R5 on its route.odb, by the layout
+review's own measure:
+
+==============================  ==============  ==============
+Wire below M5 beyond the        Release run     First version
+stubs and leaf pieces (um)      route.odb       route.odb
+==============================  ==============  ==============
+clknet_3_0_0_clk_qtr            83.5            6.2
+clknet_0_clk_reg                65.8            18.7
+all clock nets                  188.3           50.7
+==============================  ==============  ==============
+
+The pieces left on the two nets lie in the gcell rows that the M6 supply
+pairs cover (y = 96.3 to 97.0 and 106.7 to 107.4 um), where a guide on M6
+gives the detailed router no room, so it went back to M4. The version in
+the flow therefore moves such a run to the nearest row (within two) in
+which the supply wires leave room for a double-spaced M6 wire, with an M5
+jog at each end: on the same global route it moved 15 of 63 runs so. It
+has not yet been routed in detail.

@@ -57,6 +57,9 @@ report_worst_slack -min > $::env(TOP_DIR)/reports/global_route_hold.rpt
 repair_antennas -iterations 5
 check_antennas -report_file $::env(TOP_DIR)/reports/antennas.rpt
 
+# trunk guides on the clock layers (clocks.tcl)
+lift_clock_guides M5
+
 # detailed route
 # A few markers stay at the partitions' pin edge, where the top's M5 and M6 straps
 # end beside the pins, and the router would go on for its full 64 passes. It stops

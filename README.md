@@ -52,7 +52,10 @@ to 1,107 (5.8% of its 19,135 cells), and chip power at the workload from
 the release 1.3 section below.
 
 The commit that holds this README differs from the release 1.3 commit in
-documents and runs/ alone.
+documents and runs/ and in the top's detail stage, which now moves the
+guides of trunk nets that the global router leaves below the clock
+layers onto them before detailed routing (runs/top_r5_guides.rst). That
+change has not been through a release run.
 Every figure below is the release 1.3 run's unless another run is named.
 
 | Target | Limit | Measured | Run |
