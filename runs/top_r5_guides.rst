@@ -65,8 +65,8 @@ its result: after the last full global route and the antenna repair, each
 guide of a net between tree buffers that runs below the clock layers for
 more than one gcell is moved to the lowest clock layer of its direction
 (M6 for a horizontal run, M5 for a vertical one), and the layers between
-are stacked at both of its end gcells (``lift_clock_guides`` in the
-top's clocks.tcl).
+are stacked at both of its end gcells (``lift_clock_guides`` in
+flow/txbf/guides.tcl).
 
 A first version moved each run straight up. The release run's detail
 stage was run again with it from that run's route_shift.odb (a copy of

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/leaves.tcl
+source [file dirname [info script]]/guides.tcl
 read_db $::env(TOP_DIR)/route_shift.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
@@ -57,7 +58,7 @@ report_worst_slack -min > $::env(TOP_DIR)/reports/global_route_hold.rpt
 repair_antennas -iterations 5
 check_antennas -report_file $::env(TOP_DIR)/reports/antennas.rpt
 
-# trunk guides on the clock layers (clocks.tcl)
+# trunk guides on the clock layers (guides.tcl)
 lift_clock_guides M5
 
 # detailed route

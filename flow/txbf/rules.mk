@@ -136,7 +136,7 @@ $(eval $(call top_stamp,cts_shift,$(TOP_DIR)/cts_setup.odb $(TOP_FLOW)/cts_shift
 $(eval $(call top_stamp,cts_hold,$(TOP_DIR)/cts_shift.odb $(TOP_FLOW)/cts_hold.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/read.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,route,$(TOP_DIR)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW)))
 $(eval $(call top_stamp,route_shift,$(TOP_DIR)/route_setup.odb $(TOP_FLOW)/route_shift.tcl $(TOP_FLOW)/shift_trim.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/read.tcl constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
-$(eval $(call top_stamp,detail,$(TOP_DIR)/route_shift.odb $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/read.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
+$(eval $(call top_stamp,detail,$(TOP_DIR)/route_shift.odb $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/read.tcl constraints/txbf.func.sdc $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,final,$(TOP_DIR)/route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clocks.tcl constraints/txbf.func.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,gds,$(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(TOP_BEAM_GDS)))
 $(eval $(call top_stamp,route_picture,$(TOP_DIR)/final.odb $(TOP_FLOW)/picture.tcl))
