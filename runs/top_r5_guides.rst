@@ -93,5 +93,59 @@ pairs cover (y = 96.3 to 97.0 and 106.7 to 107.4 um), where a guide on M6
 gives the detailed router no room, so it went back to M4. The version in
 the flow therefore moves such a run to the nearest row (within two) in
 which the supply wires leave room for a double-spaced M6 wire, with an M5
-jog at each end: on the same global route it moved 15 of 63 runs so. It
-has not yet been routed in detail.
+jog at each end: on the same global route it moved 15 of 63 runs so.
+
+Run top 21: the version in the flow
+-----------------------------------
+
+Commit e7660bc was cloned and ``make signoff`` run on a copy of the
+release run's build folder (build products of the release run, so not a
+clean build and not a release). The inputs of every stage before the
+top's detail stage were unchanged, so make redid the top from the detail
+stage on, and the partition's views were written again byte for byte.
+The detail stage, eight threads, 08:19 to 08:57 (detail.log)::
+
+    far leaves split in pass 0: 13
+    [INFO RSZ-0032] Inserted 20 hold buffers.
+    clock guides lifted: 50 runs of 9 nets, 177.8 um, 8 of them to a band beside their own: clk_core core_clk scan_clk_buffered804 clknet_leaf_2_clk_qtr clknet_3_0_0_clk_qtr clknet_0_clk_reg ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+R5 on its route.odb, by the layout review's own measure: 27.2 um below
+M5 beyond the stubs and leaf pieces (release run 188.3 um, first version
+50.7 um, release 1.2 26.8 um), the longest piece 2.93 um
+(u_beam2_qtr_clk_branch1900 on M3), and clknet_0_clk_reg keeps 1.4 um,
+clknet_3_0_0_clk_qtr none. What is left is pin access, as in release 1.2.
+
+The run then went through the ECO's two rounds (0 router violations,
+setup at SS +64.0 ps on the ECO's extraction), both sign-offs and the
+reports (10:26, ``make signoff`` exit status 2)::
+
+    SIGNOFF PASS txbf_beam: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL txbf (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+        fail slew/func/TT: 60.068 ps (at most 60), u_combine.out_data[62]$_DFF_P_/CLK; 2 of 3106 pins over
+    PASS flat hold slack: worst +1.6 ps at shift FF scan_clk, u_beam2/four.u_collect.pair[198]$_DFFE_PP_/QN to ...
+    FAIL R5 txbf: 476 clock nets, 8119.8 um of wire, 35.3 um off M5-M6-M7 beyond the stubs and leaf pieces, longest _13616_ 4.32 um on M4 ...
+    failed: txbf layout-review
+
+(lock is not applicable there, since the clone has no locked files beside
+it.) The routed top's R5 fell from 188.3 to 35.3 um, no net between tree
+buffers keeps a run below the clock layers, and the longest piece is 4.32
+um at a pin. The lift cost nothing in timing: setup at SS +64.0 ps, hold
+at FF +7.0 ps, 1,091 hold buffers, 87.32 mW. It did cost the clock slew:
+the leaf clknet_leaf_22_clk_half (a BUFx8 with 17 sinks over 16 um beside
+the first scatter SRAM) reads 60.068 ps at TT against the limit of 60 ps,
+where the release run read 59.999 ps. The leaf had no margin in release
+1.3 either, so the next step is slew margin on the clock leaves in the
+ECO (a larger driver or a split for a leaf above about 55 ps at TT),
+before the lift goes into a release.
+
+==============================  ==============  ==============
+Figure                          Release 1.3     Run top 21
+==============================  ==============  ==============
+R5, top                         188.3 um        35.3 um
+top clock slew at TT            59.999 ps       60.068 ps (FAIL)
+top setup at SS / hold at FF    +63.0 / +7.1    +64.0 / +7.0 ps
+hold buffers at the top         1,107           1,091
+flat hold, worst                +0.6 ps         +1.6 ps
+chip power                      87.33 mW        87.32 mW
+==============================  ==============  ==============

@@ -55,7 +55,12 @@ The commit that holds this README differs from the release 1.3 commit in
 documents and runs/ and in the top's detail stage, which now moves the
 guides of trunk nets that the global router leaves below the clock
 layers onto them before detailed routing (runs/top_r5_guides.rst). That
-change has not been through a release run.
+change has not been through a release run. In run top 21, the top redone
+with it from the detail stage on a copy of the release build, R5 at the
+top fell to 35.3 um of pin access, but sign-off failed on the clock slew
+at TT (60.068 ps against 60 at the leaf that read 59.999 ps in the
+release run), so the next release needs slew margin on the clock leaves
+as well.
 Every figure below is the release 1.3 run's unless another run is named.
 
 | Target | Limit | Measured | Run |
@@ -452,8 +457,9 @@ result and may be a link to a cache folder.
 | `make ci` | what continuous integration runs |
 
 The test command is `bash .ci/run`, which calls `make ci`. On this machine
-of 15 cores it took 10 minutes (commit dff75e9, whose flow is that of
-release 1.2), against 25 minutes on the earlier machine (commit 95176e5).
+of 15 cores it took 17.4 minutes on a clean clone of commit 76b4048 (the
+release 1.3 record, whose flow is that of release 1.3), beside a top
+flow run, and 10 minutes alone on commit dff75e9 (release 1.2's flow).
 
 ## Layout
 
