@@ -3,14 +3,14 @@
 # core family
 # half_clk and qtr_clk are created on the outputs of their clock muxes, one cell after
 # the divider registers, because a generated clock on a register's own output stops the
-# tree builder. The muxes are plain logic in the RTL, so the cell that drives each
-# divided clock has no fixed name: it is found as the driver of the clock's net, which
-# the clock unit names. Paths among the three are timed in one core cycle.
+# tree builder. Each mux is a kit cell under a fixed instance name (the clock mux
+# wrapper), so that these pins are the same in every netlist from synthesis to the
+# routed one. Paths among the three are timed in one core cycle.
 create_clock -name core_clk -period 888.9 [get_ports core_clk]
-set half_root [get_pins -of_objects [get_nets clk_half] -filter "direction == output"]
-set qtr_root [get_pins -of_objects [get_nets clk_qtr] -filter "direction == output"]
-create_generated_clock -name half_clk -source [get_ports core_clk] -divide_by 2 $half_root
-create_generated_clock -name qtr_clk -source [get_ports core_clk] -divide_by 4 $qtr_root
+create_generated_clock -name half_clk -source [get_ports core_clk] -divide_by 2 \
+  [get_pins u_clkrst.u_half_mux.u_mux/Y]
+create_generated_clock -name qtr_clk -source [get_ports core_clk] -divide_by 4 \
+  [get_pins u_clkrst.u_qtr_mux.u_mux/Y]
 
 # register port
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]

@@ -164,7 +164,11 @@ form half_clk and qtr_clk. A phase value of 0 marks the core cycle that
 starts at a qtr_clk rising edge. qtr_clk is high in phases 0 and 1 and
 half_clk in phases 0 and 2. The flip-flops feed the half and qtr clock
 muxes, and each divided clock is created on its mux output, a cell after
-its divider register.
+its divider register. Each mux is an AO22 kit cell with an inverter on its
+select, instantiated under fixed names (``u_mux`` and ``u_select`` in each
+``txbf_clkmux``), so that the constraints name the generated clocks' pins
+(``u_clkrst.u_half_mux.u_mux/Y`` and ``u_clkrst.u_qtr_mux.u_mux/Y``) in
+every netlist from synthesis to the routed one.
 
 The divider realigns to ``div_sync`` only by holding its count. A reference
 phase counter is loaded by every ``div_sync`` pulse. While the datapath is
@@ -547,12 +551,22 @@ well before the tree stage's estimate once routed, while the short core_clk
 tree, mostly a chain of buffers, lands close to it. Aimed at the target, the
 domain reset came 60.7 ps after an egress register at SS, past the
 crossing-skew limit of 60 ps (release 1.1). The SRAM clock pins are taken
-off before the tree and afterwards join the leaf, among those of the
-registers of their old net, whose driver is nearest. A pin more than 15 um
-from that driver gets a leaf buffer of its own beside it, a copy of that
-driver on the driver's input net, so that the SRAM is clocked at the leaf
-level. A buffer behind the leaf put one SRAM 122.3 ps after the earliest
-half_clk register at SS (run top 8).
+off before the tree, and afterwards each gets a leaf buffer of its own
+beside it, a copy of the driver of the leaf, among those of the registers
+of its old net, that stands nearest the pin, on that driver's input net, so
+that the SRAM is clocked at the leaf level. A buffer behind the leaf put
+one SRAM 122.3 ps after the earliest half_clk register at SS (run top 8).
+An SRAM pin of 25 fF that joined a leaf sized for 16 registers of 0.5 fF
+gave the four slowest leaves of release 1.3, up to 60.0 ps at TT.
+
+The clock slew limit is 60 ps at TT at every register and macro clock pin.
+In the release 1.3 run, routing and the ECO added up to 10.5 ps to the
+tree stage's placement estimate at TT on one leaf (clknet_leaf_22_clk_half,
+49.5 ps estimated, 60.0 ps in sign-off) and 0.8 to 3.7 ps on the next three.
+The tree is therefore built for at most 43 ps at TT on its estimate, so
+that sign-off reads at most 54 ps, 6 ps inside the limit. A leaf buffer
+(BUFx8) driving 16 registers and its wire reads 21 to 25 ps at TT in
+sign-off, and a partition clock pin behind its delay chain up to 36 ps.
 
 In shift mode the muxes pass scan_clk and the divided trees lose the
 divider's clock-to-output that the core chain matches. Chains of buffers on
@@ -732,6 +746,17 @@ the port                       registers are clocked about 60 ps ahead of the qt
                                before), so the reset leaves them. The term they keep,
                                valid and not null, is a qtr_clk path with a whole qtr_clk
                                cycle. The bench's reset runs and latency are unchanged.
+``txbf_clkmux``: the mux is    As plain logic, the mux was mapped to gates that synthesis
+an AO22 kit cell and an        named (an AO21 and a shared AND2 for scan_clk in release
+inverter under fixed           1.3), so the generated clocks were created on the output of
+instance names                 whatever cell drove the clock net. The hand-off SDC then
+                               named ``_25769_/Y`` and fitted only the netlist it came
+                               with, and a chip team could not keep it across a netlist
+                               change. With the mux built from kit cells under fixed
+                               names, the sign-off and hand-off constraints name
+                               ``u_clkrst.u_half_mux.u_mux/Y`` and
+                               ``u_clkrst.u_qtr_mux.u_mux/Y``, which resizing, the tree
+                               stage and the ECO keep. The function is unchanged.
 =============================  ===========================================================
 
 

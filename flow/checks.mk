@@ -15,14 +15,23 @@ XSTATE_LISTED = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 XSTATE_YOSYS = read_slang $(patsubst rtl/%,$(XSTATE_RTL)/%,$(XSTATE_SINE)); hierarchy -top txbf_beam_sine; \
   proc; opt -purge; write_verilog -noattr $(XSTATE_DIR)/txbf_beam_sine.v
 XSTATE_FILES = $(patsubst rtl/%,$(XSTATE_RTL)/%,$(filter-out $(XSTATE_SINE),$(XSTATE_LISTED)))
+# The clock mux wrapper instantiates kit cells, whose models are the kit's RVT
+# ones renamed for the L cells.
+XSTATE_KIT_FILES = asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 xstate:
 	mkdir -p $(XSTATE_DIR)
 	test -n "$(filter $(XSTATE_SINE),$(XSTATE_LISTED))" || { echo "xstate: $(XSTATE_SINE) not in design.json"; exit 1; }
 	rm -f $(XSTATE_DIR)/txbf_beam_sine.v $(XSTATE_DIR)/txbf_xstate.vvp $(XSTATE_DIR)/xstate.log
 	yosys -q -l $(XSTATE_DIR)/sine.log -p '$(XSTATE_YOSYS)'
+	mkdir -p $(XSTATE_DIR)/models
+	for file in $(XSTATE_KIT_FILES); do \
+	  test -f $(SCAN_KIT)/$$file || { echo "xstate: no model $(SCAN_KIT)/$$file"; exit 1; }; \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" $(SCAN_KIT)/$$file > $(XSTATE_DIR)/models/$$file || exit 1; \
+	done
 	iverilog -g2012 -gsupported-assertions -o $(XSTATE_DIR)/txbf_xstate.vvp -s txbf_xstate_tb tests/xstate/txbf_xstate_tb.sv \
-	  $(XSTATE_FILES) $(XSTATE_DIR)/txbf_beam_sine.v rtl/model/fakeram_256x64.v > $(XSTATE_DIR)/compile.log 2>&1 \
+	  $(XSTATE_FILES) $(XSTATE_DIR)/txbf_beam_sine.v rtl/model/fakeram_256x64.v \
+	  $(addprefix $(XSTATE_DIR)/models/,$(XSTATE_KIT_FILES)) > $(XSTATE_DIR)/compile.log 2>&1 \
 	  || { grep -v 'constant selects in always' $(XSTATE_DIR)/compile.log; exit 1; }
 	vvp -n $(XSTATE_DIR)/txbf_xstate.vvp > $(XSTATE_DIR)/xstate.log 2>&1; status=$$?; cat $(XSTATE_DIR)/xstate.log; \
 	  test $$status -eq 0 && grep -q '^xstate: PASS$$' $(XSTATE_DIR)/xstate.log

@@ -232,14 +232,17 @@ detailed_placement
 estimate_parasitics -placement
 
 # srams on the register trees
-# Each SRAM clock pin joins the leaf net, among those of the registers that shared
-# its clock net, whose driver is nearest the pin. Joining the nearest register's
-# leaf instead stretched some leaves to 80 um (run top 5). A pin more than 15 um
-# from every such driver gets a leaf buffer of its own beside it, a copy of that
-# driver on the driver's input net. A buffer inserted at the pin behind the leaf
-# put the SRAM one stage and a long wire after its peers: the clock of
+# Each SRAM clock pin gets a leaf buffer of its own beside it, a copy of the
+# driver of the leaf, among those of the registers that shared its clock net,
+# that stands nearest the pin, on that driver's input net, so that the SRAM is
+# clocked at the leaf level of its peers. A buffer inserted at the pin behind
+# the leaf put the SRAM one stage and a long wire after its peers: the clock of
 # u_scatter.g_sram[6] came 122.3 ps after the earliest half_clk register at SS,
-# against a skew limit of 100 (run top 8), and the SRAMs' pins took hold buffers.
+# against a skew limit of 100 (run top 8), and the SRAMs' pins took hold
+# buffers. An SRAM that joined a leaf within 15 um, as before, put its 25 fF
+# clock pin on a BUFx8 sized for 16 registers of 0.5 fF each: the four SRAMs
+# that did so gave the four slowest leaves of the release 1.3 run, 44.5 to 60.0
+# ps of clock slew at TT, against 23.1 ps at the slowest leaf without one.
 set copies {}
 dict for {name peers} $sram_peers {
   set sram [$block findInst $name]
@@ -260,12 +263,8 @@ dict for {name peers} $sram_peers {
   }
   if {$nearest eq ""} { error "$name: no driven leaf among its peers" }
   set driver [net_driver $nearest]
-  if {[ord::dbu_to_microns $best] > 15.0} {
-    $pin connect [[$driver findITerm A] getNet]
-    dict set copies $name [[$driver getMaster] getName]
-  } else {
-    $pin connect $nearest
-  }
+  $pin connect [[$driver findITerm A] getNet]
+  dict set copies $name [[$driver getMaster] getName]
   puts [format "%s clock from %s, driver %.1f um away" $name [$nearest getName] [ord::dbu_to_microns $best]]
 }
 estimate_parasitics -placement

@@ -46,7 +46,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $cluster] < 7} { error "clock root: expected three muxes, two dividers and their gates, found [llength $cluster] cells" }
+# The gates between a divider's QN and its mux may be none, since the mux is a
+# kit cell and synthesis may store either polarity.
+if {[llength $cluster] < 5} { error "clock root: expected three muxes and two dividers, found [llength $cluster] cells" }
+foreach mux {u_clkrst.u_core_mux.u_mux u_clkrst.u_half_mux.u_mux u_clkrst.u_qtr_mux.u_mux} {
+  if {[$block findInst $mux] ni $muxes} { error "clock root: $mux does not drive its clock net" }
+}
 
 set pins {}
 foreach beam {u_beam0 u_beam1 u_beam2 u_beam3} {
