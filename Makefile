@@ -229,7 +229,7 @@ SIGNOFF_BEAM_CORES ?= 6
 # The sign-off runs of make signoff write their figures to runs/signoff.csv,
 # which the record check of later runs compares with.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_REPORTS = flat-timing crossing-skew clock-budget slvt-util layout-review pin-spread hold-classes port-arrivals drop-map xstate scan-shift
+SIGNOFF_REPORTS = flat-timing crossing-skew clock-budget slvt-util layout-review pin-spread hold-classes port-arrivals clock-leaves drop-map xstate scan-shift
 
 .PHONY: signoff
 signoff:

@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+HANDOFF_MK := $(lastword $(MAKEFILE_LIST))
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
@@ -184,6 +185,25 @@ $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HAN
 	$(PYTHON_EXE) flow/handoff/slacks.py $(HANDOFF_CHECKS) $(HANDOFF_SLACK_TOLERANCE) \
 	  txbf_beam=$(HANDOFF_BEAM_SIGNOFF) txbf=$(HANDOFF_TOP_SIGNOFF) >> $@
 	@grep 'note:' $@ || true
+
+# A top SDC view whose half_clk root names a cell that the netlist lacks must
+# fail its read-back.
+HANDOFF_FAULT ?= $(HANDOFF_DIR)/fault
+
+.PHONY: handoff-sdc-fault
+handoff-sdc-fault:
+	for file in txbf.v txbf.lef txbf_slow.lib txbf_slow.spef txbf_slow.func.sdc; do \
+	  test -s $(HANDOFF_TOP)/$$file || { echo "handoff-sdc-fault: no $(HANDOFF_TOP)/$$file"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)/txbf
+	cp $(addprefix $(HANDOFF_TOP)/,txbf.v txbf.lef txbf_slow.lib txbf_slow.spef) $(HANDOFF_FAULT)/txbf/
+	sed 's#u_clkrst[.]u_half_mux[.]u_mux/Y#u_clkrst.u_half_mux.u_gone/Y#' $(HANDOFF_TOP)/txbf_slow.func.sdc > $(HANDOFF_FAULT)/txbf/txbf_slow.func.sdc
+	! cmp -s $(HANDOFF_TOP)/txbf_slow.func.sdc $(HANDOFF_FAULT)/txbf/txbf_slow.func.sdc
+	! $(MAKE) --no-print-directory -f $(HANDOFF_MK) $(HANDOFF_FAULT)/check/txbf_slow_func.rpt \
+	  HANDOFF_TOP=$(HANDOFF_FAULT)/txbf HANDOFF_CHECKS=$(HANDOFF_FAULT)/check HANDOFF_LOGS=$(HANDOFF_FAULT)/logs
+	grep -q 'unmatched objects or errors' $(HANDOFF_FAULT)/logs/txbf_slow_func.log
+	@echo "handoff-sdc-fault: the read-back failed on the SDC with a missing clock root, as it should"
 
 .PHONY: handoff-views FORCE
 handoff-views: $(HANDOFF_DIR)/manifest.txt

@@ -142,7 +142,7 @@ tree-budgets:
 # top with the partitions as Liberty macros
 # The top's netlist and SPEF alone, with each partition copy timed by its
 # Liberty view, one mode and corner a session.
-.PHONY: pin-spread hold-classes port-arrivals pin-spread-fault hold-classes-fault port-arrivals-fault
+.PHONY: pin-spread hold-classes port-arrivals clock-leaves pin-spread-fault hold-classes-fault port-arrivals-fault
 
 ifeq ($(FLAT_SOURCE),flow)
 MACRO_NETLIST ?= build/txbf/$(TOP_STEM).v
@@ -159,6 +159,7 @@ MACRO_VIEWS ?= build/txbf_beam/views
 MACRO_LIBRARY_SS ?= $(MACRO_VIEWS)/txbf_beam_slow.lib
 MACRO_LIBRARY_FF ?= $(MACRO_VIEWS)/txbf_beam_fast.lib
 MACRO_LIBRARY_TT ?= $(MACRO_VIEWS)/txbf_beam_typical.lib
+MACRO_LEF ?= $(MACRO_VIEWS)/txbf_beam.lef
 MACRO_SDC_func ?= constraints/txbf.func.sdc
 MACRO_SDC_shift ?= constraints/txbf.shift.sdc
 MACRO_INSTANCES ?= u_beam0 u_beam1 u_beam2 u_beam3
@@ -175,7 +176,7 @@ HOLD_SESSIONS ?= func_FF shift_SS shift_FF
 PORT_SESSIONS ?= func_SS func_TT func_FF shift_SS shift_TT shift_FF
 PORT_SKIP ?= core_rst_n reg_rst_n
 
-macro_files = $(MACRO_NETLIST) $(MACRO_SPEF_$(3)) $(MACRO_LIBRARY_$(3)) $(MACRO_SDC_$(2))
+macro_files = $(MACRO_NETLIST) $(MACRO_SPEF_$(3)) $(MACRO_LIBRARY_$(3)) $(MACRO_LEF) $(MACRO_SDC_$(2))
 macro_done = $(foreach session,$(2),$(MACRO_WORK)/$(1)_$(session)/done)
 
 define macro_session
@@ -184,7 +185,7 @@ $(MACRO_WORK)/$(1)_$(2)_$(3)/stamp: FORCE
 	@for file in $(call macro_files,$(1),$(2),$(3)); do \
 	  test -s $$$$file || { echo "$(1) $(2) $(3): no $$$$file"; exit 1; }; \
 	done
-	@{ sha256sum $(call macro_files,$(1),$(2),$(3)) flow/reports/$(1).tcl /opt/signoff/sdc.tcl \
+	@{ sha256sum $(call macro_files,$(1),$(2),$(3)) flow/reports/$(1).tcl flow/reports/macro_read.tcl /opt/signoff/sdc.tcl \
 	  && echo '$(MACRO_CLOCK_NETS) $(MACRO_DIVIDERS) $(HOLD_CELLS) $(PORT_SKIP)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -192,19 +193,26 @@ $(MACRO_WORK)/$(1)_$(2)_$(3)/done: $(MACRO_WORK)/$(1)_$(2)_$(3)/stamp
 	rm -f $$@
 	printf 'mode\t$(2)\ncorner\t$(3)\ndesign\ttxbf\nsdc\t$(MACRO_SDC_$(2))\nnetlists\t$(MACRO_NETLIST)\nparasitics\t-\t$(MACRO_SPEF_$(3))\nmacro\t$(MACRO_LIBRARY_$(3))\n' > $$(@D)/inputs.txt
 	FLOW_HOME=$(FLOW_HOME) MACRO_THREADS=$(REPORTS_THREADS) MACRO_CORNER=$(3) MACRO_WORK=$$(@D) MACRO_DESIGN=txbf \
-	  MACRO_NETLIST=$(MACRO_NETLIST) MACRO_SPEF=$(MACRO_SPEF_$(3)) MACRO_SDC=$(MACRO_SDC_$(2)) MACRO_LIBRARY=$(MACRO_LIBRARY_$(3)) \
+	  MACRO_NETLIST=$(MACRO_NETLIST) MACRO_SPEF=$(MACRO_SPEF_$(3)) MACRO_SDC=$(MACRO_SDC_$(2)) MACRO_LIBRARY=$(MACRO_LIBRARY_$(3)) MACRO_LEF=$(MACRO_LEF) \
 	  MACRO_CLOCK_NETS="$(MACRO_CLOCK_NETS)" MACRO_DIVIDERS="$(MACRO_DIVIDERS)" MACRO_HOLD_CELLS="$(HOLD_CELLS)" MACRO_PORT_SKIP="$(PORT_SKIP)" \
-	  sta -no_init -no_splash -exit flow/reports/$(1).tcl > $$(@D)/session.log 2>&1 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/reports/$(1).tcl > $$(@D)/session.log 2>&1 \
 	  || { tail -20 $$(@D)/session.log; echo "$(1) $(2) $(3): the session failed, see $$(@D)/session.log"; exit 1; }
 	touch $$@
 endef
 $(foreach report,pin_spread hold_classes,$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call macro_session,$(report),$(mode),$(corner))))))
 $(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call macro_session,port_arrivals,$(mode),$(corner)))))
+$(eval $(call macro_session,clock_leaves,func,TT))
 
 pin-spread:
 	$(MAKE) --no-print-directory -f $(REPORTS_MK) -j $(REPORTS_JOBS) $(call macro_done,pin_spread,$(PIN_SPREAD_SESSIONS))
 	python3 flow/reports/pin_spread.py --report $(REPORTS_OUT)/pin_spread.txt --limit $(PIN_SPREAD_LIMIT) \
 	  --instances "$(MACRO_INSTANCES)" $(dir $(call macro_done,pin_spread,$(PIN_SPREAD_SESSIONS)))
+
+# slowest clock leaves at TT, where the clock slew limit binds
+clock-leaves:
+	$(MAKE) --no-print-directory -f $(REPORTS_MK) $(call macro_done,clock_leaves,func_TT)
+	python3 flow/reports/clock_leaves.py --report $(REPORTS_OUT)/clock_leaves.txt --count 10 \
+	  $(dir $(call macro_done,clock_leaves,func_TT))
 
 # mean clock arrival at the port registers, for the integration notes
 port-arrivals:

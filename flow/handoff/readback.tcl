@@ -65,10 +65,16 @@ proc signoff_procs {} {
 if {[signoff_procs] ne "0"} { error "the sign-off SDC procs are defined before $sdc is read" }
 rename ::source ::readback_source
 proc ::source {args} { error "$::sdc sources [lindex $args end]" }
-set failed [catch { read_sdc $sdc } message]
+# An object that the SDC names and the netlist lacks is only a warning in
+# OpenSTA, and an error inside the capture ends the read without raising, so
+# the captured messages are searched for both.
+set failed [catch { with_output_to_variable messages { read_sdc $sdc } } message]
 rename ::source {}
 rename ::readback_source ::source
+puts -nonewline $messages
 if {$failed} { error $message }
+set unmatched [regexp -all -inline -line {^.*(?:not found|\[ERROR ).*$} $messages]
+if {[llength $unmatched]} { error "$sdc: [llength $unmatched] unmatched objects or errors, such as [lindex $unmatched 0]" }
 if {[signoff_procs] ne "0"} { error "the sign-off SDC procs are defined after $sdc is read" }
 
 # timing

@@ -1,21 +1,9 @@
 suppress_msg 1212
 sta::set_thread_count $::env(MACRO_THREADS)
-set corner $::env(MACRO_CORNER)
 set work $::env(MACRO_WORK)
 file mkdir $work
-
-# kit, srams and partition
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {LVT SLVT} {
-  lappend libraries {*}[lsort [glob $kit/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]]
-}
-lappend libraries {*}[glob $kit/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*] $kit/fakeram_256x64.lib $::env(MACRO_LIBRARY)
-foreach library $libraries {
-  read_liberty $library
-}
-read_verilog $::env(MACRO_NETLIST)
-link_design $::env(MACRO_DESIGN)
+source /opt/signoff/sdc.tcl
+source [file dirname [info script]]/macro_read.tcl
 
 # constraints on the extracted layout
 # The SPEF is read again after the SDC, because OpenSTA times a load set after
