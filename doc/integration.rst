@@ -503,6 +503,33 @@ TT      +56.2 ps (``div_sync``)         +13.9 ps (``scan_in[1]``)
 FF      +40.4 ps (``div_sync``)         +8.8 ps (``scan_in[1]``)
 ======  ==============================  ==============================
 
+The worst functional hold from an input is at ``div_sync`` because a
+delay cell (HB4xp67) stands between the port and its input buffer. On the
+routed database before the ECO, the shift-mode hold at FF from
+``div_sync`` into ``u_clkrst.sync_pulse`` was +4.6 ps in the release 1.3
+run, under the ECO's hold margin of 7 ps, and the shift step of the
+ECO's first round inserted the cell (reproduced on a copy of that build).
+The cell adds 52 ps at SS to every path from the port, so functional hold
+reads +81.8 ps at SS, while setup from ``div_sync`` passes by +149.9 ps
+at SS with its 400 ps input delay. In the fourth try of release 1.3 the same hold was
++10.1 ps before the ECO, since scan_clk reached the reference register
+of the port budget 5.5 ps later there, so no cell was inserted and
+functional hold read +22.5 ps. Both figures are correct, and the cell is
+the intended repair of a shift-mode hold.
+
+The port-arrival report measures each port register from the mean over
+all of its clock's registers, as the port budgets count. Up to release
+1.3 it read the netlist in OpenSTA alone, where the sign-off helper of the
+SDC finds no LEF masters and so counts the SRAM and partition clock pins
+into the mean. The four partition ``core_clk`` pins, due one partition
+insertion delay early, pulled the core_clk mean at SS from 479.9 to 467.1
+ps, and the report put the ``div_sync`` registers 36.1 ps from it, where
+sign-off's port-skew check reads 23.2 ps. The report now reads the LEFs
+first, as sign-off does, and reads 23.2 ps on the release 1.3 build. The
+pin-spread and hold-class reports use the same sessions, and their figures
+on that build are unchanged but for the hold slack of the top ports
+in shift mode at SS and FF (+48.7 and +16.0 ps, against +48.5 and +15.3).
+
 Scan
 ----
 
@@ -796,3 +823,111 @@ from beside it. The partition's pieces are 2.64 um or less, and the top's
 include 8.9 um of the core_clk port net on M4 at the pin face
 (runs/release_1_3.rst). R5 is not a sign-off check. It stands, with its
 cause, in the block's list of open items, and is not waived.
+
+Known weaknesses
+----------------
+
+Each weakness below is listed until a test or a fix removes it.
+
+* Four mutants survive the bench. The held swap field of the register
+  block differs only if csr_addr, csr_we or csr_wdata change while csr_req
+  is 1, which the interface manual forbids. The read capture of a
+  second-beat scatter SRAM, with its output inverted, flips once between
+  capture and the egress's sample and so reads correctly. The second reset
+  register of partition u_beam1 stuck at 1 cannot be seen at the top's
+  ports. Only u_beam0's valid and first flags leave the partitions, and the
+  top's reset sequence holds the partitions' inputs idle for 8 qtr_clk
+  cycles or more before the release, so their valid chains are empty by
+  then. Bit 1 of the reset release counter is equivalent, since only bit 5
+  is read and it rises in the same cycle.
+* The scan-mode capture run assumes four lanes and is not among the
+  three-lane runs. Its egress timing is a simulated figure that the
+  interface manual states for one stimulus only.
+* The hand-off SDC views depend on the text that OpenSTA's ``write_sdc``
+  gives and on its path tags, and a change in either stops the hand-off
+  with an error. In release 1.3 the top's generated clocks are named by
+  auto-named mux pins, so the views fit only the routed netlist they came
+  with. The head of main names them on the kit cells of the clock mux
+  wrapper under fixed names (run top 22), not yet through a release. No
+  timer other than OpenSTA has read the views.
+* The three-lane build passes the bench but is not taken through the flow.
+* The clock nets keep the minimum width with double spacing, because the
+  kit forbids the planned double width on M4 and M5.
+* Timing-driven global placement of the top aborts inside the resizer, so
+  the top is placed without it and repaired after (a tool fault, recorded
+  in runs/top_place.rst). ``insert_buffer`` after global route stops with a
+  floating-point exception in the legalizer unless the detailed placer has
+  run in the session, so the top's route stages run it first.
+* The two divider registers of the top are outside the scan chains. They
+  are clocked at the root of the tree, several hundred ps ahead of any
+  chain neighbour. The crossing-skew and clock-budget reports leave them
+  out by name and say so.
+* The partition's shift constraints put one clock on its three pins and
+  cannot state the pin-skew budget. Its scan hops from core_clk into
+  qtr_clk are padded for the derate that the budget leaves out, and flat
+  timing checks the rest. The thinnest flat hold, +0.6 ps at FF in shift
+  mode, is a path inside partition copy u_beam2 from core_clk into
+  half_clk registers. The partition's own shift-mode hold is +9.0 ps.
+* An incremental global route after a legalization reroutes hundreds to
+  thousands of nets and can put a net between tree buffers on the signal
+  layers even with every clock cell held, so both levels route globally
+  once more after it. The full route itself puts some trunk nets below
+  their clock layers, in the iterations that remove its overflow
+  (runs/top_r5_guides.rst). These were ``clknet_3_5__leaf_clk_half`` in
+  the release 1.2 run (33.1 um of guides below M5, which the ECO's route
+  happened to take back), and clknet_3_0_0_clk_qtr and clknet_0_clk_reg in
+  the release 1.3 run (145.6 um of wire on M4).
+* The partition's ECO routes again on its guides, with every signal wire
+  destroyed, if its detailed route stops with DRT-1231. No run has taken
+  that path yet, so it is untested.
+* The top ECO's far-leaf cut at 15 um added 14 leaf buffers in the release
+  1.2 run, and the first round's hold fell to +5.9 ps in shift mode at FF
+  before the second round repaired it. Its setup at SS read -21.1 ps on
+  the domain reset into the egress until the second round's sizing.
+* The flows' own reports with both corners loaded mix the corners' latency
+  of the divided clocks, so the top's final report is not used. Sign-off
+  and flat timing read one corner a session.
+* The partition's ECO no longer repairs slew, since repair_design there
+  buffered nets whose extracted slew was far inside the limit, for a reason
+  not found. Slew is judged on the ECO's extracted report and at sign-off.
+* The egress's reset copy needs about 50 ps of hold padding at FF, since
+  the top's core_clk registers are clocked ahead of the qtr_clk registers
+  there, and a delay cell stands at its output.
+* The HB delay cells that the hold repairs now use are barred by the
+  platform with every xp67 cell. DRC and LVS of the release 1.3 run passed
+  with them.
+* The top's clock slew at TT is 59.999 ps in release 1.3, at the clock
+  pin of ``u_combine.out_data[62]``, against the limit of 60 ps (release
+  1.2: 49.2 ps). It passes by 0.001 ps, so a small change to the top's
+  tree or placement can fail it. The cause was an SRAM clock pin on each of
+  the four slowest leaves. The head of main gives every SRAM its own leaf
+  buffer and reads 23.9 ps in run top 22, not yet through a release.
+* Hold at FF at the top is +7.1 ps in both modes in release 1.3 (release
+  1.2: +10.3 ps), above the target of +5 ps. The repairs' margins are now
+  derived from the constraints rather than stacked on them.
+* ``insert_buffer`` stops with EST-0104 on global-route parasitics, so the
+  top's shift stage estimates from the placement before each insertion.
+* The pin trim by sizing costs a timing update of the whole top for each
+  size tried, about 12 minutes a copy after the tree.
+* The shift-mode trim of the three scan-clock mux inputs has one cell a
+  mux, common to the four copies, so it cannot remove the copies' own
+  differences (up to 5.7 ps in one pair of pins' skew at FF in the fourth
+  try of release 1.3), and flat shift-mode hold passes by 0.6 ps in the
+  release 1.3 run. Its hold budgets for the partition's paths between
+  trees are fixed numbers in the flow, taken from the fourth try's flat
+  timing. A change to the partition or to the top's clock branches needs
+  them taken again. Run top 22, with the head's new clock tree, showed it:
+  flat shift-mode hold read -0.3 ps at FF there, and the budget into
+  half_clk at FF fell from 2.1 to -3.6 ps, since the scan clock's paths to
+  the three trees now part before the long wire to the clock root
+  (runs/top_22_clocks.rst).
+* Cutting the far leaves in the detail stage, ahead of its full global
+  route, left R5 at the top unchanged in its cause. The global route there
+  itself keeps clknet_3_0_0_clk_qtr's east-west runs on M4 (118 um of
+  guides in the fourth try), in the iterations that remove its overflow.
+* The release 1.3 run's first ``make signoff`` was stopped in the top's
+  sign-off by the end of a session, and the second ran on the same build.
+  No flow stage ran twice, but the run is two invocations, not one.
+* The SRAM model is typical only, so every figure on a path through an
+  SRAM, and the chip's power and IR drop, are estimates, as listed in
+  section Estimates.
