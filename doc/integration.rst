@@ -477,7 +477,9 @@ report of the release 1.3 run (runs/port_arrivals.txt), are listed below.
 The budgets count from those of qtr_clk, core_clk, reg_clk and scan_clk,
 and three half_clk registers are also on port paths. At SS the port
 registers lie within 36.1 ps of their clock's mean in functional mode
-(core_clk) and within 32.4 ps in shift mode.
+(core_clk) and within 32.4 ps in shift mode, as the report then read them.
+Measured as sign-off measures, the figures are 23.5 ps (qtr_clk) and
+32.1 ps (runs/top_22/port_arrivals_release_1_3.txt), as explained below.
 
 ==========  ==============  =========  =========  =========
 Clock       Port registers  SS (ps)    TT (ps)    FF (ps)

@@ -66,9 +66,10 @@ if {[signoff_procs] ne "0"} { error "the sign-off SDC procs are defined before $
 rename ::source ::readback_source
 proc ::source {args} { error "$::sdc sources [lindex $args end]" }
 # An object that the SDC names and the netlist lacks is only a warning in
-# OpenSTA, and an error inside the capture ends the read without raising, so
-# the captured messages are searched for both.
-set failed [catch { with_output_to_variable messages { read_sdc $sdc } } message]
+# OpenSTA, so the read's messages are captured and searched.
+sta::redirect_string_begin
+set failed [catch { read_sdc $sdc } message]
+set messages [sta::redirect_string_end]
 rename ::source {}
 rename ::readback_source ::source
 puts -nonewline $messages
