@@ -197,7 +197,7 @@ handoff-sdc-fault:
 	done
 	rm -rf $(HANDOFF_FAULT)
 	mkdir -p $(HANDOFF_FAULT)/txbf
-	cp $(addprefix $(HANDOFF_TOP)/,txbf.v txbf.lef txbf_slow.lib txbf_slow.spef) $(HANDOFF_FAULT)/txbf/
+	cp -p $(addprefix $(HANDOFF_TOP)/,txbf.v txbf.lef txbf_slow.lib txbf_slow.spef) $(HANDOFF_FAULT)/txbf/
 	sed 's#u_clkrst[.]u_half_mux[.]u_mux/Y#u_clkrst.u_half_mux.u_gone/Y#' $(HANDOFF_TOP)/txbf_slow.func.sdc > $(HANDOFF_FAULT)/txbf/txbf_slow.func.sdc
 	! cmp -s $(HANDOFF_TOP)/txbf_slow.func.sdc $(HANDOFF_FAULT)/txbf/txbf_slow.func.sdc
 	! $(MAKE) --no-print-directory -f $(HANDOFF_MK) $(HANDOFF_FAULT)/check/txbf_slow_func.rpt \

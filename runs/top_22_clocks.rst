@@ -67,8 +67,25 @@ The sign-off constraints create half_clk and qtr_clk on
 sign-off's sdc check passes (22 items). Equivalence, the bench on the RTL
 and the netlists (gate-level simulation, 24 items), the four-state run,
 the scan shift simulation, coverage (99.6% lines, 99.2% branches) and
-mutants (27 of 30, 19 of 20) pass. The hand-off and its read-back were run
-on this build; the result is in the section Hand-off below.
+mutants (27 of 30, 19 of 20) pass.
+
+Hand-off
+--------
+
+``make handoff`` on this build, with the commit that follows cb1de3d
+(read-back of each SDC view searched for unmatched objects), built every
+view of both levels and read each back: the top's SDC views create the
+divided clocks on the named pins::
+
+    create_generated_clock -name half_clk -source [get_ports {core_clk}] -divide_by 2 [get_pins {u_clkrst.u_half_mux.u_mux/Y}]
+    create_generated_clock -name qtr_clk -source [get_ports {core_clk}] -divide_by 4 [get_pins {u_clkrst.u_qtr_mux.u_mux/Y}]
+
+and every read-back on the routed netlist found no unmatched object and
+equals sign-off within 0.001 ps (top: setup +72.491 ps at slow, hold +7.050
+ps at fast in both modes). ``make handoff-sdc-fault`` on the same views,
+with the half_clk root renamed to ``u_gone``, failed as it should
+("2 unmatched objects or errors, such as [WARNING STA-0363] pin
+'u_clkrst.u_half_mux.u_gone/Y' not found").
 
 R5 at the top
 -------------

@@ -73,9 +73,9 @@ set messages [sta::redirect_string_end]
 rename ::source {}
 rename ::readback_source ::source
 puts -nonewline $messages
-if {$failed} { error $message }
 set unmatched [regexp -all -inline -line {^.*(?:not found|\[ERROR ).*$} $messages]
 if {[llength $unmatched]} { error "$sdc: [llength $unmatched] unmatched objects or errors, such as [lindex $unmatched 0]" }
+if {$failed} { error $message }
 if {[signoff_procs] ne "0"} { error "the sign-off SDC procs are defined after $sdc is read" }
 
 # timing

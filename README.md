@@ -111,8 +111,8 @@ result and may be a link to a cache folder.
 | `make early` | `signoff run --early` on both placed levels |
 | `make ci` | what continuous integration runs: both benches, the four-state run, both levels through placement with checks and early sign-off, the scan shift simulation, and fault runs that must fail |
 
-The test command is `bash .ci/run`, which calls `make ci`. It took CI_MINUTES
-minutes on a clean clone of commit CI_COMMIT on this machine of 15 cores.
+The test command is `bash .ci/run`, which calls `make ci`. It took 14.9
+minutes on a clean clone of commit 2b83202 on this machine of 15 cores.
 
 ## Repository layout
 
