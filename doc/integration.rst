@@ -922,7 +922,8 @@ Each weakness below is listed until a test or a fix removes it.
   flat shift-mode hold read -0.3 ps at FF there, and the budget into
   half_clk at FF fell from 2.1 to -3.6 ps, since the scan clock's paths to
   the three trees now part before the long wire to the clock root
-  (runs/top_22_clocks.rst).
+  (runs/top_22_clocks.rst). A common buffer at the root took it to +3.0
+  ps in run top 23, with the budgets still those of the fourth try.
 * Cutting the far leaves in the detail stage, ahead of its full global
   route, left R5 at the top unchanged in its cause. The global route there
   itself keeps clknet_3_0_0_clk_qtr's east-west runs on M4 (118 um of

@@ -12,9 +12,9 @@ Changes since release 1.3
 
 The head of main holds the following changes, which have not been through
 a release run. Run top 22 (runs/top_22_clocks.rst) took the top through
-them from synthesis on a copy of the release 1.3 build and gave SIGNOFF
-PASS at both levels, but flat timing failed on hold by 0.3 ps, so they are
-not yet a release.
+the first five from synthesis on a copy of the release 1.3 build and gave
+SIGNOFF PASS at both levels, but flat timing failed on hold by 0.3 ps,
+which the last change closed in run top 23.
 
 * The clock mux wrapper is built from two kit cells under fixed names (an
   AO22 and an inverter), and half_clk and qtr_clk are created on
@@ -40,11 +40,12 @@ not yet a release.
   netlist lacks, and ``make -f flow/handoff.mk handoff-sdc-fault`` shows it
   failing on a view whose half_clk root is missing.
 
-Open before release 1.4: flat hold in shift mode at FF (-0.3 ps in run top
-22). With the kit-cell muxes the shift-mode clock paths part at the scan
-clock port's buffer instead of after a shared gate, so the common-path
-credit between the partition's trees fell by 4.7 ps and the trim's hold
-budgets no longer hold (signoff/pending, row flat_timing).
+* A buffer beside the clock muxes drives all four scan inputs. With the
+  kit-cell muxes the shift-mode clock paths parted at the scan clock
+  port's buffer instead of after a shared gate, so the common-path credit
+  between the partition's trees fell by 4.7 ps and flat hold in shift mode
+  at FF read -0.3 ps in run top 22. With the buffer it reads +3.0 ps (run
+  top 23, runs/top_23_scan_root.rst).
 
 Release 1.3 (commit a957019)
 ----------------------------

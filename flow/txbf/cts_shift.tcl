@@ -16,6 +16,30 @@ estimate_parasitics -placement
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 
+# common scan clock at the root
+# The paths from scan_clk to the four muxes part at the port's buffer, so the
+# long wire from the south edge to the clock root, and the first cell on each
+# branch, counted on both sides of every hold check between the partition's
+# trees: the common-path credit fell from 6.8 to 2.1 ps at FF and flat hold
+# in shift mode failed by 0.3 ps (run top 22). A buffer beside the muxes now
+# drives all four scan inputs, so the paths part at the root.
+set scan_pins [scan_mux_pins]
+set xs {}
+set ys {}
+foreach net {clk_core clk_half clk_qtr} {
+  lassign [[$block findInst [lindex [split [dict get $scan_pins $net] /] 0]] getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / 3}]] [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / 3}]]]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [dict values $scan_pins]] -location $location \
+  -buffer_name scan_clk_root -net_name scan_clk_root
+foreach inst [$block getInsts] {
+  if {[string match scan_clk_root* [$inst getName]]} { [[$inst findITerm Y] getNet] setSigType CLOCK }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # scan inputs of the clock muxes
 set scan_pins [scan_mux_pins]
 foreach net {clk_core clk_half clk_qtr clk_reg} {

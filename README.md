@@ -41,15 +41,16 @@ Open, with its cause and every attempt in [signoff/pending](signoff/pending):
 | Item | Reason and figure |
 | --- | --- |
 | layout_review | R5 fails at both levels: 16.4 um of clock wire below the clock layers in the partition, all pin access, and 188.3 um at the top, 145.6 um of it on two trunk nets that the global router's overflow iterations put on M4 |
-| flat_timing | At the head only (run top 22): flat hold -0.3 ps in shift mode at FF inside the partition copies, core_clk into half_clk; release 1.3 passes at +0.6 ps |
+| flat_timing | Not a release figure: flat hold -0.3 ps in shift mode at FF in run top 22, +3.0 ps in run top 23 with the common scan clock buffer; release 1.3 passes at +0.6 ps |
 
 The head of main adds changes not yet through a release run
 ([doc/releases.rst](doc/releases.rst)): clock muxes as kit cells under fixed
 names, an own leaf buffer for every SRAM clock pin, and trunk nets lifted
 onto the clock layers. Run top 22 ([runs/top_22_clocks.rst](runs/top_22_clocks.rst))
-gave SIGNOFF PASS at both levels with the top's clock slew at TT 23.9 ps
-(release 1.3: 59.999 ps) and R5 at the top 41.4 um, pin access alone, but
-flat hold failed at -0.3 ps, so `make signoff` at the head fails flat timing.
+gave SIGNOFF PASS at both levels, clock slew at TT 23.9 ps (59.999) and R5
+at the top 41.4 um of pin access, but flat hold -0.3 ps. A common scan
+clock buffer at the root, now in the flow, took it to +3.0 ps in run top 23
+([runs/top_23_scan_root.rst](runs/top_23_scan_root.rst)).
 
 ## Targets
 
