@@ -19,22 +19,57 @@ XSTATE_FILES = $(patsubst rtl/%,$(XSTATE_RTL)/%,$(filter-out $(XSTATE_SINE),$(XS
 # ones renamed for the L cells.
 XSTATE_KIT_FILES = asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
+# Icarus takes the else branch of an if on an unknown condition, which can
+# hide an unknown state of the sequencer, so the power and pulse cases run a
+# second time with the clock and reset unit as generic gates, through which an
+# unknown propagates as in the netlist. The clock mux wrapper is a black box
+# there, and its kit cells stay as in the RTL run.
+XSTATE_CLKRST = rtl/top/txbf_clkrst.sv
+XSTATE_GATES_YOSYS = read_slang $(XSTATE_RTL)/lib/txbf_sync.sv $(XSTATE_RTL)/lib/txbf_rst_sync.sv \
+  $(XSTATE_DIR)/txbf_clkmux_stub.sv $(patsubst rtl/%,$(XSTATE_RTL)/%,$(XSTATE_CLKRST)) --top txbf_clkrst; \
+  hierarchy -top txbf_clkrst; proc; opt_clean; techmap; opt_clean; select txbf_clkrst; \
+  write_verilog -noattr -selected $(XSTATE_DIR)/txbf_clkrst_gates.v
+XSTATE_GATE_FILES = $(filter-out $(patsubst rtl/%,$(XSTATE_RTL)/%,$(XSTATE_CLKRST)),$(XSTATE_FILES))
+
+# Each run is a case of the bench with its plusargs, commas for spaces. The
+# history runs start the clock and reset unit in each phase and half_clk state.
+XSTATE_RUNS ?= rtl:power rtl:pulse rtl:regidle \
+  $(foreach phase,0 1 2 3,$(foreach half,0 1,rtl:history,phase=$(phase),half=$(half))) \
+  gates:power gates:pulse gates:regidle
+
 xstate:
 	mkdir -p $(XSTATE_DIR)
 	test -n "$(filter $(XSTATE_SINE),$(XSTATE_LISTED))" || { echo "xstate: $(XSTATE_SINE) not in design.json"; exit 1; }
-	rm -f $(XSTATE_DIR)/txbf_beam_sine.v $(XSTATE_DIR)/txbf_xstate.vvp $(XSTATE_DIR)/xstate.log
+	test -n "$(filter $(XSTATE_CLKRST),$(XSTATE_LISTED))" || { echo "xstate: $(XSTATE_CLKRST) not in design.json"; exit 1; }
+	rm -f $(XSTATE_DIR)/txbf_beam_sine.v $(XSTATE_DIR)/txbf_clkrst_gates.v $(XSTATE_DIR)/*.vvp $(XSTATE_DIR)/*.log
 	yosys -q -l $(XSTATE_DIR)/sine.log -p '$(XSTATE_YOSYS)'
+	printf '(* blackbox *)\nmodule txbf_clkmux (input logic a, input logic b, input logic select, output logic out);\nendmodule\n' \
+	  > $(XSTATE_DIR)/txbf_clkmux_stub.sv
+	yosys -q -l $(XSTATE_DIR)/clkrst.log -p '$(XSTATE_GATES_YOSYS)'
+	grep -q '^module txbf_clkrst' $(XSTATE_DIR)/txbf_clkrst_gates.v
 	mkdir -p $(XSTATE_DIR)/models
 	for file in $(XSTATE_KIT_FILES); do \
 	  test -f $(SCAN_KIT)/$$file || { echo "xstate: no model $(SCAN_KIT)/$$file"; exit 1; }; \
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" $(SCAN_KIT)/$$file > $(XSTATE_DIR)/models/$$file || exit 1; \
 	done
-	iverilog -g2012 -gsupported-assertions -o $(XSTATE_DIR)/txbf_xstate.vvp -s txbf_xstate_tb tests/xstate/txbf_xstate_tb.sv \
+	iverilog -g2012 -gsupported-assertions -o $(XSTATE_DIR)/rtl.vvp -s txbf_xstate_tb tests/xstate/txbf_xstate_tb.sv \
 	  $(XSTATE_FILES) $(XSTATE_DIR)/txbf_beam_sine.v rtl/model/fakeram_256x64.v \
 	  $(addprefix $(XSTATE_DIR)/models/,$(XSTATE_KIT_FILES)) > $(XSTATE_DIR)/compile.log 2>&1 \
 	  || { grep -v 'constant selects in always' $(XSTATE_DIR)/compile.log; exit 1; }
-	vvp -n $(XSTATE_DIR)/txbf_xstate.vvp > $(XSTATE_DIR)/xstate.log 2>&1; status=$$?; cat $(XSTATE_DIR)/xstate.log; \
-	  test $$status -eq 0 && grep -q '^xstate: PASS$$' $(XSTATE_DIR)/xstate.log
+	iverilog -g2012 -gsupported-assertions -DXSTATE_GATES -o $(XSTATE_DIR)/gates.vvp -s txbf_xstate_tb tests/xstate/txbf_xstate_tb.sv \
+	  $(XSTATE_GATE_FILES) $(XSTATE_DIR)/txbf_clkrst_gates.v $(XSTATE_DIR)/txbf_beam_sine.v rtl/model/fakeram_256x64.v \
+	  $(addprefix $(XSTATE_DIR)/models/,$(XSTATE_KIT_FILES)) > $(XSTATE_DIR)/compile_gates.log 2>&1 \
+	  || { grep -v 'constant selects in always' $(XSTATE_DIR)/compile_gates.log; exit 1; }
+	@failed=""; for run in $(XSTATE_RUNS); do \
+	  build=$${run%%:*}; plusargs=$$(echo $${run#*:} | sed 's/^/+case=/; s/,/ +/g'); \
+	  log=$(XSTATE_DIR)/$$(echo $$run | tr ':,=' '___').log; \
+	  vvp -n $(XSTATE_DIR)/$$build.vvp $$plusargs > $$log 2>&1; status=$$?; \
+	  cat $$log >> $(XSTATE_DIR)/xstate.log; \
+	  if [ $$status -eq 0 ] && grep -q '^xstate: PASS$$' $$log; then echo "xstate: $$run passed"; \
+	  else echo "xstate: $$run failed (exit $$status, $$log)"; grep -m 5 '^xstate: ' $$log; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "xstate: FAIL in$$failed" | tee -a $(XSTATE_DIR)/xstate.log; exit 1; fi; \
+	echo "xstate: PASS" | tee -a $(XSTATE_DIR)/xstate.log
 
 # A copy of the RTL whose egress port flag has lost its reset must fail.
 xstate-fault:

@@ -68,10 +68,16 @@ reason = "asynchronous pins, each asserting a txbf_rst_sync and released through
 # reg_clk crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.enable", "u_regs.guard_lower", "u_regs.guard_upper", "u_regs.command_request", "u_tables.command_ack",
+from = ["u_regs.enable", "u_regs.guard_lower", "u_regs.guard_upper", "u_tables.command_ack",
         "u_clkrst.aligned", "u_clkrst.core_reset_n", "u_clkrst.sync_error", "u_ingress.framing_error", "u_ingress.running",
         "u_tables.active", "u_tables.swap_pending"]
-reason = "single-bit levels through txbf_sync: CTRL.enable, GUARD bit by bit and the command request to qtr_clk, the acknowledge, the core reset and the STATUS bits to reg_clk"
+reason = "single-bit levels through txbf_sync: CTRL.enable and GUARD bit by bit to qtr_clk, the acknowledge, the core reset and the STATUS bits to reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+gated_by = ["u_clkrst.u_reg_rst_sync.sync_rst_n"]
+reason = "the command request to qtr_clk through txbf_sync, held at 0 by the register block's reset, which asserts at once, until the block has taken that reset at reg_clk edges"
 
 [[crossing]]
 scheme = "qualified"

@@ -1110,6 +1110,85 @@ module txbf_tb;
       fail($sformatf("scan: %0d egress beats by the end of the pass, expected 128", scan_egress_beats));
   endtask
 
+  // capture mode with div_sync on every fourth cycle from before the reset release, so that the
+  // dividers realign while the domains are still in reset. The egress is specified for one phase
+  // of the first beat against div_sync alone, so this pass checks the register block and the
+  // ingress, and leaves the egress to the design's assertions.
+  task automatic scan_sync_pass(input int delay, output int ready_edges, output int egress_beats);
+    logic [31:0] data;
+    int edges;
+    int reads;
+    int taken;
+    longint release_cycle;
+    scan_drive_ns = 1.0;
+
+    @(scan_tick);
+    #(1.0);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_sync_base = scan_cycle + 1;
+    scan_sync_on = 1'b1;
+    scan_edges(12);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    release_cycle = scan_cycle;
+    scan_checks_on = 1'b1;
+    scan_egress_beats = 0;
+    scan_egress_first = -1;
+
+    // aligned and out of reset, then the enable after a delay that sets the first beat's phase
+    scan_edges(4);
+    reads = 0;
+    do begin
+      scan_access(1'b0, ADDR_STATUS, 32'h0, data, edges);
+      reads++;
+    end while ((data[5] !== 1'b0 || data[7] !== 1'b1) && reads < 40);
+    if (data !== 32'h80)
+      fail($sformatf("scan: STATUS 0x%08x after %0d reads with div_sync from the reset, expected 0x80",
+                     data, reads));
+    scan_edges(delay);
+    scan_access(1'b1, ADDR_CTRL, 32'h1, data, edges);
+    edges = 0;
+    do begin
+      @(scan_tick);
+      #(0.5);
+      edges++;
+    end while (ing_ready !== 1'b1 && edges < SCAN_WAIT_LIMIT);
+    ready_edges = int'(scan_cycle - release_cycle);
+    if (ing_ready !== 1'b1) begin
+      fail("scan: ing_ready did not rise after the enable with div_sync from the reset");
+      return;
+    end
+
+    // two blocks from the first cycle with ing_ready at 1
+    taken = 0;
+    edges = 0;
+    #(scan_drive_ns - 0.5);
+    ing_valid = 1'b1;
+    while (taken < SCAN_BEATS && edges < SCAN_BEATS + SCAN_WAIT_LIMIT) begin
+      ing_sob = (taken % 128 == 0);
+      ing_eob = (taken % 128 == 127);
+      ing_data = {8{16'(taken)}};
+      @(scan_tick);
+      edges++;
+      if (scan_ready_at_edge === 1'b1)
+        taken++;
+      #(scan_drive_ns);
+    end
+    ing_valid = 1'b0;
+    ing_sob = 1'b0;
+    ing_eob = 1'b0;
+    ing_data = '0;
+    if (taken != SCAN_BEATS)
+      fail($sformatf("scan: ingress took %0d of %0d beats with div_sync from the reset", taken,
+                     SCAN_BEATS));
+
+    scan_edges(SCAN_EGRESS_EDGES);
+    scan_access(1'b1, ADDR_CTRL, 32'h0, data, edges);
+    scan_edges(32);
+    egress_beats = scan_egress_beats;
+  endtask
+
   task automatic scan_run();
     int ready_edges [2];
     int block_edges [2];
@@ -1134,6 +1213,14 @@ module txbf_tb;
     if (ready_edges[0] != ready_edges[1] || block_edges[0] != block_edges[1] ||
         egress_edges[0] != egress_edges[1])
       fail("scan: inputs driven in the low phase of scan_clk were taken at another edge");
+
+    for (int delay = 0; delay < 4; delay++) begin
+      int sync_ready_edges;
+      int sync_egress_beats;
+      scan_sync_pass(delay, sync_ready_edges, sync_egress_beats);
+      $display("check: scan capture, div_sync from the reset, enable %0d edges later: ing_ready after %0d edges, %0d egress beats",
+               delay, sync_ready_edges, sync_egress_beats);
+    end
     scan_checks_on = 1'b0;
     scan_sync_on = 1'b0;
   endtask

@@ -3,6 +3,7 @@ module txbf_sram_256x64 #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        write_slot,
   input  logic        write_valid,
   input  logic [7:0]  write_address,
@@ -47,8 +48,8 @@ module txbf_sram_256x64 #(
     assign macro_data = hold_valid ? hold_data : write_data;
     assign macro_address = write_now ? (hold_valid ? hold_address : write_address) : read_address;
 
-    // held write lost to a new one
-    write_hold_single: assert property (@(posedge clk) disable iff (!rst_n) !(hold_valid && write_valid && write_slot));
+    // held write lost to a new one, in functional mode alone
+    write_hold_single: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(hold_valid && write_valid && write_slot));
   end else begin : g_direct
     assign write_now = write_valid;
     assign macro_data = write_data;

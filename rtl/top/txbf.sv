@@ -302,6 +302,7 @@ module txbf (
   txbf_scatter u_scatter (
     .clk            (clk_half),
     .rst_n          (domain_rst_n),
+    .scan_mode      (scan_mode),
     .beat_valid     (combined_valid),
     .beat_first     (combined_first),
     .beat_data      (combined_data),

@@ -28,7 +28,7 @@ module txbf_clkrst (
   logic        request_raw_n;
   logic        request_n;
   logic        request;
-  logic [15:0] sequence_fill;
+  logic [15:0] request_history;
   logic        sequence_busy;
   logic [5:0]  release_count;
   logic        sequencer_rst_n;
@@ -100,22 +100,18 @@ module txbf_clkrst (
   assign request = !request_n;
 
   // sequencer
-  // the fill register is a thermometer that shifts in ones during the request
-  // and runs on after a short one. Any pulse gives the whole sequence, and an
-  // unknown start settles within the request.
+  // the history register holds the request of the last 16 cycles. The
+  // sequence runs while any of its bits is 1, so that a short pulse gives the
+  // whole sequence whatever the power-up state, which is shifted out.
   always_ff @(posedge clk_core) begin
-    if (request || (sequence_fill[0] && !sequence_fill[15])) begin
-      sequence_fill <= {sequence_fill[14:0], 1'b1};
-    end else begin
-      sequence_fill <= 16'd0;
-    end
+    request_history <= {request_history[14:0], request};
   end
 
-  assign sequence_busy = request || sequence_fill[0];
+  assign sequence_busy = request || (request_history != 16'd0);
 
   // park after eight cycles at a phase that does not cut a qtr_clk high pulse.
   // the second term only settles an unknown phase in simulation.
-  assign park = sequence_fill[9] || (sequence_fill[8] && (phase != 2'd0));
+  assign park = request_history[9] || (request_history[8] && (phase != 2'd0));
 
   assign hold = sync_seen && datapath_idle && (phase != reference);
 

@@ -50,6 +50,7 @@ module txbf_regs (
   logic        ctrl_command;
   logic        to_datapath;
   logic [31:0] local_rdata;
+  logic        request;
 
   // synchronizers from the core domains
   txbf_sync #(
@@ -105,7 +106,7 @@ module txbf_regs (
       waiting <= 1'b0;
       ack <= 1'b0;
       rdata <= 32'd0;
-      command_request <= 1'b0;
+      request <= 1'b0;
       access_error <= 1'b0;
       enable <= 1'b0;
       guard_lower <= 7'd0;
@@ -146,7 +147,7 @@ module txbf_regs (
           access_error <= 1'b1;
           serving <= 1'b0;
         end else if (!ack_sync) begin
-          command_request <= 1'b1;
+          request <= 1'b1;
           waiting <= 1'b1;
         end
       end
@@ -156,14 +157,14 @@ module txbf_regs (
         if (ack_sync) begin
           ack <= 1'b1;
           rdata <= csr_we ? 32'd0 : command_rdata;
-          command_request <= 1'b0;
+          request <= 1'b0;
           waiting <= 1'b0;
           serving <= 1'b0;
         end else if (core_in_reset) begin
           ack <= 1'b1;
           rdata <= 32'd0;
           access_error <= 1'b1;
-          command_request <= 1'b0;
+          request <= 1'b0;
           waiting <= 1'b0;
           serving <= 1'b0;
         end
@@ -177,7 +178,7 @@ module txbf_regs (
 
   // command fields, held while the request is high
   always_ff @(posedge clk) begin
-    if (serving && !waiting && !command_request) begin
+    if (serving && !waiting && !request) begin
       command_table_read <= at_table && !csr_we;
       command_table_write <= at_table && csr_we;
       command_block_read <= at_block;
@@ -188,6 +189,11 @@ module txbf_regs (
       command_data <= {csr_wdata, hold_low};
     end
   end
+
+  // the request register takes its reset only at reg_clk edges, and the
+  // datapath may leave reset before reg_clk runs, so the block's reset,
+  // asserted at once through its synchronizer, holds the request at 0.
+  assign command_request = request && rst_n;
 
   assign csr_ack = ack && rst_n;
   assign csr_rdata = rst_n ? rdata : 32'd0;

@@ -1,6 +1,7 @@
 module txbf_scatter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         beat_valid,
   input  logic         beat_first,
   input  logic [255:0] beat_data,
@@ -76,6 +77,7 @@ module txbf_scatter (
     ) u_sram (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_mode     (scan_mode),
       .write_slot    (lower ? first_half : !first_half),
       .write_valid   (lower ? lower_beat : upper_beat),
       .write_address (lower ? lower_address : upper_address),
@@ -88,8 +90,11 @@ module txbf_scatter (
   end
 
   // each SRAM writes only in its write phase
-  lower_write_phase: assert property (@(posedge clk) disable iff (!rst_n) (write_strobe[3:0] == 4'd0) || first_half);
-  upper_write_phase: assert property (@(posedge clk) disable iff (!rst_n) (write_strobe[7:4] == 4'd0) || !first_half);
+  // the phases hold in functional mode alone. In capture mode clk_half is
+  // scan_clk, which the divider's holds do not stretch, so first_half and the
+  // partitions' beats may take either relation.
+  lower_write_phase: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) (write_strobe[3:0] == 4'd0) || first_half);
+  upper_write_phase: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) (write_strobe[7:4] == 4'd0) || !first_half);
 
   // no word is overwritten before the egress has read it
   assign blocks_ahead = blocks_written - blocks_read;

@@ -205,6 +205,7 @@ module txbf_slope_tables (
     txbf_sram_256x64 u_sram (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_mode     (1'b0),
       .write_slot    (command_here && exec_table_write),
       .write_valid   (command_here && exec_table_write),
       .write_address (exec_entry),
