@@ -274,9 +274,10 @@ The dividers realign only by holding their count, one core_clk cycle at a
 time and at most three times. Each hold stretches a divided-clock cycle by
 one core_clk cycle, and no cycle is ever shortened. They realign only while
 the datapath is idle, reset included. A pulse that disagrees with the
-running phase while the datapath runs or drains sets STATUS.sync_error and
-changes nothing else. The pin timing of ``div_sync`` is given under Port
-budgets.
+running phase while the datapath runs or drains sets STATUS.sync_error, and
+the dividers keep their phase until the datapath is idle. They then
+realign to the phase of the last pulse, which the block keeps as its
+reference. The pin timing of ``div_sync`` is given under Port budgets.
 
 Resets
 ------
@@ -298,9 +299,10 @@ A core reset runs this sequence:
 2. The dividers run for 8 more core_clk cycles, so every divided-clock
    register takes the reset and every SRAM enable is off, and then stop with
    half_clk and qtr_clk low.
-3. Once ``core_rst_n`` has been 1 for 2 core_clk cycles the dividers
-   restart, and at least 32 core_clk cycles later the top's domains leave
-   reset together, one core_clk cycle after a qtr_clk rising edge.
+3. The dividers restart at the 15th core_clk rising edge after
+   ``core_rst_n`` rises, and 38 to 41 core_clk cycles later, while
+   ``div_sync`` keeps its phase, the top's domains leave reset together,
+   one core_clk cycle after a qtr_clk rising edge.
 
 Each partition copy registers the domain reset twice on core_clk, so its
 registers enter and leave reset two core_clk cycles after the top's own.
@@ -308,9 +310,10 @@ They leave it three core_clk cycles after the qtr_clk rising edge, and
 their first qtr_clk edge out of reset is the same as the top's (the
 interface manual, section Beam partition txbf_beam).
 
-Any pulse gives the whole sequence, and the core domains stay in reset for
-at least 48 core_clk cycles, so the register block always sees it. At
-power-up the dividers are parked at once instead of in step 2. Either reset
+Any pulse gives the whole sequence with the same counts, and the core
+domains stay in reset for at least 48 core_clk cycles, so the register
+block always sees it. At power-up the park of step 2 puts the dividers in
+step from an unknown state. Either reset
 can be asserted alone, with these results.
 
 .. list-table::

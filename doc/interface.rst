@@ -116,8 +116,10 @@ is bin 0 of a new block.
 
 Latency, from the qtr_clk edge that accepts subcarrier 0 to the edge that
 presents bin 0 with ``egr_valid``, with no gaps and no back-pressure, is at
-most 144 qtr_clk cycles with four lanes and 190 with three. The value of
-the build is in the plan, section Pipeline and latency.
+most 144 qtr_clk cycles with four lanes and 190 with three. Whatever the
+gaps, the edge that presents bin 0 comes at most 17 qtr_clk cycles (21 with
+three lanes) after the edge that accepts subcarrier 127. The value of the
+build is in the plan, section Pipeline and latency.
 
 Register port
 -------------
@@ -129,18 +131,22 @@ The port uses a four-phase handshake on reg_clk:
 2. The block performs the access and raises ``csr_ack``. For a read,
    ``csr_rdata`` is valid while ``csr_ack`` is 1 and is 0 otherwise.
 3. The master lowers ``csr_req``.
-4. The block lowers ``csr_ack``. The master may raise ``csr_req`` again in
-   the cycle after it sees ``csr_ack`` at 0.
+4. The block lowers ``csr_ack`` at the first reg_clk edge that samples
+   ``csr_req`` at 0. The master may raise ``csr_req`` again right after the
+   reg_clk edge at which it samples ``csr_ack`` at 0.
 
-Every request completes. An access to a register of the register block
-itself is acknowledged in the second reg_clk cycle after ``csr_req`` is
-seen. An access that reaches the datapath (the table window, BLOCK and the
-CTRL bits that are commands) crosses to qtr_clk and back, and is
-acknowledged within 16 reg_clk cycles. ``csr_ack`` is 0 while the register
-block is in reset, and a request seen during reset is served after it.
+Every request completes. For a register of the register block itself,
+``csr_ack`` rises at the second reg_clk edge that samples ``csr_req`` at 1.
+A write of a TABLE low word and any access to an address outside the map
+are served in the same way. A TABLE read, a write of a TABLE high word, a
+BLOCK read and a CTRL write with swap or clear at 1 reach the datapath.
+Such an access crosses to qtr_clk and back, and is acknowledged within 16
+reg_clk cycles. ``csr_ack`` is 0 while the register block is in reset, and
+a request seen during reset is served after it.
 
 Addresses that are not in the map below, and addresses whose two low
-bits are not 0, read as 0 and ignore writes. Bits not named read as 0.
+bits are not 0, read as 0, ignore writes and never set access_error. Bits
+not named read as 0.
 
 Stopping reg_clk
 ~~~~~~~~~~~~~~~~
@@ -212,8 +218,10 @@ Bit  Name            Meaning
 
 Bits 0 to 3, 6 and 7 are kept in the datapath and reach STATUS through
 synchronizers, so a read can show a change up to 4 reg_clk cycles late.
-After a core reset, every STATUS bit but access_error and core_reset reads
-as 0 (active is table 0). Clear acts on bits 2, 3 and 4.
+A core reset clears these six bits as it begins (active is then table 0).
+STATUS.aligned may return to 1 before the reset ends, as soon as a
+``div_sync`` pulse agrees with the dividers, so a read during the reset
+often gives 0xa0. Clear acts on bits 2, 3 and 4.
 
 GUARD
 
@@ -237,8 +245,8 @@ prefetched. A read crosses to the datapath.
 
 TABLE is the window on the shadow slope table. Entry e (0 to 255) is at
 0x1000 + 8e (the low word) and 0x1000 + 8e + 4 (the high word). Entry e
-holds the coefficients of beam e[1:0] for the blocks whose counter is
-e[7:2].
+holds the coefficients of beam e[1:0] in table row e[7:2]. Block N (block 0
+being the first after the enable) uses row N mod 64.
 
 =====  ======  ==================================================================
 Word   Bits    Field
@@ -249,12 +257,14 @@ high   15:0    slope[23:8]; slope is two's complement, in turns / 2^24
 high   31:16   gain, unsigned Q2.14
 =====  ======  ==================================================================
 
-A write of the low word is kept in a holding register of the register
-block, also while the core domain is in reset. A write of the high word commits the entry: the 64-bit word {high,
-held low} is written into the shadow table at entry e. The holding
-register belongs to no entry, so software writes the low word and then the
-high word of the same entry. A read of either word reads that word of the
-entry from the shadow table.
+A write of the low word goes only into a holding register of the register
+block. It is acknowledged as a register of the register block and never
+sets access_error, also while the core domain is in reset. A write of the
+high word commits the entry: the 64-bit word {high, held low} is written
+into the shadow table at entry e. The holding register keeps its word after
+the commit. It belongs to no entry, so software writes the low word and
+then the high word of the same entry. A read of either word reads that
+word of the entry from the shadow table.
 
 Datapath states
 ---------------
@@ -270,22 +280,29 @@ Running. Entered from idle when CTRL.enable is 1, the enable has been
 armed, and STATUS.aligned is 1. The enable is armed once the datapath has
 seen CTRL.enable at 0 after its last core reset. On entry the block
 counter is cleared, block 0's four entries are read from the active table,
-and then ``ing_ready`` rises. Subcarrier 0 of block 0 is the first beat
-with ``ing_sob`` (section Ingress).
+and then ``ing_ready`` rises. When CTRL.enable is written to 1 while the
+datapath is idle, the enable is armed and STATUS.aligned is 1,
+``ing_ready`` rises within 16 qtr_clk cycles of the acknowledge of the
+write. Subcarrier 0 of block 0 is the first beat with ``ing_sob`` (section
+Ingress).
 
 Draining. Entered from running when CTRL.enable falls. ``ing_ready``
-falls within 16 qtr_clk cycles of the acknowledge of the CTRL write. The partial block, if any, is discarded: it never appears
-at the egress. Every block that was complete is sent whole. Once the last
-one has left, the datapath is idle. Because a disable lets complete blocks
-finish, the divided clocks are never stretched while the egress is
-sending.
+falls within 16 qtr_clk cycles of the acknowledge of the CTRL write. The
+partial block, if any, is discarded and never appears at the egress. Every
+block that was complete is sent whole. The datapath is idle within 16
+qtr_clk cycles of the last beat of the last such block, or of the fall of
+``ing_ready`` when no complete block is left to send. Because a disable
+lets complete blocks finish, the divided clocks are never stretched while
+the egress is sending.
 
 Every core reset returns the datapath to idle with the enable not armed,
 so the datapath never resumes on an enable that was written before the
 reset, even when reg_clk is stopped across the reset and the register
 block does not see it. The register block also clears CTRL.enable when it
-learns of the core reset. Software restarts traffic by writing CTRL.enable to 1 after
-STATUS.core_reset has returned to 0 and STATUS.aligned is 1.
+learns of the core reset, and holds the bit at 0 while STATUS.core_reset
+reads 1, so a write of CTRL.enable to 1 in that time is lost. Software
+restarts traffic by writing CTRL.enable to 1 after STATUS.core_reset has
+returned to 0 and STATUS.aligned is 1.
 
 Slope tables
 ------------
@@ -303,32 +320,50 @@ STATUS.swap_pending change in that same cycle. Block N + 1 is then the
 first block that uses the new table. The four reads of one prefetch always
 come from one table, so a block never mixes two tables.
 
-Requests that meet on a table or on the swap are ordered as follows.
+Requests that meet on a table, on the swap or on the error bits are
+ordered as follows.
 
-==========================================  ==========================================================
-Case                                        Outcome
-==========================================  ==========================================================
-swap requested while idle                   takes effect at once, before the acknowledge
-swap requested while running                pending until the next prefetch start
-swap requested during a prefetch            pending until the prefetch of the next block
-swap registered in the cycle that starts    pending until the prefetch of the next block
-a prefetch
-two swaps before one prefetch start         one swap; the second request changes nothing
-swap requested while draining               pending until the datapath is idle, then taken
-table write while a swap is pending         written into the shadow, which becomes active at the
-                                            next prefetch start; software that refills a table
-                                            waits for swap_pending at 0 first
-table write and prefetch in one cycle       no conflict: they use different tables
-table access while the core is in reset     ends with access_error set and read data 0; a write is
-                                            lost
-table access cut by a core reset            ends with access_error set and read data 0; a write may
-                                            or may not have landed
-datapath access in the first reg_clk        counts as during the reset (access_error, read data 0),
-cycles after a core reset                   until STATUS.core_reset reads 0
-BLOCK read or command during core reset     same as a table access during reset; the command is lost
-register reset during a datapath access     the access may or may not be performed; the datapath
-                                            never hangs
-==========================================  ==========================================================
++------------------------------------------+----------------------------------------------------------+
+| Case                                     | Outcome                                                  |
++==========================================+==========================================================+
+| swap requested while idle                | takes effect at once, before the acknowledge             |
++------------------------------------------+----------------------------------------------------------+
+| swap requested while running             | pending until the next prefetch start                    |
++------------------------------------------+----------------------------------------------------------+
+| swap requested during a prefetch         | pending until the prefetch of the next block             |
++------------------------------------------+----------------------------------------------------------+
+| swap registered in the cycle that starts | pending until the prefetch of the next block             |
+| a prefetch                               |                                                          |
++------------------------------------------+----------------------------------------------------------+
+| two swaps before one prefetch start      | one swap; the second request changes nothing             |
++------------------------------------------+----------------------------------------------------------+
+| swap requested while draining            | pending until the datapath is idle, then taken           |
++------------------------------------------+----------------------------------------------------------+
+| table write while a swap is pending      | written into the shadow, which becomes active at the     |
+|                                          | next prefetch start; software that refills a table waits |
+|                                          | for swap_pending at 0 first                              |
++------------------------------------------+----------------------------------------------------------+
+| table write and prefetch in one cycle    | no conflict: they use different tables                   |
++------------------------------------------+----------------------------------------------------------+
+| TABLE read or high-word write while the  | ends with access_error set and read data 0; a write is   |
+| core is in reset                         | lost                                                     |
++------------------------------------------+----------------------------------------------------------+
+| TABLE read or high-word write cut by a   | ends with access_error set and read data 0; a write may  |
+| core reset                               | or may not have landed                                   |
++------------------------------------------+----------------------------------------------------------+
+| datapath access in the first reg_clk     | counts as during the reset (access_error, read data 0),  |
+| cycles after a core reset                | until STATUS.core_reset reads 0                          |
++------------------------------------------+----------------------------------------------------------+
+| BLOCK read or command during core reset  | same as a TABLE read during reset; the command is lost   |
++------------------------------------------+----------------------------------------------------------+
+| CTRL.clear and a new framing or sync     | the error is cleared if raised before the datapath       |
+| error                                    | registers the clear, stays set if raised after it, and   |
+|                                          | may end either way if raised in the qtr_clk cycle in     |
+|                                          | which the clear is carried out                           |
++------------------------------------------+----------------------------------------------------------+
+| register reset during a datapath access  | the access may or may not be performed; the datapath     |
+|                                          | never hangs                                              |
++------------------------------------------+----------------------------------------------------------+
 
 After an enable, block 0's entries come from entry {0, beam} of the table
 that is active when the enable is seen, and ``ing_ready`` rises only after
@@ -351,24 +386,37 @@ assertion of ``core_rst_n``:
    and every SRAM enable is off.
 2. The dividers then stop with half_clk and qtr_clk low. No divided clock
    pulse is ever shortened.
-3. Once ``core_rst_n`` has been 1 for 2 core_clk cycles, the dividers
-   restart, and at least 32 core_clk cycles later the domains leave reset
+3. The dividers restart with a qtr_clk rising edge at the 15th core_clk
+   rising edge after ``core_rst_n`` rises, and 38 to 41 core_clk cycles
+   later, while ``div_sync`` keeps its phase, the domains leave reset
    together, one core_clk cycle after a qtr_clk rising edge.
 
-The core domain is in reset for at least 48 core_clk cycles (about 43 ns)
-after any pulse, so the register block always sees it. At power-up the
-divider's state is unknown, so step 2 does not apply: the dividers are
-parked at once, and every divided-clock register takes the reset after
-the restart and before the domains leave reset. STATUS.core_reset
+These counts hold for a pulse of any length. The core domain is in reset
+for at least 48 core_clk cycles (about 43 ns) after any pulse, so the
+register block always sees it. At power-up the dividers start in an
+unknown state. The park of step 2 puts them in step whatever that state,
+and every divided-clock register takes the reset after the restart and
+before the domains leave reset. STATUS.core_reset
 is 1 during that time. On seeing it, the register block clears
 CTRL.enable and ends any datapath access as described under Slope tables.
 Table contents are kept, the active table returns to 0, STATUS bits of the
 datapath clear, and STATUS.aligned is 0 until the next ``div_sync``.
 
+At power-up core_clk may start later than reg_clk (while its PLL locks,
+for example), and the core domain takes its reset only once core_clk runs.
+Until core_clk has run after power-up, every STATUS bit but access_error is
+undefined, and an access that reaches the datapath may get no ``csr_ack``
+until core_clk runs. Software therefore makes no such access before then.
+The registers of the register block are served as usual.
+
 A register reset alone resets CTRL, GUARD, the holding register and
 access_error. CTRL.enable falls, so a running datapath drains and goes
-idle as after a disable. The datapath, the tables and their contents are
-otherwise unchanged. ``csr_ack`` is 0 during the reset.
+idle as after a disable. With no write to acknowledge, the 16 qtr_clk
+cycles within which ``ing_ready`` falls (section Datapath states) and the 8
+qtr_clk cycles after which GUARD at 0 takes effect (see GUARD) are
+counted from the first reg_clk edge after ``reg_rst_n`` falls. The
+datapath, the tables and their contents are otherwise unchanged.
+``csr_ack`` is 0 during the reset.
 
 A core reset that starts and ends while reg_clk is stopped is not seen by
 the register block, so CTRL.enable stays 1. The datapath is still left
@@ -398,13 +446,15 @@ The dividers are realigned only by holding their count, which stretches a
 divided-clock cycle by one to three core_clk cycles and never shortens
 one. They realign only while the datapath is idle, which includes reset.
 While running or draining, a pulse that disagrees with the running phase
-sets STATUS.sync_error and the phase is kept.
+sets STATUS.sync_error, and the dividers keep their phase. The block
+takes the pulse's phase as its reference, and the dividers realign to it
+once the datapath is idle.
 
-STATUS.aligned is 0 after every core reset. It becomes 1 once a
-``div_sync`` pulse has been seen and the dividers agree with it. The
-datapath does not leave idle before that, whatever CTRL.enable says. The
-neighbours are expected to pulse ``div_sync`` on every fourth core_clk
-cycle, or at least once after each reset.
+STATUS.aligned is cleared as every core reset begins. It becomes 1 once a
+``div_sync`` pulse has been seen and the dividers agree with it, during the
+reset or after it. The datapath does not leave idle before that, whatever
+CTRL.enable says. The neighbours are expected to pulse ``div_sync`` on
+every fourth core_clk cycle, or at least once after each reset.
 
 Scan
 ----
@@ -429,10 +479,10 @@ alone. Every output changes only at a rising edge of scan_clk, except
 where a reset closes a port at once, and an input is taken at the first
 rising edge after it changes, wherever in the cycle the change falls. The
 resets, the register port and the datapath states behave as in functional
-mode with all clocks equal to scan_clk. A register of the register block
-is acknowledged in the second scan_clk cycle after the request is seen.
-With ``div_sync`` at 1 in every fourth cycle, the datapath starts on
-CTRL.enable and ``ing_ready`` rises.
+mode with all clocks equal to scan_clk. For a register of the register
+block, ``csr_ack`` rises at the second scan_clk edge that samples
+``csr_req`` at 1. With ``div_sync`` at 1 in every fourth cycle, the
+datapath starts on CTRL.enable and ``ing_ready`` rises.
 
 The datapath also carries traffic in capture cycles, though not as in
 functional mode. The partitions take their input in one cycle of four and
@@ -444,10 +494,14 @@ clocks are equal, so the values on ``egr_data`` are not specified.
 Traffic in capture cycles is defined for the following stimulus only:
 ``div_sync`` as above, ``ing_valid`` at 1 from the first cycle in which
 ``ing_ready`` is 1 until 256 beats have been taken, and ``ing_sob`` and
-``ing_eob`` marking two blocks of 128 beats. Every domain then runs at the
-scan_clk rate and ``div_sync`` sets the cycle in which the partitions
-sample, so the port events fall in fixed cycles. They are counted in
-rising edges of scan_clk from the edge that takes the first beat.
+``ing_eob`` marking two blocks of 128 beats, with four lanes and the first
+beat taken one scan_clk edge before an edge that samples ``div_sync`` at 1.
+The phase of the first beat follows from the time at which CTRL.enable is
+written. At other phases the egress is not specified. Every domain then
+runs at the scan_clk rate and ``div_sync`` sets the cycle in which the
+partitions sample, so the port events fall in fixed cycles. They are
+counted in rising edges of scan_clk from the edge that takes the first
+beat.
 
 ===========================================  ===========
 Event                                        Edge

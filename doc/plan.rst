@@ -50,8 +50,9 @@ lane, which outweigh the lane it saves. Both met timing at placement, so
 four lanes, which come nearer the estimate of 25,000 cells and have the
 shorter latency, are built (``txbf_pkg::LANES = 4``). The three-lane RTL is
 kept and passes six bench runs in continuous integration (``make
-bench-lanes3``), at a latency of 181 qtr_clk cycles, but it is not taken
-through the flow.
+bench-lanes3``), but it is not taken through the flow. Its latency is 181
+or 182 qtr_clk cycles, depending on where subcarrier 0 falls in the
+three-lane cadence.
 
 Arithmetic
 ----------
@@ -186,23 +187,31 @@ may be wrong for those cycles.
 
 ``core_rst_n`` is captured by a ``txbf_rst_sync`` (asynchronous assertion,
 two-stage release) and then passed through a ``txbf_sync``, so the reset
-request reaches the sequencer synchronously at both edges. The sequencer:
+request reaches the sequencer synchronously at both edges. The sequencer
+shifts the request into a 16-bit history register and is busy while the
+request or any bit of the history is 1. It:
 
 1. asserts the domain reset at the first core edge of the request;
 2. lets the dividers run for 8 more core cycles, so every half and qtr
    register takes the reset at two edges at least and every SRAM enable is
    off;
 3. then loads the phase counter with 3, which parks half_clk and qtr_clk
-   low. The load cannot shorten a pulse that matters, because the SRAMs
-   are idle and every register is in reset;
-4. restarts the dividers once the request has ended, and releases the
-   domain reset 32 core cycles later at an edge where the sampled phase is
-   1, one core cycle after a qtr_clk rising edge.
+   low, for as long as bit 9 of the history is 1. The load cannot shorten a
+   pulse that matters, because the SRAMs are idle and every register is in
+   reset;
+4. restarts the dividers once the last cycle of the request has passed bit
+   9, at the 15th core edge after ``core_rst_n`` rises, and releases the
+   domain reset 32 core cycles after the history has emptied, at an edge
+   where the sampled phase is 1, one core cycle after a qtr_clk rising
+   edge. That edge is the 53rd to 56th after ``core_rst_n`` rises.
 
-A request that is shorter than steps 1 to 3 is stretched to cover them, so
-any pulse gives the whole sequence. Every register of the sequencer and
-the divider is loaded with a constant during the request, so a four-state
-simulation resolves them from an unknown start. The domain reset reaches
+A request of any length passes through the whole history, so any pulse
+gives the whole sequence with the same timing from the rise of
+``core_rst_n``. The power-up contents of the history are shifted out ahead
+of the request, so neither the park nor the length of the reset depends on
+them. Every other register of the sequencer and the divider is loaded with
+a constant while the sequencer is busy, so a four-state simulation resolves
+them from an unknown start. The domain reset reaches
 the partitions as ``rst_n`` and the top's own registers as core_clk data,
 and every register outside the synchronizers resets synchronously, because
 ASAP7's scan flip-flops have no asynchronous reset.
@@ -757,6 +766,37 @@ instance names                 whatever cell drove the clock net. The hand-off S
                                ``u_clkrst.u_half_mux.u_mux/Y`` and
                                ``u_clkrst.u_qtr_mux.u_mux/Y``, which resizing, the tree
                                stage and the ECO keep. The function is unchanged.
+``txbf_regs``: the command     The request register takes its reset only at reg_clk
+request leaves the block       edges, so with reg_clk idle after power-up it kept its
+ANDed with the block's reset   power-up value, and the slope tables carried out whatever
+                               the command fields held once the core domain left reset.
+                               The four-state run's regidle case, with the request at 1
+                               and a swap in the fields, read STATUS 0x81 instead of 0x80.
+                               The block's reset asserts at once through its
+                               synchronizer, so the request is 0 until reg_clk has run.
+                               CTRL.enable needs no gate, because the datapath must see
+                               it at 0 after a core reset before it arms, and GUARD acts
+                               only on traffic.
+``txbf_clkrst``: the           The thermometer shifted ones in under its power-up bits,
+sequencer keeps a 16-cycle     so after a short request its run-on term could read a
+history of the request         power-up 1 in bit 15 and stop. The dividers were then
+                               never parked, half_clk could rise in the phases where
+                               qtr_clk does not, and the domains left reset after 41 core
+                               cycles (four-state run, history cases from a fill of
+                               16'h9404, and a pulse run with the unit as generic gates,
+                               which left the domain reset unknown). The history shifts
+                               its power-up bits out ahead of the request. The restart
+                               moves to the 15th core edge after ``core_rst_n`` rises, for
+                               every pulse length, and the release to the 53rd to 56th.
+``txbf_scatter``,              In capture mode half_clk is scan_clk, which the divider's
+``txbf_sram_256x64``: the      holds do not stretch, so the relation between the write
+write-phase assertions are     phase register and the partitions' beats depends on the
+disabled in scan mode          holds after the release. With ``div_sync`` running from
+                               before the reset release, lower_write_phase failed at the
+                               first write in every bench capture pass. The assertions
+                               state the functional-mode relation, and the egress is not
+                               specified in capture mode at that phase. The logic is
+                               unchanged.
 =============================  ===========================================================
 
 
