@@ -58,8 +58,8 @@ module txbf_tb;
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
   logic scan_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   logic div_sync = 1'b0;
   logic ing_valid = 1'b0;
   wire ing_ready;
@@ -123,6 +123,14 @@ module txbf_tb;
     if (!keep_going)
       $fatal(1, "%s", reason);
   endtask
+
+  // power-up
+  // both resets fall in the nonblocking region of time 0, once every process waits on them, so
+  // that the reset synchronizers take their asynchronous reset from any power-up state
+  initial begin
+    core_rst_n <= 1'b0;
+    reg_rst_n <= 1'b0;
+  end
 
   // clocks
 
