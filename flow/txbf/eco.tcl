@@ -84,9 +84,26 @@ if {$step eq "report"} {
 # Nothing is extracted ahead of the router. extract_parasitics rewrites the wire
 # of every routed net without the router's patches, and a router that read such
 # a database broke connectivity on 594 nets and crashed (checkConnectivity break).
+# The router can stop with DRT-1231, a pin without an access point, on a cell
+# that the ECO left in place with every wire kept (u_egress.egr_data[15]/SE in
+# the first round of the release 1.4 run). It then routes once more on the
+# guides, with the wire of every signal net but the clock nets destroyed, so
+# that the trees keep their layers; any other stop ends the step.
 if {$step eq "route"} {
   check_routable $block
-  detailed_route -output_drc $::env(TOP_DIR)/reports/${output}_drc.rpt -droute_end_iter 12 -verbose 1
+  set drc_report $::env(TOP_DIR)/reports/${output}_drc.rpt
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    set unrouted 0
+    foreach net [signal_nets $block] {
+      if {[$net getSigType] eq "CLOCK"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted }
+    }
+    puts "eco detailed route stopped with $message: $unrouted wires destroyed, routed again on the guides"
+    check_routable $block
+    detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
+  }
   check_antennas -report_file $::env(TOP_DIR)/reports/${output}_antennas.rpt
 
   # fill
