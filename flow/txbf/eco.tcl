@@ -85,10 +85,12 @@ if {$step eq "report"} {
 # of every routed net without the router's patches, and a router that read such
 # a database broke connectivity on 594 nets and crashed (checkConnectivity break).
 # The router can stop with DRT-1231, a pin without an access point, on a cell
-# that the ECO left in place with every wire kept (u_egress.egr_data[15]/SE in
-# the first round of the release 1.4 run). It then routes once more on the
-# guides, with the wire of every signal net but the clock nets destroyed, so
-# that the trees keep their layers; any other stop ends the step.
+# that the ECO left in place (u_egress.egr_data[15]/SE in both rounds of the
+# release 1.4 run). It then routes once more on the guides with every signal
+# wire destroyed, the clock nets' too, as the detail stage routed them; any
+# other stop ends the step. With the clock wires kept, that route stopped at
+# 320 violations from the fourth iteration to the twelfth, and the second
+# round stopped on the same pin.
 if {$step eq "route"} {
   check_routable $block
   set drc_report $::env(TOP_DIR)/reports/${output}_drc.rpt
@@ -96,13 +98,12 @@ if {$step eq "route"} {
     if {![string match *DRT-1231* $message]} { error $message }
     set unrouted 0
     foreach net [signal_nets $block] {
-      if {[$net getSigType] eq "CLOCK"} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted }
     }
     puts "eco detailed route stopped with $message: $unrouted wires destroyed, routed again on the guides"
     check_routable $block
-    detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1
   }
   check_antennas -report_file $::env(TOP_DIR)/reports/${output}_antennas.rpt
 
