@@ -2,6 +2,7 @@ source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/leaves.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/shift_trim.tcl
+source [file dirname [info script]]/guides.tcl
 set step $::env(TOP_ECO_STEP)
 
 # rounds
@@ -86,11 +87,12 @@ if {$step eq "report"} {
 # a database broke connectivity on 594 nets and crashed (checkConnectivity break).
 # The router can stop with DRT-1231, a pin without an access point, on a cell
 # that the ECO left in place (u_egress.egr_data[15]/SE in both rounds of the
-# release 1.4 run). It then routes once more on the guides with every signal
-# wire destroyed, the clock nets' too, as the detail stage routed them; any
-# other stop ends the step. With the clock wires kept, that route stopped at
-# 320 violations from the fourth iteration to the twelfth, and the second
-# round stopped on the same pin.
+# release 1.4 run). The step then routes the whole top again as the detail
+# stage does: every signal wire destroyed, a full global route, the trunk guides
+# lifted onto the clock layers and a detailed route; any other stop ends the
+# step. On the guides as the ECO left them, with the wires destroyed, the route
+# stopped at 320 violations from the fourth iteration on, in the channels of
+# hold cells beside the SRAMs' pin faces.
 if {$step eq "route"} {
   check_routable $block
   set drc_report $::env(TOP_DIR)/reports/${output}_drc.rpt
@@ -101,9 +103,11 @@ if {$step eq "route"} {
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted }
     }
-    puts "eco detailed route stopped with $message: $unrouted wires destroyed, routed again on the guides"
-    check_routable $block
-    detailed_route -output_drc $drc_report -verbose 1
+    puts "eco detailed route stopped with $message: $unrouted wires destroyed, routed again from a full global route"
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -verbose
+    lift_clock_guides M5
+    detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
   }
   check_antennas -report_file $::env(TOP_DIR)/reports/${output}_antennas.rpt
 
