@@ -2,7 +2,6 @@ source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/leaves.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/shift_trim.tcl
-source [file dirname [info script]]/guides.tcl
 set step $::env(TOP_ECO_STEP)
 
 # rounds
@@ -86,28 +85,30 @@ if {$step eq "report"} {
 # of every routed net without the router's patches, and a router that read such
 # a database broke connectivity on 594 nets and crashed (checkConnectivity break).
 # The router can stop with DRT-1231, a pin without an access point, on a cell
-# that the ECO left in place (u_egress.egr_data[15]/SE in both rounds of the
-# release 1.4 run). The step then routes the whole top again as the detail
-# stage does: every signal wire destroyed, a full global route, the trunk guides
-# lifted onto the clock layers and a detailed route; any other stop ends the
-# step. On the guides as the ECO left them, with the wires destroyed, the route
-# stopped at 320 violations from the fourth iteration on, in the channels of
-# hold cells beside the SRAMs' pin faces.
+# that the ECO left in place with every wire kept (u_egress.egr_data[15]/SE in
+# the release 1.4 run, in some sessions and not in others on the same
+# database). The wires of that cell's nets are then destroyed and the route is
+# run again, up to four times; any other stop ends the step. Routing the whole
+# top again instead, on the ECO's guides or from a full global route, stopped
+# at 320 violations in the hold-cell channels beside the SRAMs' pin faces.
 if {$step eq "route"} {
   check_routable $block
   set drc_report $::env(TOP_DIR)/reports/${output}_drc.rpt
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} { error $message }
-    set unrouted 0
-    foreach net [signal_nets $block] {
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    if {$try == 5 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> name]} { error $message }
+    set inst [$block findInst $name]
+    set unrouted {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted }
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; lappend unrouted [$net getName] }
     }
-    puts "eco detailed route stopped with $message: $unrouted wires destroyed, routed again from a full global route"
-    set_global_routing_layer_adjustment M2-M7 0.25
-    global_route -verbose
-    lift_clock_guides M5
-    detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
+    puts "eco detailed route stopped with DRT-1231 on $name: wires of $unrouted destroyed, routed again"
   }
   check_antennas -report_file $::env(TOP_DIR)/reports/${output}_antennas.rpt
 

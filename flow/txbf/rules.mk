@@ -194,9 +194,9 @@ top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds runs/top_route.png
 # second round repairs on the first round's extraction: the first round's
 # repairs saw the old parasitics of the nets that the clock step changed, and
 # its own extraction read hold -10.3 ps at FF in shift mode (run top 9).
-$(eval $(call top_stamp,eco1,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/shift_trim.tcl $(TOP_FLOW)/read.tcl \
+$(eval $(call top_stamp,eco1,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/shift_trim.tcl $(TOP_FLOW)/read.tcl \
   constraints/txbf.func.sdc constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
-$(eval $(call top_stamp,eco,$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/shift_trim.tcl $(TOP_FLOW)/read.tcl \
+$(eval $(call top_stamp,eco,$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/leaves.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/shift_trim.tcl $(TOP_FLOW)/read.tcl \
   constraints/txbf.func.sdc constraints/txbf.shift.sdc $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST)))
 $(eval $(call top_stamp,eco_gds,$(TOP_DIR)/eco.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(TOP_BEAM_GDS)))
 
