@@ -87,29 +87,29 @@ if {$step eq "report"} {
 # The router can stop with DRT-1231, a pin without an access point, on a cell
 # that the ECO left in place with every wire kept (u_egress.egr_data[15]/SE in
 # the release 1.4 run, in some sessions and not in others on the same
-# database). The wires of that cell's nets are then destroyed and the route is
-# run again, up to four times; any other stop ends the step. Routing the whole
-# top again instead, on the ECO's guides or from a full global route, stopped
-# at 320 violations in the hold-cell channels beside the SRAMs' pin faces.
+# database). The make rule then runs this step again in a new session, with
+# the cell named in the file TOP_ECO_REROUTE, and the wires of its nets are
+# destroyed ahead of the route. A second route in the session that met the
+# stop ended at 320 violations in the hold-cell channels beside the SRAMs'
+# pin faces, whether it rerouted that cell's nets, every signal net on the
+# ECO's guides or the whole top from a full global route.
 if {$step eq "route"} {
-  check_routable $block
-  set drc_report $::env(TOP_DIR)/reports/${output}_drc.rpt
-  for {set try 1} {1} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {$try == 5 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> name]} { error $message }
-    set inst [$block findInst $name]
-    set unrouted {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; lappend unrouted [$net getName] }
+  if {[file exists $::env(TOP_ECO_REROUTE)]} {
+    set reroute [open $::env(TOP_ECO_REROUTE)]
+    foreach name [split [string trim [read $reroute]] "\n"] {
+      set unrouted {}
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; lappend unrouted [$net getName] }
+      }
+      puts "eco route after DRT-1231 on $name: wires of $unrouted destroyed"
     }
-    puts "eco detailed route stopped with DRT-1231 on $name: wires of $unrouted destroyed, routed again"
+    close $reroute
   }
+  check_routable $block
+  detailed_route -output_drc $::env(TOP_DIR)/reports/${output}_drc.rpt -droute_end_iter 12 -verbose 1
   check_antennas -report_file $::env(TOP_DIR)/reports/${output}_antennas.rpt
 
   # fill

@@ -201,11 +201,22 @@ $(eval $(call top_stamp,eco,$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef $(TOP_FLOW)
 $(eval $(call top_stamp,eco_gds,$(TOP_DIR)/eco.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(TOP_BEAM_GDS)))
 
 # $(call eco_round,base,output)
+# A route step that stops with DRT-1231 runs again in a new session, with the
+# cells named so far in OUTPUT_reroute.txt (eco.tcl).
 define eco_round
 	TOP_CORNERS=slow TOP_ECO_STEP=setup TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/$(2)_setup.log 2>&1
 	TOP_CORNERS=fast TOP_ECO_STEP=hold TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/$(2)_hold.log 2>&1
 	TOP_CORNERS="slow fast" TOP_ECO_STEP=shift TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/$(2)_shift.log 2>&1
-	TOP_CORNERS=slow TOP_ECO_STEP=route TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/$(2)_route.log 2>&1
+	rm -f $(TOP_DIR)/$(2)_reroute.txt
+	for try in 1 2 3 4 5; do \
+	  TOP_CORNERS=slow TOP_ECO_STEP=route TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) TOP_ECO_REROUTE=$(TOP_DIR)/$(2)_reroute.txt \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/$(2)_route.log 2>&1 && break; \
+	  cp $(TOP_DIR)/logs/$(2)_route.log $(TOP_DIR)/logs/$(2)_route_stop$$try.log; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/]* does not have access point$$/\1/p' $(TOP_DIR)/logs/$(2)_route.log \
+	    > $(TOP_DIR)/$(2)_stop.txt; \
+	  test -s $(TOP_DIR)/$(2)_stop.txt && test $$try -lt 5 || exit 1; \
+	  cat $(TOP_DIR)/$(2)_stop.txt >> $(TOP_DIR)/$(2)_reroute.txt; \
+	done
 	grep 'Number of violations\|Total wire length' $(TOP_DIR)/logs/$(2)_route.log > $(TOP_DIR)/reports/$(2)_route.txt
 	for corner in slow fast; do for mode in func shift; do \
 	  TOP_CORNERS=$$corner TOP_ECO_STEP=report TOP_ECO_MODE=$$mode TOP_ECO_BASE=$(1) TOP_ECO_OUT=$(2) \
