@@ -80,6 +80,13 @@ gated_by = ["u_clkrst.u_reg_rst_sync.sync_rst_n"]
 reason = "the command request to qtr_clk through txbf_sync, held at 0 by the register block's reset, which asserts at once, until the block has taken that reset at reg_clk edges"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clkrst.u_reg_rst_sync.sync_rst_n"]
+to = ["u_tables.u_request_sync.first_stage"]
+modes = ["func"]
+reason = "the register block's synchronised reset, ANDed into the command request ahead of the request's txbf_sync, so that the request is 0 until the block has taken its reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.command_table_read", "u_regs.command_table_write", "u_regs.command_block_read", "u_regs.command_swap",
         "u_regs.command_clear", "u_regs.command_entry", "u_regs.command_high", "u_regs.command_data"]
