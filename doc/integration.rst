@@ -10,7 +10,10 @@ kept in step through ``div_sync``. The function of every port is given in
 the interface manual, section Top-level ports, and the clocking in the
 specification, section Clocks, resets and modes.
 
-This manual describes release 1.3 (commit a957019). Its release run,
+This manual describes release 1.4 (commits ed8929f to 01633d8). The
+figures of the release 1.4 run (runs/release_1_4.rst) are in the README
+and in that record. The figures below that name the release 1.3 run are
+that release's and were not taken again. Release 1.3 is commit a957019. Its release run,
 ``make signoff`` from a clean checkout into an empty build folder, built
 both levels. It was run twice on the same build, because the end of a
 session stopped the first in the top's sign-off. The second redid no flow
@@ -834,9 +837,7 @@ Known weaknesses
 
 Each weakness below is listed until a test or a fix removes it.
 
-* Four mutants survive the bench. The held swap field of the register
-  block differs only if csr_addr, csr_we or csr_wdata change while csr_req
-  is 1, which the interface manual forbids. The read capture of a
+* Three mutants survive the bench. The read capture of a
   second-beat scatter SRAM, with its output inverted, flips once between
   capture and the egress's sample and so reads correctly. The second reset
   register of partition u_beam1 stuck at 1 cannot be seen at the top's
@@ -847,7 +848,17 @@ Each weakness below is listed until a test or a fix removes it.
   is read and it rises in the same cycle.
 * The scan-mode capture run assumes four lanes and is not among the
   three-lane runs. Its egress timing is a simulated figure that the
-  interface manual states for one stimulus only.
+  interface manual states for one stimulus only. Its four passes with
+  ``div_sync`` running from before the reset release check the register
+  block, the ingress and the design's assertions, and leave the egress
+  unchecked, since it is not specified at those phases.
+* Icarus takes the else branch of an ``if`` whose condition is unknown, so
+  the four-state run can resolve a register that the netlist would leave
+  unknown. The clock and reset unit, whose sequencer the run exists for, is
+  run again as generic gates from Yosys in the power, pulse and regidle
+  cases, but the rest of the top and the partitions are simulated as RTL
+  alone. The regidle case puts a swap in the register block's power-up
+  command fields and no other command.
 * The hand-off SDC views depend on the text that OpenSTA's ``write_sdc``
   gives and on its path tags, and a change in either stops the hand-off
   with an error. In release 1.3 the top's generated clocks are named by
@@ -883,8 +894,14 @@ Each weakness below is listed until a test or a fix removes it.
   happened to take back), and clknet_3_0_0_clk_qtr and clknet_0_clk_reg in
   the release 1.3 run (145.6 um of wire on M4).
 * The partition's ECO routes again on its guides, with every signal wire
-  destroyed, if its detailed route stops with DRT-1231. No run has taken
-  that path yet, so it is untested.
+  destroyed, if its detailed route stops with DRT-1231. No partition run
+  has taken that path yet, and at the top the same retry stopped at 320
+  violations (release 1.4 run), so it may not converge.
+* The top ECO's detailed route stopped with DRT-1231 on
+  u_egress.egr_data[15]/SE, a cell that the ECO had not touched, in some
+  sessions and not in others on the same database. The route step then
+  destroys the wires of that cell's nets and routes again, up to four
+  times. Why the pin loses its access points was not traced.
 * The top ECO's far-leaf cut at 15 um added 14 leaf buffers in the release
   1.2 run, and the first round's hold fell to +5.9 ps in shift mode at FF
   before the second round repaired it. Its setup at SS read -21.1 ps on

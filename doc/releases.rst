@@ -7,45 +7,41 @@ by ``make handoff``. The releases are listed newest first. Each is given
 with what it closed, what it changed against the release before it and
 why, and how it is rebuilt.
 
-Changes since release 1.3
--------------------------
+Release 1.4 (commits ed8929f to 01633d8)
+----------------------------------------
 
-The head of main holds the following changes, which have not been through
-a release run. Run top 22 (runs/top_22_clocks.rst) took the top through
-the first five from synthesis on a copy of the release 1.3 build and gave
-SIGNOFF PASS at both levels, but flat timing failed on hold by 0.3 ps,
-which the last change closed in run top 23.
+Release 1.4 changes the top alone; the partition's RTL and flow are
+release 1.3's, and its sign-off figures equal that release's but for the
+workload power. The record is runs/release_1_4.rst, with runs/top_22_clocks.rst
+and runs/top_23_scan_root.rst for the first changes below.
 
-* The clock mux wrapper is built from two kit cells under fixed names (an
-  AO22 and an inverter), and half_clk and qtr_clk are created on
-  ``u_clkrst.u_half_mux.u_mux/Y`` and ``u_clkrst.u_qtr_mux.u_mux/Y`` by
-  name. Release 1.3 created them on whichever cell drove the clock net, so
-  its hand-off SDC named ``_25769_/Y`` and fitted only its own netlist
-  (specification, section RTL freeze).
-* Every SRAM clock pin gets a leaf buffer of its own. The four SRAMs that
-  joined a register leaf gave the four slowest leaves of release 1.3, up to
-  60.0 ps at TT against the limit of 60 ps. Sign-off's clock slew at TT
-  reads 23.9 ps in run top 22. The tree's slew target is derived in the
-  specification, section Clock trees.
-* The top's detail stage moves the guides of nets between tree buffers
-  that the global router left below the clock layers onto them
-  (runs/top_r5_guides.rst). R5 at the top reads 41.4 um in run top 22, pin
-  access alone, against 188.3 um in release 1.3.
-* The reports that time the top with the partition's views read the LEFs
-  first, so that the SRAM and partition clock pins stay out of each clock's
-  mean arrival as in sign-off, and the port-arrival report now agrees with
-  sign-off's port-skew check. A clock-leaves report lists the slowest leaves
-  at TT.
-* The hand-off read-back fails on any object that an SDC view names and the
-  netlist lacks, and ``make -f flow/handoff.mk handoff-sdc-fault`` shows it
-  failing on a view whose half_clk root is missing.
+* The clock mux wrapper is built from two kit cells under fixed names, and
+  half_clk and qtr_clk are created on ``u_clkrst.u_half_mux.u_mux/Y`` and
+  ``u_clkrst.u_qtr_mux.u_mux/Y``, so the hand-off SDC no longer fits only
+  its own netlist.
+* Every SRAM clock pin gets a leaf buffer of its own, which took the top's
+  clock slew at TT from 59.999 to 22.4 ps.
+* The detail stage lifts trunk guides onto the clock layers, and R5 at the
+  top fell from 188.3 to 38.5 um, pin access alone.
+* A buffer beside the clock muxes drives their four scan inputs, and flat
+  hold passes by 6.6 ps (release 1.3: 0.6 ps).
+* Three RTL mends: the register block's command request is held at 0 by
+  the block's reset until reg_clk has run; the reset sequencer keeps a
+  16-cycle history of the request, so every pulse parks the dividers, with
+  the restart at the 15th core_clk edge after ``core_rst_n`` rises and the
+  release at the 53rd to 56th; the scatter write-phase assertions hold in
+  functional mode alone. Each has a test that failed on ed8929f.
+* The bench lets both resets fall at time 0 in the nonblocking region, so
+  gate-level runs from all ones pass with the longer power-up park.
+* A top ECO route step that stops with DRT-1231 runs again in a new
+  session with the named cell's nets destroyed.
 
-* A buffer beside the clock muxes drives all four scan inputs. With the
-  kit-cell muxes the shift-mode clock paths parted at the scan clock
-  port's buffer instead of after a shared gate, so the common-path credit
-  between the partition's trees fell by 4.7 ps and flat hold in shift mode
-  at FF read -0.3 ps in run top 22. With the buffer it reads +3.0 ps (run
-  top 23, runs/top_23_scan_root.rst).
+Release run: SIGNOFF PASS at txbf_beam (27 checks) and at txbf (29
+checks, after the crossing entry of 01633d8, on the same build), every
+own report passing but R5 at both levels, and ``make handoff`` read-backs
+equal to sign-off within 0.001 ps. ``signoff run --release`` was not run.
+To rebuild: check out 01633d8, link ``build`` to an empty folder, and run
+``make signoff`` and ``make handoff``.
 
 Release 1.3 (commit a957019)
 ----------------------------

@@ -54,3 +54,4 @@ txbf,release 1.3,4,"make signoff from a clean checkout of commit a957019 (top on
 txbf,21,4,"commit e7660bc: guides of trunk nets below the clock layers moved onto them in the detail stage (make signoff on a copy of the release 1.3 run's build, top redone from the detail stage)","sign-off of both levels: txbf FAIL on clock slew at TT (60.068 ps), R5 35.3 um failing",64.0,0.0,,,7.0,0,0,,2929.9,,,top_r5_guides.rst
 txbf,22,4,"commits 386b87c and cb1de3d: clock mux wrapper from kit cells under fixed names, an own leaf buffer for every SRAM clock pin, the guide lift in the detail stage (make signoff on a copy of the release 1.3 run's build, top redone from synthesis)","sign-off of both levels: SIGNOFF PASS; flat hold -0.3 ps FAIL, R5 41.4 um pin access",72.5,0.0,,,7.05,0,0,18747,2889.8,,1.20,top_22_clocks.rst
 txbf,23,4,"a BUFx12 beside the clock muxes drives the four scan inputs (run top 22's build redone from the shift stage)","ECO route and fill; sign-off parasitics, slack and clocks pass; flat hold in shift mode at FF +3.0 ps",73.6,0.0,,,7.03,0,0,,,,,top_23_scan_root.rst
+txbf,24,4,"commits 35116c3 to 01633d8: RTL mends of the register block, the reset sequencer and the scatter assertions; bench reset at time 0; ECO route retried in a new session after DRT-1231 (release 1.4 run, from an empty build)","sign-off of both levels: SIGNOFF PASS; flat timing passes; R5 38.5 um at the top and 16.4 um in the partition",67.2,0.0,,,7.1,0,0,19200,2932.1,,1.04,release_1_4.rst

@@ -19,70 +19,69 @@ and the release history is [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
-Release 1.3 is commit a957019. Its release run, `make signoff` from a clean
-checkout into an empty build folder (record
-[runs/release_1_3.rst](runs/release_1_3.rst)), gave SIGNOFF PASS at
-txbf_beam (27 checks) and at txbf (29 checks). The release bars (`signoff
-run --release`) pass at both levels (28 and 30 checks), and `make handoff`
-built and read back every view of both levels, with slacks equal to
-sign-off's within 0.001 ps. Every own report passes but the layout
-review's R5, so release 1.3 is signed off by the command at both levels but
-is not yet a signed-off design.
+Release 1.4 is commits ed8929f to 01633d8 (record
+[runs/release_1_4.rst](runs/release_1_4.rst)). Its release run built both
+levels into an empty build folder of a clean checkout with `make signoff`
+and `make handoff`, the checkout moving forward during the run as the
+record lists. It gave SIGNOFF PASS at txbf_beam (27 checks) and at txbf
+(29 checks, after the crossing entry of 01633d8), and `make handoff` read
+back every view of both levels equal to sign-off within 0.001 ps.
+`signoff run --release` was not run for this release. Every own report
+passes but the layout review's R5, so release 1.4 is signed off by the
+command at both levels but is not yet a signed-off design.
+
+Release 1.4 mends three faults of the top's RTL: a command carried out
+before the register block was ever reset, a short power-up reset that
+could skip the divider park, and a scatter assertion that failed on legal
+capture-mode traffic (specification, section RTL freeze). Each has a
+test that failed on the RTL of ed8929f and passes now (record, section
+RTL mends and their tests). Release 1.3 is commit a957019
+([doc/releases.rst](doc/releases.rst)).
 
 Closed: the specification, the review table, the reference model and
 generated cases, the RTL of both levels at full size, the self-checking
 bench (twelve runs, all passing on the RTL and on the netlists, and six at
-three lanes), constraints for both modes at both levels, the flows of both
-levels from RTL to GDS with an ECO stage each, the integration notes, and
-`make handoff` with SDC views that stand alone.
+three lanes), the four-state runs, constraints for both modes at both
+levels, the flows of both levels from RTL to GDS with an ECO stage each,
+the integration notes, and `make handoff` with SDC views that stand alone.
 
 Open, with its cause and every attempt in [signoff/pending](signoff/pending):
 
 | Item | Reason and figure |
 | --- | --- |
-| layout_review | R5 fails at both levels: 16.4 um of clock wire below the clock layers in the partition, all pin access, and 188.3 um at the top, 145.6 um of it on two trunk nets that the global router's overflow iterations put on M4 |
-| flat_timing | Not a release figure: flat hold -0.3 ps in shift mode at FF in run top 22, +3.0 ps in run top 23 with the common scan clock buffer; release 1.3 passes at +0.6 ps |
-
-The head of main adds changes not yet through a release run
-([doc/releases.rst](doc/releases.rst)): clock muxes as kit cells under fixed
-names, an own leaf buffer for every SRAM clock pin, and trunk nets lifted
-onto the clock layers. Run top 22 ([runs/top_22_clocks.rst](runs/top_22_clocks.rst))
-gave SIGNOFF PASS at both levels, clock slew at TT 23.9 ps (59.999) and R5
-at the top 41.4 um of pin access, but flat hold -0.3 ps. A common scan
-clock buffer at the root, now in the flow, took it to +3.0 ps in run top 23
-([runs/top_23_scan_root.rst](runs/top_23_scan_root.rst)).
+| layout_review | R5 fails at both levels in the release 1.4 run: 16.4 um of clock wire below the clock layers in the partition and 38.5 um at the top, pin access with no net between tree buffers among it |
 
 ## Targets
 
-Every figure below is the release 1.3 run's unless another run is named.
+Every figure below is the release 1.4 run's (runs/release_1_4.rst) unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, partition | 0.8889 ns | setup +29.9 ps, extracted, 5% OCV, 3% uncertainty | release 1.3 run, sign-off of txbf_beam (as partition run 21) |
-| Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | functional +10.4 ps, shift mode +9.0 ps | release 1.3 run, sign-off of txbf_beam |
-| Top level, setup at SS | 0.8889 ns | +63.0 ps (release 1.2: +9.8 ps, on the domain reset into the egress) | release 1.3 run, sign-off of txbf |
-| Top level, hold | 0 ps | +7.1 ps at FF in both modes; shift mode +17.2 ps at SS | release 1.3 run, sign-off of txbf |
-| Top level, clock slew | 60 ps at TT | 59.999 ps at most over 3,106 clock pins (`u_combine.out_data[62]`; release 1.2: 49.2 ps) | release 1.3 run, sign-off of txbf |
-| Top level, IR drop | 2% per rail at the top | 0.51% VDD, 1.55% VSS (drop map runs/top_drop_vdd.png) | release 1.3 run, sign-off of txbf |
-| Partition pin spread | 20 ps at SS and FF, both modes | 5.6 to 16.9 ps functional, 3.1 to 10.4 ps shift | runs/pin_spread.txt, release 1.3 run |
-| Flat timing, top and partitions | no negative slack | setup +30.0 ps at SS; hold +0.6 ps at FF in shift mode, the worst of both modes | runs/flat_timing.txt, release 1.3 run |
-| Crossing skew across the hierarchy | 60 ps | every pair within: worst +41.6 ps at SS (core_clk to half_clk) | runs/crossing_skew.txt, release 1.3 run |
-| Skew and insertion from the top's pins | 100 ps, 600/715 ps | every clock passes at SS and FF: skew 73.4 ps at most (qtr_clk, SS), insertion 508.6 ps core_clk and 538.1 ps divided at most | runs/clock_budget.txt, release 1.3 run |
-| Hold buffers at the top | at most 2,300 | 1,107 of 19,135 cells (release 1.2: 4,645 of 22,572): 313 for SRAM pins alone, 609 register to register alone, 135 shared by both, 20 top ports, 0 partition pins, 26 shift-mode chain cells | runs/hold_classes.txt, release 1.3 run |
-| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | release 1.3 run, sign-off of both levels |
-| Clock wire below the clock layers (R5) | none beyond 1 um stubs and 15 um leaf pieces | partition 16.4 um (release 1.2: 16.4), top 188.3 um (26.8): 145.6 um on two trunk nets, 42.7 um pin access | runs/layout_review.txt, release 1.3 run |
-| Chip power at the workload | below release 1.2's 87.4 mW | 87.33 mW, the top's own share 5.13 mW (release 1.2: 87.39 and 5.26 mW), the four partitions at 13.8 mW each among it; an estimate, since the SRAM model is typical only | release 1.3 run, sign-off of txbf |
-| Top's own size | about 13,000 cells (ceiling 26,000) | 15,148 synthesized, 19,121 routed | release 1.3 run, sign-off of txbf and runs/slvt_util.txt |
+| Core clock at SS, partition | 0.8889 ns | setup +29.9 ps, extracted, 5% OCV, 3% uncertainty | release 1.4 run, sign-off of txbf_beam |
+| Hold at FF, partition | 0 ps, 10 ps uncertainty and 30 ps between its clocks | functional +10.4 ps, shift mode +9.0 ps | release 1.4 run, sign-off of txbf_beam |
+| Top level, setup at SS | 0.8889 ns | +67.2 ps | release 1.4 run, sign-off of txbf |
+| Top level, hold | 0 ps | +7.1 ps at FF in both modes; shift mode +22.7 ps at SS | release 1.4 run, sign-off of txbf |
+| Top level, clock slew | 60 ps at TT | 22.4 ps (release 1.3: 59.999 ps); slowest leaf 25.5 ps, runs/clock_leaves.txt | release 1.4 run, sign-off of txbf |
+| Top level, IR drop | 2% per rail at the top | 1.34% worst (drop map runs/top_drop_vdd.png) | release 1.4 run, sign-off of txbf |
+| Partition pin spread | 20 ps at SS and FF, both modes | 17.5 ps at most (u_beam0, shift, SS) | runs/pin_spread.txt, release 1.4 run |
+| Flat timing, top and partitions | no negative slack | setup +30.0 ps at SS; hold +6.6 ps at FF (release 1.3: +0.6 ps) | runs/flat_timing.txt, release 1.4 run |
+| Crossing skew across the hierarchy | 60 ps | worst -47.0 ps at SS (qtr_clk to core_clk) | runs/crossing_skew.txt, release 1.4 run |
+| Skew and insertion from the top's pins | 100 ps, 600/715 ps | skew 74.5 ps at most (qtr_clk, SS), insertion within limits | runs/clock_budget.txt, release 1.4 run |
+| Hold buffers at the top | at most 2,300 | 1,266 of 19,214 cells (release 1.3: 1,107): 51 at top ports, 329 at SRAM pins, 949 register to register, 26 clock muxes | runs/hold_classes.txt, release 1.4 run |
+| Router violations, DRC, LVS | none | router 0, drc and lvs pass at both levels | release 1.4 run, sign-off of both levels |
+| Clock wire below the clock layers (R5) | none beyond 1 um stubs and 15 um leaf pieces | partition 16.4 um, top 38.5 um (release 1.3: 188.3 um), pin access | runs/layout_review.txt, release 1.4 run |
+| Chip power at the workload | below release 1.2's 87.4 mW | 87.28 mW, the top's own share 5.08 mW; an estimate, since the SRAM model is typical only | release 1.4 run, sign-off of txbf |
+| Top's own size | about 13,000 cells (ceiling 26,000) | 15,188 synthesized, 19,200 routed | release 1.4 run, sign-off of txbf |
 | Throughput | 16/L core cycles per subcarrier per beam | 4.0 at L = 4 | bench `+test=workload` |
 | Latency | 144 qtr_clk cycles at L = 4 | 137 | bench `+test=workload` |
-| Partition size | about 25,000 cells (ceiling 50,000) | 36,219 synthesized, 37,680 routed (specification, section Size, gives the cells by unit and why) | release 1.3 run, sign-off of txbf_beam |
-| Partition utilization | 58% of the core, placed | 56.44% placed, 60.14% routed | runs/slvt_util.txt, release 1.3 run |
-| Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um (8,678.0 um2), 304.344 x 231.12 um (70,340.0 um2) | goals of both sign-off runs, release 1.3 run |
-| SLVT share | at most 28% | partition 0.51%, top 1.15%, 0.58% over the whole chip | runs/slvt_util.txt, release 1.3 run |
-| Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload, drop 0.16% | release 1.3 run, sign-off of txbf_beam |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | release 1.3 run, sign-off of txbf |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | release 1.3 run, sign-off of txbf |
-| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks; txbf: SIGNOFF PASS, 29 checks | release 1.3 run, runs/signoff.csv |
+| Partition size | about 25,000 cells (ceiling 50,000) | 36,219 synthesized, 37,680 routed (specification, section Size) | release 1.4 run, sign-off of txbf_beam |
+| Partition utilization | 58% of the core, placed | 56.44% placed, 60.14% routed | runs/slvt_util.txt, release 1.4 run |
+| Die outlines | 8,678.1 and 70,340.1 um2 | 129.60 x 66.96 um, 304.344 x 231.12 um | goals of both sign-off runs, release 1.4 run |
+| SLVT share | at most 28% | partition 0.51%, top 1.04%, 0.57% over the whole chip | runs/slvt_util.txt, release 1.4 run |
+| Power and IR drop, partition | 1% drop in the partition | 13.8 mW at the workload | release 1.4 run, sign-off of txbf_beam |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | release 1.4 run, sign-off of txbf |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | release 1.4 run, sign-off of txbf |
+| Sign-off | SIGNOFF PASS at both levels | txbf_beam: SIGNOFF PASS, 27 checks; txbf: SIGNOFF PASS, 29 checks | release 1.4 run, runs/signoff.csv |
 
 ## Building and testing
 
@@ -98,7 +97,7 @@ result and may be a link to a cache folder.
 | `make handoff` | views of both levels for chip integration, each read back, and a manifest |
 | `make bench` | `signoff` on the bench at both levels, with coverage and mutants at the top |
 | `make bench-lanes3` | six bench runs on a copy of the RTL with three lanes |
-| `make xstate` | the four-state power-up run (Icarus Verilog) |
+| `make xstate` | the four-state power-up runs (Icarus Verilog): held and 0.5 ns resets, reg_clk idle at power-up, the sequencer from eight two-state starts, and the clock and reset unit again as generic gates |
 | `make scan-shift` | the scan shift simulation of the placed partition and top |
 | `make beam` | partition synthesis, floorplan, grid, scan, placement, check |
 | `make beam-final beam-views` | partition clock tree, routing, fill, GDS, ECO, then LEF and Liberty per corner |
@@ -112,8 +111,7 @@ result and may be a link to a cache folder.
 | `make early` | `signoff run --early` on both placed levels |
 | `make ci` | what continuous integration runs: both benches, the four-state run, both levels through placement with checks and early sign-off, the scan shift simulation, and fault runs that must fail |
 
-The test command is `bash .ci/run`, which calls `make ci`. It took 14.9
-minutes on a clean clone of commit 2b83202 on this machine of 15 cores.
+The test command is `bash .ci/run`, which calls `make ci`. It took 9.9 minutes on a clean clone of commit 01633d8 on this machine of 15 cores.
 
 ## Repository layout
 
